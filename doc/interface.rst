@@ -1,0 +1,529 @@
+Akita-IQ interface
+==================
+
+Akita-IQ is the integer issue scheduler of one core. Rename hands it up to
+four micro-ops a cycle, and it issues up to six a cycle to the register-file
+read stage. This guide gives what you see at its ports, cycle by cycle, and
+what the core around it must do. Times are in cycles of ``clk``. Cycle *t*
+is the cycle that ends at rising edge *t*; "registered in *t*" means captured
+at the edge that ends *t*.
+
+Top-level ports
+---------------
+
+Slot *s* (0 to 3) of a vector field occupies bits ``[W*s +: W]``, and port *p*
+(0 to 5) of an issue field bits ``[W*p +: W]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 1.25 ns
+   * - ``scan_clk``
+     - 1
+     - in
+     - scan shift clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - reset, active low, synchronous to ``clk``
+   * - ``test_mode``
+     - 1
+     - in
+     - 1 selects ``scan_clk`` at the clock root
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - 36 each
+     - in, out
+     - scan chains 0 to 3 are the top's own, chains 4 *t* + 4 to 4 *t* + 7 run
+       through tile *t*
+   * - ``disp_valid``
+     - 4
+     - in
+     - slot holds a micro-op or a configuration packet
+   * - ``disp_ready``
+     - 1
+     - out
+     - the block accepts a group at the end of this cycle
+   * - ``disp_cfg``
+     - 4
+     - in
+     - slot is a configuration packet
+   * - ``disp_src1_valid``, ``disp_src2_valid``
+     - 4 each
+     - in
+     - source is used
+   * - ``disp_src1_tag``, ``disp_src2_tag``
+     - 32 each
+     - in
+     - source physical register, 8 bits a slot
+   * - ``disp_src1_long``, ``disp_src2_long``
+     - 4 each
+     - in
+     - the source's producer is predicted long-latency
+   * - ``disp_dst_valid``
+     - 4
+     - in
+     - micro-op writes a register
+   * - ``disp_dst_tag``
+     - 32
+     - in
+     - destination physical register
+   * - ``disp_class``
+     - 8
+     - in
+     - port class, 2 bits a slot
+   * - ``disp_age``
+     - 36
+     - in
+     - reorder-buffer index with wrap bit, 9 bits a slot
+   * - ``disp_payload``
+     - 256
+     - in
+     - opaque payload, 64 bits a slot; configuration data in a packet
+   * - ``ld_valid``
+     - 2
+     - in
+     - return port carries a tag
+   * - ``ld_tag``
+     - 16
+     - in
+     - returned destination tag, 8 bits a port
+   * - ``flush_valid``
+     - 1
+     - in
+     - flush request
+   * - ``flush_age``
+     - 9
+     - in
+     - every micro-op at or younger than this age is removed
+   * - ``iss_valid``
+     - 6
+     - out
+     - port issues a micro-op this cycle
+   * - ``iss_src1_tag``, ``iss_src2_tag``
+     - 48 each
+     - out
+     - source tags
+   * - ``iss_dst_valid``
+     - 6
+     - out
+     - micro-op writes a register
+   * - ``iss_dst_tag``
+     - 48
+     - out
+     - destination tag
+   * - ``iss_class``
+     - 12
+     - out
+     - port class
+   * - ``iss_age``
+     - 54
+     - out
+     - age
+   * - ``iss_payload``
+     - 384
+     - out
+     - payload
+
+Every functional input is registered at the top before use, with two
+exceptions that load a register directly: ``rst_n`` and ``flush_valid`` also
+clear the ``disp_ready`` register. Every output leaves a register. The fields
+of an issue port are undefined while its ``iss_valid`` bit is low.
+
+Port classes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Code
+     - Ports
+     - Result announced by
+   * - ALU
+     - 0
+     - 0, 1, 2, 3, 4, 5
+     - its issue port, in the issue cycle
+   * - BRANCH
+     - 1
+     - 0, 1
+     - its issue port, in the issue cycle
+   * - MULDIV
+     - 2
+     - 2
+     - a return tag
+   * - MEM
+     - 3
+     - 4, 5
+     - a return tag
+
+Ages
+----
+
+Age *a* is older than age *b* when their wrap bits are equal and
+``a[7:0] < b[7:0]``, or when the wrap bits differ and ``a[7:0] > b[7:0]``.
+This order is correct while at most 200 micro-ops are in the window, which
+the reorder buffer guarantees. A micro-op is removed by a flush when its age
+equals the flush age or is younger.
+
+Dispatch link
+-------------
+
+A group transfers at the end of a cycle in which ``disp_ready`` is 1 and at
+least one ``disp_valid`` bit is 1. ``disp_ready`` is a register and never
+depends on ``disp_valid`` in the same cycle. While a valid group waits,
+rename holds it unchanged, except as the flush and reset rules below allow.
+
+The valid slots of a group need not be contiguous. Their ages increase with
+the slot number, and each group is younger than every earlier group. Rename
+never gives two live micro-ops the same destination tag.
+
+A slot with ``disp_cfg`` set is a configuration packet. It is not a
+micro-op, never issues and is not removed by a flush. Only
+``disp_payload[15:0]`` of that slot is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``payload[1:0]``
+     - Register
+     - Value in ``payload[15:8]``
+     - Legal values
+     - After reset
+   * - 0
+     - issue throttle
+     - bits 2:0, micro-ops a cycle
+     - 1 to 6
+     - 6
+   * - 1
+     - port enables
+     - bits 5:0, one bit a port
+     - port 2 set, one of ports 0 and 1 set, one of ports 4 and 5 set
+     - all set
+   * - 2
+     - steering threshold
+     - bits 3:0, fast-queue entries
+     - 0 to 8
+     - 8
+   * - 3
+     - none
+     - ignored
+     -
+     -
+
+A write with a value outside its legal range is ignored. Among the legal
+writes of one group to one register, the highest slot wins. The steering
+threshold applies from the next group. Port enables and the throttle apply to
+every queued micro-op on the issue ports from cycle *A* + 3 on, where *A* is
+the cycle in which the packet's group is accepted. Micro-ops of the packet's
+own group are steered with the old threshold.
+
+Dispatch readiness
+~~~~~~~~~~~~~~~~~~
+
+``disp_ready`` is 1 only when every accepted group is sure of a place. A slow
+micro-op needs a free entry in a tile, and the four slow micro-ops of a group
+go to four different tiles. Fast micro-ops never stall dispatch, because a
+full fast queue steers them to the tiles. The block therefore holds
+``disp_ready`` low unless four tiles each have at least *k* free entries not
+yet promised to a write, where *k* counts the groups that are accepted and not
+yet steered, plus one for the group of the next cycle. ``disp_ready`` is also
+low while a flush or a reset is in progress (see below).
+
+Steering
+~~~~~~~~
+
+Each micro-op goes to the fast queue or to one tile.
+
+* A source is ready when its register's ready bit is set and no older slot of
+  the same group writes it.
+* A micro-op goes to a tile when one of its valid sources is not ready and is
+  predicted long-latency.
+* It also goes to a tile when the fast queue, counting its valid entries and
+  the older fast picks of the same group, holds at least the steering
+  threshold or eight entries.
+* Otherwise it goes to the fast queue.
+* The slow micro-ops of a group take tiles in rotating order. The first takes
+  the first tile at or after the rotation pointer that has a free entry not
+  promised to an earlier write, the next one the following such tile, and so
+  on. The pointer then moves to the tile after the last one used.
+
+Ready table
+~~~~~~~~~~~
+
+The block keeps one ready bit per physical register. All are set after
+reset. A dispatched micro-op's destination clears its bit, and each wakeup
+value sets the bit of its tag. A clear and a set of one register in one cycle
+leave it clear, because the set belongs to the register's previous producer.
+
+Wakeup
+------
+
+The block has eight wakeup buses. Buses 0 to 5 carry the destination tag of
+each issue port in its issue cycle, valid when ``iss_valid``, ``iss_dst_valid``
+and an ALU or BRANCH class are all present. Buses 6 and 7 carry the return
+tags of ``ld_valid`` and ``ld_tag`` in the cycle after they are on the pins.
+A micro-op is ready to issue once the wakeup of each valid source has been
+seen.
+
+Without contention for ports, a consumer issues at these cycles, where *I* is
+the cycle in which its producer is on an issue port and *R* the cycle in which
+the return tag is on ``ld_tag``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Producer
+     - Issue cycle
+   * - fast queue
+     - ALU or BRANCH in the fast queue
+     - *I* + 1
+   * - fast queue
+     - ALU or BRANCH from a tile
+     - *I* + 2
+   * - fast queue
+     - MULDIV or MEM, by return tag
+     - *R* + 3
+   * - tile
+     - ALU or BRANCH
+     - *I* + 5
+   * - tile
+     - MULDIV or MEM, by return tag
+     - *R* + 6
+
+A consumer never issues before *I* + 1 or *R* + 1. A micro-op whose sources
+are ready when it is accepted in cycle *A* issues in *A* + 4 from the fast
+queue and in *A* + 7 from a tile, without contention.
+
+Issue
+-----
+
+In each cycle the global select takes its candidates in priority order: the
+ready fast-queue entries, oldest first, then the candidates offered by the
+tiles in this decision, oldest first. Let *N* be the smaller of the throttle
+and the number of enabled ports, and let a restricted class (BRANCH, MULDIV,
+MEM) have as many places as it has enabled ports.
+
+* A BRANCH, MULDIV or MEM candidate is admitted when fewer candidates of its
+  class than its places come before it. Every ALU candidate is admitted.
+* The first *N* admitted candidates issue.
+* BRANCH micro-ops take the enabled ports of 0 and 1, MULDIV port 2, and MEM
+  the enabled ports of 4 and 5. ALU micro-ops then take the remaining enabled
+  ports. Within each class, the first in priority order takes the lowest
+  port.
+
+A candidate from a tile that is not issued returns to its tile and can be
+offered again four cycles later. A younger candidate of that tile can issue
+meanwhile, so oldest first holds within each decision only.
+
+Flush
+-----
+
+A flush on the pins in cycle *F* removes every micro-op at or younger than
+``flush_age``, wherever it is in the block.
+
+* No micro-op at or younger than the flush age is on an issue port from
+  *F* + 2 on.
+* A group accepted in *F* or earlier is filtered by age like every queued
+  micro-op.
+* ``disp_ready`` is low in *F* + 1 to *F* + 3 and can rise in *F* + 4.
+* The fast queue and the tiles have removed the flushed micro-ops by the end
+  of *F* + 2, and the top filters tile candidates and writes in flight
+  against the flush age in *F* + 1 to *F* + 3.
+* A second flush before the first has finished keeps the older of the two
+  ages, and its own window starts again.
+* In the cycle after the flush is on the pins, rename withdraws any group
+  that was waiting with ``disp_valid`` high. It offers corrected-path
+  micro-ops only once it has seen ``disp_ready`` low after the flush, so a
+  corrected micro-op is never accepted in *F*.
+* Neither return port carries the tag of a flushed micro-op after *F* + 1.
+
+A return tag in *F* or *F* + 1 of a flushed micro-op sets a ready bit of a
+register that is free at that point. Rename cannot reallocate that register
+before ``disp_ready`` rises, so the set is harmless.
+
+Reset
+-----
+
+``rst_n`` low in cycles *R* to *R* + *k* (*k* of 0 or more) clears every valid
+bit in the block, sets every ready bit and returns the configuration to its
+reset values. A reset of one cycle is enough.
+
+* ``disp_ready`` is low from *R* + 1 and rises in *R* + *k* + 5.
+* ``ld_valid`` and ``flush_valid`` are ignored from *R* to *R* + *k* + 4.
+* No micro-op accepted before the reset issues after *R* + 1.
+* Once ``disp_ready`` rises, neither return port carries the tag of a
+  micro-op issued before the reset. The core must cancel or drain its
+  outstanding loads and divides across a reset of the scheduler, because the
+  block cannot tell an old return from a new one.
+
+The scan clock domain has no reset.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock on every register
+   * - functional
+     - 0
+     - 0
+     - ``clk``
+   * - scan shift
+     - 1
+     - 1
+     - ``scan_clk``
+
+The clock multiplexer at the root is not glitch-free, so ``test_mode`` changes
+only while both clocks are stopped, and a reset follows. The 36 scan chains
+use ``SDFH`` flops, whose output is inverted, so a chain inverts in an odd
+number of flops. Each chain ends on its own ``scan_out`` bit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both return ports carry one tag in one cycle
+     - one set of that ready bit; both wake every consumer
+   * - a return tag and an issue tag name one register in one cycle
+     - one set; order free
+   * - a destination is dispatched in the cycle its old tag is on a wakeup bus
+     - the bit ends clear (see the ready table)
+   * - a flush in the cycle a group is accepted
+     - the group is filtered by the flush age
+   * - a return tag in the cycle of a flush
+     - taken as usual
+   * - a second flush in *F* + 1 to *F* + 3
+     - the older age is kept and the window restarts
+   * - a configuration packet among micro-ops in one group
+     - the micro-ops are steered with the old threshold; the packet takes no
+       queue entry
+   * - several packets to one register in one group
+     - the highest legal slot wins; illegal ones are ignored
+   * - a tile write in the cycle its entry is flushed
+     - the write is never to a flushed entry: the write path is filtered by
+       the same flush, and a tile writes only free entries
+   * - a grant for an entry that a flush cleared
+     - the tile ignores it
+   * - a grant and a flush for one entry in one cycle
+     - the flush wins and the entry is freed once
+   * - ``flush_valid`` and ``rst_n`` low in one cycle
+     - the reset wins; the flush is ignored
+   * - dispatch and a configuration write to the throttle in one cycle
+     - the new throttle applies from *A* + 3 to every micro-op
+
+Tile ports
+----------
+
+Each slow tile (``slow_tile``) holds ``ENTRIES`` entries. Its ports are all on
+its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
+``[W*c +: W]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - clock from the top's root, ``clk`` or ``scan_clk``
+   * - ``rst_n``
+     - 1
+     - in
+     - reset from a top register, registered again in the tile
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - in, in, out
+     - four scan chains
+   * - ``wr_valid``
+     - 1
+     - in
+     - write one micro-op into a free entry
+   * - ``wr_src1_valid``, ``wr_src1_tag``, ``wr_src1_ready``
+     - 1, 8, 1
+     - in
+     - first source and its ready state
+   * - ``wr_src2_valid``, ``wr_src2_tag``, ``wr_src2_ready``
+     - 1, 8, 1
+     - in
+     - second source and its ready state
+   * - ``wr_dst_valid``, ``wr_dst_tag``
+     - 1, 8
+     - in
+     - destination
+   * - ``wr_class``, ``wr_age``, ``wr_payload``
+     - 2, 9, 64
+     - in
+     - class, age and payload
+   * - ``wk_valid``, ``wk_tag``
+     - 8, 64
+     - in
+     - the eight wakeup buses, one cycle after the top's
+   * - ``fl_valid``, ``fl_age``
+     - 1, 9
+     - in
+     - flush
+   * - ``gr_valid``, ``gr_accept``
+     - 1, 2
+     - in
+     - answer to the candidates offered three cycles earlier
+   * - ``cd_valid``
+     - 2
+     - out
+     - candidate slot holds an entry
+   * - ``cd_src1_tag``, ``cd_src2_tag``, ``cd_dst_valid``, ``cd_dst_tag``
+     - 16, 16, 2, 16
+     - out
+     - candidate fields
+   * - ``cd_class``, ``cd_age``, ``cd_payload``
+     - 4, 18, 128
+     - out
+     - candidate fields
+   * - ``cr_free``
+     - 5
+     - out
+     - free entries
+
+All tile inputs except the wakeup buses come from top registers, and the
+tile registers every output.
+
+* A write in cycle *w* fills the lowest free entry at the end of *w*. The top
+  never writes a full tile. A write's ready bits cover every wakeup value up
+  to the top's cycle *w* − 1, so the tile does not compare the write with the
+  wakeup buses in *w*.
+* In each cycle every valid entry compares both sources with the eight
+  wakeup buses and sets the matching ready bits at the end of the cycle.
+* In cycle *P* the pre-select picks the two oldest valid entries whose
+  sources are ready, that are not already offered and that the flush of
+  cycle *P* does not remove. It marks them offered and registers them on
+  ``cd_*``, the older in slot 0.
+* ``gr_valid`` and ``gr_accept`` in *P* + 3 answer the offer of *P*. An
+  accepted entry is freed at the end of *P* + 3. An offered entry that is not
+  accepted becomes eligible again, and an offer that finds its entry flushed
+  is dropped.
+* A flush in cycle *F* on ``fl_*`` removes every entry at or younger than the
+  age at the end of *F*.
+* ``cr_free`` in cycle *t* + 1 counts the free entries at the end of *t*.
+* A reset (``rst_n`` low in *t*) clears the tile at the end of *t* + 1.
