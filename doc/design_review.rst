@@ -1,0 +1,259 @@
+Akita-IQ design review
+======================
+
+The plan of Akita-IQ (doc/plan.rst) was reviewed against the requirements
+before any design work. Each fault in the first table was shown with a
+concrete case, and the plan was fixed before design work began. The second
+table keeps later cases in the same form. A serious fault gives wrong
+results, loses a micro-op, breaks a limit or leaves a layout that cannot be
+built. A minor fault weakens a rule or a margin. The status of a row stays
+open until its test or run has passed.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Dependence inside one dispatch group
+     - A load in slot 0 writes P7 and slot 1 reads P7. Both read the ready
+       table in the same cycle, so slot 1 sees P7 ready, goes to the fast
+       queue and issues ahead of the load.
+     - serious
+     - Each slot's sources are compared with the destinations of the older
+       slots of its group. Such a source is not ready, and its prediction
+       counts for steering.
+     - Bench run with dependent pairs and chains inside groups, checked by
+       the scoreboard
+     - open
+   * - R2
+     - Fast consumer written while its producer is selected
+     - The producer is written in cycle 1 and selected in 2, and the consumer
+       is written at the end of 2. The matrix wake of cycle 2 misses the new
+       row, so the consumer issues two cycles after its producer. Its row can
+       also point at the entry freed in 2, which a later micro-op reuses, and
+       the two then wait for each other. Such chains spill to the tiles, and
+       throughput falls well under four.
+     - serious
+     - A row written in cycle *S* counts the producers selected in *S* as
+       woken and never points at an entry freed in *S*.
+     - Dependent chains across back-to-back groups, with the scoreboard's
+       one-cycle check, and the workload's throughput figure
+     - open
+   * - R3
+     - The credit check misses the group just accepted
+     - Four tiles have one free entry each. Group G1 is accepted in *t* and
+       not yet steered, ``disp_ready`` stays 1 and G2 is accepted. In *t* + 2
+       G2 finds no tile and is lost.
+     - serious
+     - The group accepted in the current cycle counts as four writes in
+       flight.
+     - Slow-only dispatch into full tiles, with assertions that no write
+       meets a full tile and no accepted micro-op is lost
+     - open
+   * - R4
+     - The matrix wakes consumers of return-tag producers
+     - A multiply writes p50 and an add reads it, both in the fast queue. The
+       matrix wakes the add when the multiply is selected, long before the
+       return tag of p50.
+     - serious
+     - Matrix bits point only at ALU and BRANCH producers with a
+       destination.
+     - MULDIV and MEM producers with fast-queue consumers, including a load
+       predicted short
+     - open
+   * - R5
+     - The flush filter ends a cycle early
+     - A flush arrives in *F*. Tile T2 pre-selects a younger entry never
+       offered before in *F* + 2, which reaches the top in *F* + 3, after the
+       filter, and issues in *F* + 5. Its grant can free a new micro-op in that
+       entry, and its broadcast sets the ready bit of a reused tag. A single
+       age register overwritten by a younger flush also lets the ages between
+       the two flushes through.
+     - serious
+     - The tile masks its pre-select with its flush compare in the cycle it
+       applies the flush. The top filters through *F* + 3, the tile ignores
+       grants for flushed entries, and overlapping flushes keep the oldest
+       age.
+     - Flushes with candidates, grants and writes in flight, back-to-back
+       flushes in both orders, and flushes across the age wrap
+     - open
+   * - R6
+     - Reset leaves a window at each end
+     - ``rst_n`` is low in *R*. The registered reset clears ``disp_ready``
+       only in *R* + 2, so a group is accepted in *R* + 1 while the logic is
+       in reset. A one-cycle reset leaves the tiles out of step with the top,
+       and candidates from before the reset issue after it.
+     - serious
+     - ``rst_n`` clears the ``disp_ready`` register directly. The top ignores
+       candidates, return tags and flush until the reset has passed every
+       tile, and a one-cycle reset is supported.
+     - One-cycle and long resets in mid-traffic, each followed by a dispatch
+       in the first cycle that ``disp_ready`` is high
+     - open
+   * - R7
+     - Configuration can stop issue for good
+     - A packet clears the enable of port 2, the only MULDIV port, while a
+       divide waits, or sets the throttle to 0. Nothing of that class issues
+       again. A rule for micro-ops dispatched later cannot be built for those
+       already queued, and two packets in one group had no order.
+     - serious
+     - A write that would leave a class without a port or the throttle at 0
+       is ignored. Enables and throttle apply to every queued micro-op from the
+       second cycle after the group is accepted, the threshold from the next
+       group, and the highest slot wins.
+     - Configuration run covering each rule, with the scoreboard following
+       the settings cycle by cycle
+     - open
+   * - R8
+     - The top does not fit a tile's slot
+     - By the plan's own counts the top holds about 3,900 flops, 1,616 of them
+       candidate bits, against a tile's 3,100, and a 600-bit issue
+       multiplexer of 24 inputs. In a tile's outline it would start at 65 to
+       73% before drivers, clock delay and hold buffers.
+     - serious
+     - Column 0 is widened to what the top needs at about 45% after its first
+       synthesis. T0 and T7 sit against column 1, and the outer strips belong
+       to the top.
+     - First synthesis of both levels, and the top's placed utilization
+     - open
+   * - R9
+     - The bump map starves the end columns
+     - With VDD and VSS bumps in alternate columns, the end columns (the top,
+       T0, T7, T3 and T6) get VSS from one side only. The dense corner slot
+       puts the top near or over its share, while the tile's share is mostly
+       unused.
+     - serious
+     - Checkerboard bump map with strap pairs under every bump column and
+       row, each bump fed over its pad footprint, and the split moved to 0.4%
+       in the tile and 2.1% in the top at the virus power.
+     - IR drop of the top at each of the eight placements, and of the tile
+     - open
+   * - R10
+     - The virus leaves tag buses idle
+     - Sustained issue is four a cycle, so two of the six issue buses repeat
+       each cycle, about a quarter of the comparators stay idle, and the IR
+       power comes out about 15% low. Ports 4 and 5 could issue only MEM
+       micro-ops, which announce no tag, so their buses and comparators never
+       toggled.
+     - serious
+     - ALU micro-ops issue on all six ports. The virus is a 20-cycle burst of
+       six-wide issue from full queues, with a new tag on every bus every
+       cycle, and the power window is the burst.
+     - The workload run's figures (occupancy and Hamming distance per bus)
+       and the power of its window
+     - open
+   * - R11
+     - Oldest first across offers
+     - A rejected candidate is out of sight for three cycles, and a younger
+       candidate from its tile can issue first.
+     - minor
+     - Oldest first is stated per decision, among the candidates presented
+       to it.
+     - Scoreboard check of oldest first among each decision's candidates
+     - open
+   * - R12
+     - Steering threshold read once per group
+     - The fast queue holds 5 of 8 with a threshold of 8. Four fast-eligible
+       micro-ops each see 5, and the queue would need 9 entries.
+     - minor
+     - The count includes the group's older fast picks and never exceeds the
+       queue.
+     - Steering at and around the threshold with full groups
+     - open
+   * - R13
+     - Return tag of a flushed divide
+     - A divide flushed after issue returns its tag after rename has reused
+       the register, and wakes the new producer's consumers early.
+     - minor
+     - Interface rule that neither return port carries a flushed micro-op's
+       tag after the cycle following the flush.
+     - The bench's stimulus keeps the rule, and doc/interface.rst states it
+     - open
+   * - R14
+     - No multiplexer cell in ASAP7
+     - ``clock_mux`` cannot be one cell, and an inverter with an AO22 is not
+       glitch-free.
+     - minor
+     - The wrapper holds those two kit cells, kept as instantiated.
+       ``test_mode`` changes only with both clocks stopped, and a reset
+       follows.
+     - Shift-mode timing and the structure check of the multiplexer
+     - open
+   * - R15
+     - Unbuffered nets between slots
+     - Channels hold no cells, so a net from the top to T3 is one wire of up
+       to 320 µm, which misses the slew limit on M2.
+     - minor
+     - Strong drivers in the top, routing on M6 and M7 (M4 where short), and
+       M6 straps in pairs about every 20 µm.
+     - M6 and M7 use and slew at the top's first global route
+     - open
+   * - R16
+     - Tile pin window at FF
+     - Wire delay to the far tiles does not scale with corner, so a 30 ps
+       window at SS opens to about 50 ps at FF and adds hold buffers on the
+       near tiles' paths.
+     - minor
+     - The window is 30 ps at SS and 50 ps at FF, and the hold buffers are
+       counted in the top's area.
+     - Flat skew and insertion script at SS and FF
+     - open
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - A flush does not say which dispatch groups belong to the old path
+     - A group stalled with ``disp_valid`` high across an older flush would be
+       accepted once ``disp_ready`` rises, after the filter has ended. A
+       corrected group accepted in the flush's own cycle would be removed by
+       that flush.
+     - serious
+     - The interface's flush rules. Rename withdraws the waiting group in the
+       cycle after the flush and offers corrected micro-ops only after
+       ``disp_ready`` has fallen.
+     - The bench's flush run with a stalled group
+     - open
+   * - C2
+     - The drop along the tile's M5 stripes falls between the two IR budgets
+     - Between M6 drops 20 µm apart, a stripe drops 15.6 µA/µm × 3.5 Ω/µm ×
+       (10 µm)² / 2 = 2.7 mV, 0.39% of the supply. The tile's check feeds its
+       M5 pins along their whole length and the top's check ends at them, so
+       neither sees it.
+     - serious
+     - The tile's own IR check feeds M5 only at the M6 via positions of the
+       worst placement. The per-placement script solves each placement from
+       the bumps to the cells, M5 included, instead of adding two maxima.
+     - The per-placement IR script, listed in doc/verification.rst and not
+       built yet
+     - open
+   * - C3
+     - A return tag from before a reset wakes a new consumer
+     - A load or divide issued before a reset returns its tag after the
+       reset, and wakes a new consumer of the reallocated register early.
+     - serious
+     - The interface's reset rule. No return tag of a micro-op from before
+       the reset arrives once ``disp_ready`` rises.
+     - The bench's reset run with loads and divides outstanding
+     - open

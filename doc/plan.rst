@@ -1,0 +1,766 @@
+Akita-IQ plan
+=============
+
+Akita-IQ is the integer issue scheduler of one core of a wide out-of-order
+server processor. Rename dispatches up to four micro-ops a cycle. Consumers of
+predicted long-latency producers (loads and divides) wait in a slow queue of
+eight identical tiles, and every other micro-op waits in an 8-entry fast queue
+in the top. A global select issues up to six micro-ops a cycle to six ports.
+The block is built in ASAP7 for 800 MHz. The tile is hardened once and placed
+eight times around the top, which sits at the corner of an L-shaped outline
+around the core's integer register file.
+
+Everything that you see at the ports is specified in the interface
+specification (doc/interface.rst). This document gives the structure behind
+it: units, pipeline, clocks, floorplan, power grid, budgets and sizes.
+
+Design
+------
+
+Parameters
+~~~~~~~~~~
+
+The parameters stand in ``rtl/akita_pkg.sv``, except ``ENTRIES``, which is the
+default of ``slow_tile`` and is never overridden at an instance.
+
+================  =====  ======================================================
+Name              Value  Meaning
+================  =====  ======================================================
+``TAG_W``         8      physical register tag (256 integer registers)
+``AGE_W``         9      reorder-buffer index of 8 bits and a wrap bit
+``PAYLOAD_W``     64     opaque micro-op payload
+``CLASS_W``       2      port class
+``DISPATCH_W``    4      dispatch slots
+``ISSUE_W``       6      issue ports
+``RETURN_W``      2      return-tag ports
+``WAKE_W``        8      wakeup buses, six from the issue ports and two from
+                         the return ports
+``TILES``         8      slow tiles
+``ENTRIES``       24     entries in each tile, from 20 to 28
+``FAST_ENTRIES``  8      fast-queue entries
+================  =====  ======================================================
+
+``ENTRIES`` moves the size most. Throughput does not change between 20 and 28
+entries, only the depth of the window does. It is set once, after the first
+synthesis, to bring the placed total nearest 193,000 cells.
+
+Micro-ops and port classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A micro-op carries two sources (valid, tag and long-latency prediction), a
+destination (valid and tag), a port class, its age and a payload. The age
+orders micro-ops and selects what a flush removes. The four port classes, the
+ports that each may use and the way each announces its result are given in the
+interface specification (Port classes). Every port can issue ALU micro-ops, so
+all six issue buses can carry a wakeup tag. The two return-tag ports carry
+every variable-latency completion, loads and divides alike, and are arbitrated
+outside the block.
+
+Units
+~~~~~
+
+The top, ``akita_iq``, holds only wiring: ``clock_mux``, the units below and
+the eight tiles, instanced in one generate loop (``gen_tile``, instance
+``u_slow_tile``). Every unit runs on the clock root.
+
+=================  =====  =====================================================
+Unit               Level  Job
+=================  =====  =====================================================
+``dispatch``       top    registers the dispatch link, reads the ready table,
+                          finds dependences inside a group, decodes
+                          configuration packets, steers each micro-op, writes
+                          the fast queue or one tile, and drives ``disp_ready``
+``ready_table``    top    one ready bit per physical register with eight read
+                          ports, cleared by dispatched destinations and set by
+                          the wakeup buses
+``fast_queue``     top    eight entries with a dependency matrix, so that
+                          wakeup and select close in one cycle
+``global_select``  top    registers the 16 tile candidates, fills the six
+                          ports, drives the issue registers, the wakeup buses,
+                          and the per-tile wakeup and grant registers
+``flush_control``  top    registers flush and reset, keeps the flush window and
+                          its age, the settle window after reset, and the
+                          per-tile flush and reset registers
+``config_regs``    top    issue throttle, port enables and steering threshold
+``slow_tile``      tile   one bank of ``ENTRIES`` entries in flops, source
+                          comparators on all eight wakeup buses, an age matrix,
+                          an oldest-first pre-select of two candidates, grant
+                          handling and a free-entry count
+``clock_mux``      top    clock root multiplexer from an inverter and an AO22
+                          of the kit
+``clock_gate``     both   one integrated clock gate (ICG) of the kit
+=================  =====  =====================================================
+
+Pipeline
+--------
+
+The cycle names follow the interface specification. *A* is the cycle in which
+a group is on the ``disp_`` pins and accepted at its end, and *D1* and *D2* are
+the two cycles after it. W[*t*] stands for the eight wakeup values of cycle
+*t*. Bus *p* (0 to 5) is the destination tag on issue port *p* in *t*, valid
+for an ALU or BRANCH micro-op with a destination. Buses 6 and 7 are the return
+tags that were on the ``ld_`` pins in *t* − 1. The wakeup buses are driven
+from copy registers in ``global_select``, so the broadcast fanout never loads
+the issue outputs.
+
+Dispatch
+~~~~~~~~
+
+==============  ===============================================================
+Cycle           Work
+==============  ===============================================================
+*A*             The group is on the pins, and the input registers take it at
+                the end of *A*.
+*D1* = *A* + 1  Read the ready table, which holds W up to *D1* − 1 and the
+                clears of older groups. Compare the sources with W[*D1*], and
+                mark a source written by an older slot of the group as not
+                ready. Decode configuration packets. Clear the ready bits of
+                the group's destinations at the end of *D1*. Filter by an
+                active flush.
+*D2* = *A* + 2  Compare the sources with W[*D2*]. Steer by the fast-queue count
+                with the group's older fast picks, the threshold and the tile
+                rotation. Write the fast queue and load the per-tile ``wr_``
+                registers at the end of *D2*. Filter by an active flush.
+*A* + 3         A slow write is on its tile's ``wr_`` pins and fills the entry
+                at the end of *A* + 3. A fast entry can be selected.
+==============  ===============================================================
+
+A source written by an older slot of the same group stays not ready and
+ignores W while the group is in flight, because any wakeup of that tag belongs
+to the register's previous producer. Its prediction counts for steering.
+
+The dispatch path exists to keep one invariant. Every micro-op sees each
+wakeup value exactly once between its ready-table read and its entry write. A
+tile write on the ``wr_`` pins in cycle *w* carries ready bits up to W[*w* −
+1], and the tile's ``wk_`` pins carry W[*w* − 1] in *w*, so the tile does not
+compare the write in *w* and compares the new entry from *w* + 1. A bench
+assertion checks the invariant.
+
+Fast loop
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``fast_queue``
+     - ``global_select``
+   * - *S*
+     - an entry requests when it is valid, both sources are ready, no matrix
+       bit is set and the flush filter does not remove it
+     - selects the fast issues from the fast requests, throttle and port
+       enables alone, then the slow candidates
+   * - end of *S*
+     - frees the issued entries and clears their matrix columns, and writes
+       the new entries of *D2*
+     - loads the issue registers
+   * - *S* + 1
+     - the dependents of the producers issued in *S* request
+     - the producers are on their ports, and their tags are W[*S* + 1]
+
+In every cycle *t* each valid entry compares its not-ready sources with W[*t*]
+and sets their ready bits at the end of *t*. A new entry's matrix row is built
+as follows.
+
+* For a not-ready source whose producer is a valid fast entry not issued in
+  *S*, with a destination and class ALU or BRANCH, the row points at that
+  entry and the source counts as ready.
+* An older slot of the same group written to the fast queue in the same cycle
+  is treated alike, and the row points at its new entry.
+* When the producer entry is issued in *S*, the row sets no bit and the source
+  counts as ready.
+* Any other not-ready source waits for W.
+
+Matrix bits point only at ALU and BRANCH producers, because MULDIV and MEM
+results arrive by return tag. The fast issue set depends only on the fast
+entries, the throttle and the enables, because fast candidates precede all
+slow ones. That path must stay short, because it closes the loop in one
+cycle.
+
+Slow path
+~~~~~~~~~
+
+*I* is the cycle in which the producer is on its issue port. The path has
+exactly the five cycles that the requirements allow.
+
+=======  =====  ===============================================================
+Cycle    Place  Work
+=======  =====  ===============================================================
+*I*      top    W[*I*] is on the wakeup buses, and the per-tile ``wk_``
+                registers take it at the end of *I*
+*I* + 1  tile   ``wk_`` reaches the tile unregistered, every valid entry
+                compares both sources, and ready bits are set at the end of *I*
+                + 1
+*I* + 2  tile   the pre-select picks the two oldest ready entries that are not
+                offered and not being flushed, marks them offered and registers
+                them on ``cd_``
+*I* + 3  top    the candidate stage filters ``cd_`` by flush and settle,
+                computes each candidate's count of older slow candidates per
+                class, and registers them
+*I* + 4  top    the decision adds the fast counts, assigns ports, loads the
+                issue registers and the ``gr_`` registers
+*I* + 5  top    the consumer is on its issue port, and ``gr_`` on the tile pins
+                answers the offer of *I* + 2
+=======  =====  ===============================================================
+
+A return tag is registered in the cycle it is on the pins and then takes the
+same path. An offered entry stays valid and marked. An accepted entry is freed,
+and a rejected one becomes eligible again.
+
+Configuration
+~~~~~~~~~~~~~
+
+=======  ======================================================================
+Cycle    Work
+=======  ======================================================================
+*A*      the packet's group is accepted
+*D1*     packets are decoded, illegal values are dropped, the highest legal
+         slot for each register wins, and throttle and port enables load at the
+         end of *D1*
+*D2*     the decision uses the new throttle and enables, and the group is
+         steered with the old threshold, which loads at the end of *D2*
+*A* + 3  the issue pins show the new limits, and the next group is steered with
+         the new threshold
+=======  ======================================================================
+
+Flush
+~~~~~
+
+=======  ======================================================================
+Cycle    Work
+=======  ======================================================================
+*F*      The flush is on the pins. ``flush_control`` registers it at the end of
+         *F*, and the pin clears the ``disp_ready`` register directly.
+*F* + 1  The window is active with the oldest active age. The fast queue drops
+         requests and removes entries at the end of *F* + 1. The candidate
+         stage, the decision, *D1* and *D2* filter. The per-tile ``fl_``
+         registers load.
+*F* + 2  Each tile removes its entries at the end of *F* + 2 and masks its
+         pre-select with the same compare. The filters stay on.
+*F* + 3  This is the last cycle of the window. It catches the candidates that
+         the tiles pre-selected in *F* + 1.
+*F* + 4  ``disp_ready`` can be high again.
+=======  ======================================================================
+
+``flush_control`` drives ``flush_hold_next`` in the cycle the pin is taken and
+in every active window cycle but the last, so that ``disp_ready`` is low in the
+cycle after each. A second flush during the window keeps the older age and
+starts the window again. A tile ignores a grant for an entry that the flush
+cleared.
+
+Reset
+~~~~~
+
+The ``rst_n`` pin is low in cycles *R* to *R* + *k*, with *k* of 0 or more.
+
+========================  =====================================================
+Cycle                     Work
+========================  =====================================================
+*R*                       The pin clears the ``disp_ready`` register directly,
+                          and ``ld_`` and ``flush_`` are not taken.
+*R* + 1 to *R* + *k* + 1  ``rst`` is high and clears the top's units at the end
+                          of each cycle. The per-tile ``rst_n`` registers,
+                          loaded from the pin beside ``rst``, are low on the
+                          tile pins.
+*R* + 2 to *R* + *k* + 2  Each tile clears at the end of each cycle.
+*R* + *k* + 3             ``cr_free`` shows empty tiles.
+*R* + *k* + 4             In the last cycle of ``settle``, dispatch has
+                          registered the free counts and sets ``disp_ready``.
+*R* + *k* + 5             ``disp_ready`` is high, and return tags, flush and
+                          tile candidates are taken again.
+========================  =====================================================
+
+``settle`` is high from *R* + 1 to *R* + *k* + 4. ``inputs_live``, the
+``rst_n`` pin and not ``settle``, gates the ``ld_`` and ``flush_`` input
+registers, and ``global_select`` drops ``cd_`` while ``settle`` is high. The
+per-tile reset registers must load from the pin in parallel with ``rst``. One
+more register stage would leave the tiles' free counts stale in *R* + *k* + 4
+and delay ``disp_ready`` by a cycle whenever the tiles were nearly full.
+
+Dispatch credit
+~~~~~~~~~~~~~~~
+
+``disp_ready`` is a register and never depends on ``disp_valid``. Its next
+value is 1 when the ``rst_n`` pin is high, ``rst`` is low, ``settle`` is low or
+in its last cycle, ``flush_hold_next`` is low, and at least four tiles each
+have ``avail`` ≥ *k*. The terms are these.
+
+* ``avail`` of a tile is its registered ``cr_free`` less the writes to it
+  decided in the two previous cycles.
+* *k* is 1, plus 1 if *D2* holds a valid group, plus 1 if *D1* holds one, plus
+  1 if ``disp_ready`` is 1 now.
+
+A write decided in *D2* in cycle *d* fills its entry at the end of *d* + 1,
+shows on ``cr_free`` in *d* + 2 and in the registered count in *d* + 3, so
+the registered count misses the writes of the two previous cycles. The group
+in *D2* now, the one in *D1*, the one that may be accepted now and the one
+that may be accepted next cycle can each need one entry in four tiles. A group
+takes at most one entry in a tile, so four tiles with *k* entries each place
+all *k* groups, whichever tiles the rotation picks. Fast micro-ops never need
+a credit of their own, because a full fast queue sends them to the tiles.
+``dispatch`` never writes a tile whose ``avail`` is 0.
+
+Clocks, reset and modes
+-----------------------
+
+============  ============  =======  =====
+Clock         Port          Period   Mode
+============  ============  =======  =====
+``clk``       ``clk``       1.25 ns  func
+``scan_clk``  ``scan_clk``  10 ns    shift
+============  ============  =======  =====
+
+The two clocks are asynchronous and never timed against each other.
+``clock_mux`` at the clock root selects ``scan_clk`` when ``test_mode`` is 1.
+ASAP7 has no multiplexer cell, so the wrapper holds an inverter
+(``INVx1_ASAP7_75t_L``, ``u_select_inv``) and an AO22
+(``AO22x2_ASAP7_75t_L``, ``u_mux_ao22``), kept as instantiated. It is not
+glitch-free, so ``test_mode`` changes only while both clocks are stopped, and
+a reset follows. Each tile has one clock port, ``clk``, fed from the root, and
+its constraints name the clock ``clk`` in func and ``scan_clk`` in shift.
+
+=====  =============  ===========  =======================
+Mode   ``test_mode``  ``scan_en``  Clock on every register
+=====  =============  ===========  =======================
+func   0              0            ``clk`` at 1.25 ns
+shift  1              1            ``scan_clk`` at 10 ns
+=====  =============  ===========  =======================
+
+Every clock gate is ``clock_gate``, one ``ICGx1_ASAP7_75t_L`` whose test
+enable is ``scan_en``. Wide registers loaded on an enable are gated: the entry
+fields in the fast queue and the tiles, the issue payload, and the candidate
+and write registers where it saves power.
+
+``rst_n`` is synchronous and active low. It is registered at the top and again
+in each tile, and no flop has an asynchronous reset, because no ASAP7 scan flop
+has one. The scan clock domain has no reset.
+
+Full scan uses ``SDFH`` flops in 36 chains, four in each tile and four in the
+top. The RTL ties the scan outputs to 0, and the chains are stitched by
+location after the first global placement. With the flop estimates below, a
+tile chain holds about 780 flops and a top chain about 980, so a full shift
+takes about 10 µs.
+
+Floorplan
+---------
+
+The die is the bounding box of the L. The L is cut into slots four wide and
+three high. The notch, the three upper-right slots, is a placement and routing
+blockage on every layer, kept for the register file.
+
+::
+
+    y=3 +------+
+        |  T7  |              notch (register file)
+    y=2 +------+------+------+------+
+        | TOP  |  T4  |  T5  |  T6  |
+    y=1 +------+------+------+------+
+        |  T0  |  T1  |  T2  |  T3  |
+    y=0 +------+------+------+------+
+       x=0     1      2      3      4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Column, row
+     - Orientation
+     - Pin edge faces
+   * - T0
+     - 0, 0
+     - MX
+     - the top slot
+   * - T1, T2, T3
+     - 1, 2, 3, row 0
+     - MX
+     - the middle channel
+   * - T4, T5, T6
+     - 1, 2, 3, row 1
+     - R0
+     - the middle channel
+   * - T7
+     - 0, 2
+     - R0
+     - the top slot
+   * - top
+     - 0, 1, and the strips beside T0 and T7
+     - none
+     - every tile, through the channels
+
+The tile's pins are all on its south edge in R0, on M5, so a mirrored tile has
+them on its north edge. Every tile's pins thus face the top slot or the middle
+channel, which runs between rows 0 and 1 from the top slot to the far end of
+the long arm. The top fills the slot at the elbow, which touches the notch
+corner, so the issue registers sit next to the issue pins. Column 0 is wider
+than a tile. T0 and T7 sit against column 1, and the strips that they leave
+along the outer edge belong to the top. The return-tag and flush registers
+sit in the upper strip, next to their pins.
+
+Channels are 8 µm wide and hold no cells, and every tile keeps 8 µm from its
+neighbours, the top's cells included. The nets between the top and the tiles
+are driven by strong buffers in the top and routed on M6 and M7 over the tiles
+(M4 where short), because an unbuffered 300 µm net on M2 misses the slew
+limit. They drop to the tile pins in the channels. The farthest tile pin is
+about 320 µm from the top slot.
+
+==================  ===================================================
+Interface           Pin side
+==================  ===================================================
+clock, reset, test  outer edge of the short arm, beside the top slot
+dispatch            outer (bottom) edge of the long arm, below column 0
+return tags, flush  end of the short arm
+issue ports 0 to 2  inner edge of the long arm, at the notch corner
+issue ports 3 to 5  inner edge of the short arm, at the notch corner
+==================  ===================================================
+
+Pins on a horizontal edge use the vertical layers (M5, M7), and pins on a
+vertical edge the horizontal ones (M4, M6).
+
+Power
+-----
+
+Supply enters only from the package's bump array at a 50 µm pitch. Bump
+centres lie at (25 + 50 *i*, 25 + 50 *j*) µm from the die's lower left
+corner, in a checkerboard with VDD where *i* + *j* is even and VSS where it is
+odd, so that every point has bumps of both rails on each side. Only bumps over
+the L feed the block. Each bump feeds the grid over its pad's footprint, not
+at one point.
+
+======  =======================================================================
+Layer   Straps
+======  =======================================================================
+M9      a VDD and VSS pair under each bump column, with each bump on its rail's
+        strap
+M8      a pair under each bump row
+M7, M6  straps carrying the supply down, with M6 in pairs about every 20 µm
+        over the tiles to leave tracks for the top's nets
+M5      tile stripes, which are the tile's power pins and take the top's M6
+        drops (the top's own area has the same stripes)
+M2, M1  cell rails
+======  =======================================================================
+
+The tile pitch of 88 µm is not a multiple of the bump pitch, so the bumps and
+the M6 pairs land differently on each of the eight tile copies.
+
+IR drop
+~~~~~~~
+
+The limit is a static drop of 3% of 0.7 V (21 mV) on each rail at 1.2 times
+the virus power. Drop is linear in current, so at the virus power itself the
+two levels share 3% / 1.2 = 2.5% (17.5 mV).
+
+=====  ==================  ============  ======================================
+Share  At the virus power  At 1.2 times  Path
+=====  ==================  ============  ======================================
+tile   0.4% (2.8 mV)       0.48%         from the M5 stripes to the cells
+top    2.1% (14.7 mV)      2.52%         from the bumps to the tile pins and
+                                         the top's cells
+sum    2.5%                3.0%
+=====  ==================  ============  ======================================
+
+The top takes the larger share because its path is longer and the corner slot
+is the densest. Sign-off checks each share at the virus power. The project's
+per-placement script solves each of the eight tile placements from the bumps
+to the cells, M5 included, at 1.2 times the power, checks the 3% sum and draws
+its map.
+
+The drop along a tile's M5 stripe between two M6 drops falls between the two
+checks, because sign-off feeds the tile along its whole M5 pins and the top's
+check ends at those pins. A stripe that carries *j* per µm with
+resistance *r* per µm, fed at points *L* apart, drops at most *j r L*\ :sup:`2`
+/ 8 midway. With 15.6 µA/µm, 3.5 Ω/µm and *L* = 20 µm this is 2.7 mV, 0.39%,
+nearly the whole tile share. The tile's own IR check therefore feeds its M5
+stripes only at the M6 via positions of the worst placement, and the stripes'
+width is chosen with this term in view.
+
+IR analysis uses the switching activity simulated in the power virus below,
+not default toggle rates, as part 05 (Activity 与翻转率) of *EDA 功耗分析入门教程*
+(an introductory course on power analysis) describes.
+
+Power virus
+~~~~~~~~~~~
+
+The workload run first fills the queues and sustains four dispatched and four
+issued micro-ops a cycle for several thousand cycles, and prints ``FIGURE
+uops_per_cycle`` (two decimals) from that phase. Sustained issue is bounded by
+dispatch, so the virus is a burst. The run refills every entry, sets the
+throttle to six, and then issues six ALU micro-ops a cycle on all six ports for
+20 cycles while dispatch refills four. At least 80% of the entries stay valid.
+Each issue bus and each return tag gets a new tag every cycle, at the largest
+Hamming distance from its last that legal destination tags allow. The run
+prints ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``, the mean
+occupancy and the mean Hamming distance per bus. The power window is the burst,
+a peak window in the sense of part 06 (功耗分析方法学) of the same tutorial.
+
+Timing and clock budgets
+------------------------
+
+The slow corner is SS at 0.63 V and 100 °C with 5% derate, 35 ps setup and
+10 ps hold uncertainty. Hold is also closed at FF. SLVT cells are at most 32%
+of all cells, and flops and clock buffers are LVT. The two paths expected to
+bind are the fast loop and the decision in *I* + 4. Both close in the top slot,
+and none of their wires leaves it.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay from ``clk`` to any register is at most 600 ps, to match the
+execution clusters.
+
+=============================================  ============
+Segment                                        Budget at SS
+=============================================  ============
+``clk`` pin through ``clock_mux`` to the root  60 ps
+root to the eight tile ``clk`` pins            250 ps
+tile ``clk`` pin to the tile's registers       200 ps
+margin                                         90 ps
+total                                          600 ps
+=============================================  ============
+
+Skew across both levels is at most 100 ps, divided as follows.
+
+* The tile ``clk`` pins arrive within 30 ps of each other at SS and 50 ps at
+  FF. The wire to the far tiles does not scale with corner as the buffers do,
+  so the window opens at FF. The hold buffers that this adds on the near
+  tiles' paths are counted in the top's area.
+* A tile's own tree keeps its registers within 40 ps of each other.
+* The top's own registers are balanced to the mean arrival at the tiles'
+  registers and stay inside the span of those arrivals.
+
+Every pair of registers then lies within the tiles' span, 30 + 40 = 70 ps at
+SS and 50 + 40 = 90 ps at FF. The flat skew and insertion script checks these
+figures at SS and FF.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+Input budgets give the arrival after the clock, and output budgets the time
+that the core needs after the pin. Budgets count from the mean clock arrival
+at the registers.
+
+=================  =====  =======================  ============================
+Ports              Mode   Budget                   Note
+=================  =====  =======================  ============================
+``disp_*`` inputs  func   500 ps                   from rename
+``ld_*``           func   685 ps                   the load unit is distant
+``flush_*``        func   625 ps                   ``flush_valid`` also clears
+                                                   ``disp_ready``
+``iss_*`` outputs  func   440 ps                   10 fF load
+every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
+every port         shift  40% of 10 ns (4 ns)
+=================  =====  =======================  ============================
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+A tile's budgets follow from the top's path to or from each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Other end, in the top
+     - Budget in func
+   * - ``wr_*``, ``fl_*``, ``gr_*``, ``rst_n``
+     - per-tile registers
+     - input at 40% (500 ps)
+   * - ``wk_*``
+     - per-tile copy registers
+     - input at 40% (500 ps)
+   * - ``cd_*``
+     - candidate stage
+     - output within 40% (output delay 60%)
+   * - ``cr_free``
+     - dispatch's free-count registers
+     - output within 40% (output delay 60%)
+   * - ``scan_*``
+     - top pins
+     - 40%, and 40% of 10 ns in shift
+
+Every tile input leaves a top register and crosses up to about 320 µm of M6 and
+M7 from a strong driver. The ASAP7 platform of OpenROAD's flow gives M6 about
+12 Ω and 0.18 fF per µm, so that wire is about 3.8 kΩ and 56 fF, a distributed
+delay (0.38 *RC*) near 80 ps. With the register's clock-to-output and the
+driver, the far pin sees the signal roughly 250 ps after the clock at SS. This
+is an estimate, not a timing run. The other half of the 500 ps covers the
+derate, the clock difference between the top's register and the tile, and
+detours around straps.
+
+The tile keeps 60% of the period, about 715 ps after the setup uncertainty,
+for its own input logic. ``wk_`` is compared in the cycle it arrives, and the
+compare ends at the ready bits. The tile's longest input path starts at
+``fl_``, because the flush compare masks the pre-select of the same cycle,
+which picks the two oldest ready entries and loads ``cd_``. The outputs leave
+tile registers, so 40% is ample inside the tile. The top keeps 60% for the wire
+back and, for ``cd_``, the candidate stage's flush filter and age counts ahead
+of its registers. Flat timing across the hierarchy checks both sides of each
+budget together.
+
+Derived sizes and margins
+-------------------------
+
+Each size below is derived from a cell area. Until the first synthesis, the
+provisional values are used. The measured figures are entered where marked.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile starts at 52% utilization:
+
+    outline area = tile cell area / 0.52
+
+The outline is square, rounded up to the cell-row grid.
+
+==========================  ===============================================
+Figure                      Value
+==========================  ===============================================
+tile cell area              **to be set from the first synthesis**
+provisional tile cell area  3,328 µm² (22,000 cells at about 0.15 µm² each)
+provisional outline         80 × 80 µm (6,400 µm²)
+==========================  ===============================================
+
+Column 0
+~~~~~~~~
+
+The top's own cells are placed at about 45% utilization, lower than a tile's,
+because the top also takes the strong drivers of the tile nets, the clock
+delay buffers and the hold buffers of the near tiles, and because the issue
+multiplexer is wire-bound. With column 0 of width *W*\ :sub:`0`, tile
+width *w*, slot height *h* and channel *c*, the top owns its slot and the two
+strips beside T0 and T7:
+
+    top area = *h* *W*\ :sub:`0` + 2 *h* (*W*\ :sub:`0` − *w* − *c*)
+    = *h* (3 *W*\ :sub:`0` − 2 *w* − 2 *c*)
+
+Setting the top area to the top's cell area / 0.45 gives
+
+    *W*\ :sub:`0` = (top cell area / (0.45 *h*) + 2 (*w* + *c*)) / 3
+
+=========================  ====================================================
+Figure                     Value
+=========================  ====================================================
+top cell area              **to be set from the first synthesis**
+provisional top cell area  4,200 µm², from about 3,900 flops and a 24-input
+                           issue multiplexer of 600 bits (66% of a tile
+                           outline)
+provisional *W*\ :sub:`0`  (4,200 / 36 + 176) / 3 = 97.6, so 98 µm
+top area, provisional      80 × (294 − 176) = 9,440 µm², 44.5% utilized
+=========================  ====================================================
+
+The top's own cell count is expected above its estimate of 17,000, so its
+first synthesis, not the estimate, sets *W*\ :sub:`0`.
+
+Channels
+~~~~~~~~
+
+A channel holds no cells, only the drops from M6 and M7 to the pins of the
+tiles on either side and the routing halo at each tile's edge. A tile has about
+408 pins on its 80 µm pin edge, one every 0.2 µm, so its drops fit in one
+staggered row, estimated at 2 µm deep with the halo. The middle channel serves
+two facing pin edges and so needs about 4 µm. The channel is 8 µm, double that,
+to leave room for drops moved aside by straps, and 2 µm under the 10 µm limit.
+
+Bounding box
+~~~~~~~~~~~~
+
+With an edge margin *e* of 4 µm for the pins and the boundary cells:
+
+    width = 2 *e* + *W*\ :sub:`0` + 3 *c* + 3 *w* = 8 + 98 + 24 + 240 = 370 µm
+
+    height = 2 *e* + 3 *h* + 2 *c* = 8 + 240 + 16 = 264 µm
+
+The notch runs from (110, 180) µm to the upper right corner, 260 × 84 µm, or
+22% of the 97,680 µm² box. With the provisional box, seven bump columns
+(x = 25 to 325 µm) and five bump rows (y = 25 to 225 µm) cross the die.
+
+Routing across the corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net to T1 to T6 leaves the top eastward on M6, the only horizontal layer
+free over the tiles. About 6 × 408 = 2,450 nets cross the line x = 110 µm,
+where M6 offers (180 − 4) / 0.064 = 2,750 tracks below the notch before the
+straps take their share. This margin is thin. The top's first global route
+shows M6 and M7 use, and the sizes above are revised with it.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, estimate
+     - Flops, estimate
+     - Cells, first synthesis
+     - Placements
+     - Cells as placed, estimate
+   * - ``slow_tile``
+     - 22,000
+     - 3,100
+     - **to be set from the first synthesis**
+     - 8
+     - 176,000
+   * - ``akita_iq`` own logic
+     - 17,000
+     - 3,900
+     - **to be set from the first synthesis**
+     - 1
+     - 17,000
+   * - total
+     -
+     -
+     -
+     -
+     - 193,000
+
+The first synthesis decides. The figures here are corrected to it, and the
+design is neither cut nor padded to meet them.
+
+Verification
+------------
+
+A Python reference model in ``model/`` states the rules: steering, issue
+order within the port limits, wakeup latencies, flush and reset. The
+self-checking SystemVerilog testbench in ``tb/`` is written from this
+specification and the interface specification by someone other than the RTL's
+author. It keeps its own scoreboard of ready registers and checks that every
+dispatched micro-op issues exactly once unless flushed, never before its
+sources are ready, within its class, enables and throttle, oldest first where
+the rules say so, and within the latency bounds. It has at most twelve runs,
+under 40 s together, and one of them is the workload. The runs and what each
+covers are listed in doc/verification.rst.
+
+The project's own scripts cover what sign-off does not measure: a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, flat timing, skew and insertion across
+the hierarchy at SS and FF, the per-placement IR script, and a check in CI
+that holds the placed design to the floorplan and scan targets.
+
+RTL freeze
+----------
+
+RTL freeze is not yet declared. At freeze, ``ENTRIES``, the tile outline and
+the width of column 0 are entered here from the first synthesis, the outline
+joins the locked limits, and coverage joins the checks of every landing.
+
+Integration
+-----------
+
+The rules that the core must keep are given in the interface specification.
+In short:
+
+* Rename holds a waiting group unchanged and keeps ages and destination tags
+  as the Dispatch link section states.
+* Around a flush, rename withdraws a waiting group and offers corrected
+  micro-ops only after it has seen ``disp_ready`` low, and the return ports
+  stop carrying flushed tags, as the Flush section states.
+* Across a reset of the scheduler, the core cancels or drains its outstanding
+  loads and divides (Reset section).
+* ``test_mode`` changes only with both clocks stopped, followed by a reset, and
+  each scan chain's inversion is as the Test modes section states.
+
+The notch is kept free on every layer for the register file. The block takes
+its supply only from the bumps over the L, its pins lie on the sides given
+under Floorplan, and its clock insertion fits the budget under Timing and
+clock budgets. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC)
+are built by make.

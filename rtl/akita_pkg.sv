@@ -1,0 +1,44 @@
+// Akita-IQ parameters
+
+package akita_pkg;
+
+  localparam int TAG_W = 8;
+  localparam int AGE_W = 9;
+  localparam int PAYLOAD_W = 64;
+  localparam int CLASS_W = 2;
+  localparam int DISPATCH_W = 4;
+  localparam int ISSUE_W = 6;
+  localparam int RETURN_W = 2;
+  localparam int WAKE_W = ISSUE_W + RETURN_W;
+  localparam int TILES = 8;
+  localparam int FAST_ENTRIES = 8;
+  localparam int REGS = 1 << TAG_W;
+
+  // port classes
+  localparam logic [CLASS_W-1:0] CLASS_ALU = 2'd0;
+  localparam logic [CLASS_W-1:0] CLASS_BRANCH = 2'd1;
+  localparam logic [CLASS_W-1:0] CLASS_MULDIV = 2'd2;
+  localparam logic [CLASS_W-1:0] CLASS_MEM = 2'd3;
+
+  // configuration registers
+  localparam logic [1:0] CFG_THROTTLE = 2'd0;
+  localparam logic [1:0] CFG_PORT_ENABLE = 2'd1;
+  localparam logic [1:0] CFG_THRESHOLD = 2'd2;
+  localparam logic [2:0] THROTTLE_RESET = 3'd6;
+  localparam logic [5:0] PORT_ENABLE_RESET = 6'b111111;
+  localparam logic [3:0] THRESHOLD_RESET = 4'd8;
+
+  // Ages compare modulo the wrap bit, which is exact while the window holds
+  // fewer than 256 micro-ops.
+  function automatic logic age_older(input logic [AGE_W-1:0] a, input logic [AGE_W-1:0] b);
+    logic same_wrap;
+    same_wrap = a[AGE_W-1] == b[AGE_W-1];
+    age_older = same_wrap ? (a[AGE_W-2:0] < b[AGE_W-2:0]) : (a[AGE_W-2:0] > b[AGE_W-2:0]);
+  endfunction
+
+  // at or younger than a flush age
+  function automatic logic age_flushed(input logic [AGE_W-1:0] age, input logic [AGE_W-1:0] flush_age);
+    age_flushed = !age_older(age, flush_age);
+  endfunction
+
+endpackage
