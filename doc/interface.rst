@@ -506,8 +506,9 @@ its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
      - out
      - free entries
 
-All tile inputs except the wakeup buses come from top registers, and the
-tile registers every output.
+All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` come from top
+registers, and the tile registers every output. The wakeup buses are copies
+of the top's wakeup values, registered one cycle later for each tile.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
   never writes a full tile. A write's ready bits cover every wakeup value up
@@ -520,9 +521,9 @@ tile registers every output.
   cycle *P* does not remove. It marks them offered and registers them on
   ``cd_*``, the older in slot 0.
 * ``gr_valid`` and ``gr_accept`` in *P* + 3 answer the offer of *P*. An
-  accepted entry is freed at the end of *P* + 3. An offered entry that is not
-  accepted becomes eligible again, and an offer that finds its entry flushed
-  is dropped.
+  accepted entry is freed at the end of *P* + 3. ``gr_accept`` counts only
+  while ``gr_valid`` is 1. An offered entry that is not accepted becomes
+  eligible again, and an offer that finds its entry flushed is dropped.
 * A flush in cycle *F* on ``fl_*`` removes every entry at or younger than the
   age at the end of *F*.
 * ``cr_free`` in cycle *t* + 1 counts the free entries at the end of *t*.
