@@ -135,9 +135,9 @@ Slot *s* (0 to 3) of a vector field occupies bits ``[W*s +: W]``, and port *p*
      - out
      - payload
 
-Every functional input is registered at the top before use, with two
-exceptions that load a register directly: ``rst_n`` and ``flush_valid`` also
-clear the ``disp_ready`` register. Every output leaves a register. The fields
+Every functional input is registered at the top before use. ``rst_n`` also
+clears the ``disp_ready`` register directly and stops the return-tag and flush
+inputs from being taken, and ``flush_valid`` also clears ``disp_ready``. Every output leaves a register. The fields
 of an issue port are undefined while its ``iss_valid`` bit is low.
 
 Port classes
@@ -221,7 +221,8 @@ micro-op, never issues and is not removed by a flush. Only
      -
      -
 
-A write with a value outside its legal range is ignored. Among the legal
+Bits of ``payload[15:8]`` beyond those named are ignored. A write with a
+value outside its legal range is ignored. Among the legal
 writes of one group to one register, the highest slot wins. The steering
 threshold applies from the next group. Port enables and the throttle apply to
 every queued micro-op on the issue ports from cycle *A* + 3 on, where *A* is
