@@ -512,7 +512,8 @@ registers, and the tile registers every output. The wakeup buses are copies
 of the top's wakeup values, registered one cycle later for each tile.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
-  never writes a full tile. A write's ready bits cover every wakeup value up
+  never writes a full tile, and each write is younger than every valid entry
+  of the tile. A write's ready bits cover every wakeup value up
   to the top's cycle *w* − 1, so the tile does not compare the write with the
   wakeup buses in *w*.
 * In each cycle every valid entry compares both sources with the eight
@@ -520,12 +521,13 @@ of the top's wakeup values, registered one cycle later for each tile.
 * In cycle *P* the pre-select picks the two oldest valid entries whose
   sources are ready, that are not already offered and that the flush of
   cycle *P* does not remove. It marks them offered and registers them on
-  ``cd_*``, the older in slot 0.
+  ``cd_*``, the older in slot 0. The fields of a candidate slot are undefined
+  while its ``cd_valid`` bit is low.
 * ``gr_valid`` and ``gr_accept`` in *P* + 3 answer the offer of *P*. An
   accepted entry is freed at the end of *P* + 3. ``gr_accept`` counts only
   while ``gr_valid`` is 1. An offered entry that is not accepted becomes
   eligible again, and an offer that finds its entry flushed is dropped.
-* A flush in cycle *F* on ``fl_*`` removes every entry at or younger than the
-  age at the end of *F*.
+* A flush in cycle *F* on ``fl_*`` removes, at the end of *F*, every entry at
+  or younger than ``fl_age``.
 * ``cr_free`` in cycle *t* + 1 counts the free entries at the end of *t*.
 * A reset (``rst_n`` low in *t*) clears the tile at the end of *t* + 1.

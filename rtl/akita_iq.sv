@@ -1,0 +1,358 @@
+// Akita-IQ issue scheduler top
+
+module akita_iq
+  import akita_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              scan_clk,
+  input  logic                              rst_n,
+  input  logic                              test_mode,
+  input  logic                              scan_en,
+  // Leave scan_in[3:0] unread because the top's chains are stitched in layout
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [35:0]                       scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [35:0]                       scan_out,
+  input  logic [DISPATCH_W-1:0]             disp_valid,
+  output logic                              disp_ready,
+  input  logic [DISPATCH_W-1:0]             disp_cfg,
+  input  logic [DISPATCH_W-1:0]             disp_src1_valid,
+  input  logic [DISPATCH_W-1:0]             disp_src2_valid,
+  input  logic [DISPATCH_W*TAG_W-1:0]       disp_src1_tag,
+  input  logic [DISPATCH_W*TAG_W-1:0]       disp_src2_tag,
+  input  logic [DISPATCH_W-1:0]             disp_src1_long,
+  input  logic [DISPATCH_W-1:0]             disp_src2_long,
+  input  logic [DISPATCH_W-1:0]             disp_dst_valid,
+  input  logic [DISPATCH_W*TAG_W-1:0]       disp_dst_tag,
+  input  logic [DISPATCH_W*CLASS_W-1:0]     disp_class,
+  input  logic [DISPATCH_W*AGE_W-1:0]       disp_age,
+  input  logic [DISPATCH_W*PAYLOAD_W-1:0]   disp_payload,
+  input  logic [RETURN_W-1:0]               ld_valid,
+  input  logic [RETURN_W*TAG_W-1:0]         ld_tag,
+  input  logic                              flush_valid,
+  input  logic [AGE_W-1:0]                  flush_age,
+  output logic [ISSUE_W-1:0]                iss_valid,
+  output logic [ISSUE_W*TAG_W-1:0]          iss_src1_tag,
+  output logic [ISSUE_W*TAG_W-1:0]          iss_src2_tag,
+  output logic [ISSUE_W-1:0]                iss_dst_valid,
+  output logic [ISSUE_W*TAG_W-1:0]          iss_dst_tag,
+  output logic [ISSUE_W*CLASS_W-1:0]        iss_class,
+  output logic [ISSUE_W*AGE_W-1:0]          iss_age,
+  output logic [ISSUE_W*PAYLOAD_W-1:0]      iss_payload
+);
+
+  // clock and reset
+  logic                                 clk_root;
+  logic                                 rst;
+  logic                                 settle;
+  logic                                 inputs_live;
+  logic [TILES-1:0]                     tile_rst_n;
+
+  // flush
+  logic                                 flush_filter;
+  logic [AGE_W-1:0]                     flush_filter_age;
+  logic                                 flush_hold_next;
+  logic [TILES-1:0]                     fl_valid;
+  logic [TILES*AGE_W-1:0]               fl_age;
+
+  // configuration
+  logic [DISPATCH_W-1:0]                cfg_write;
+  logic [DISPATCH_W*16-1:0]             cfg_data;
+  logic [2:0]                           throttle;
+  logic [ISSUE_W-1:0]                   port_enable;
+  logic [3:0]                           steer_threshold;
+
+  // ready table and wakeup
+  logic [DISPATCH_W-1:0]                clear_valid;
+  logic [DISPATCH_W*TAG_W-1:0]          clear_tag;
+  logic [2*DISPATCH_W*TAG_W-1:0]        read_tag;
+  logic [2*DISPATCH_W-1:0]              read_ready;
+  logic [WAKE_W-1:0]                    wake_valid;
+  logic [WAKE_W*TAG_W-1:0]              wake_tag;
+
+  // fast queue
+  logic [DISPATCH_W-1:0]                fq_write;
+  logic [DISPATCH_W-1:0]                fq_wr_src1_valid;
+  logic [DISPATCH_W*TAG_W-1:0]          fq_wr_src1_tag;
+  logic [DISPATCH_W-1:0]                fq_wr_src1_ready;
+  logic [DISPATCH_W-1:0]                fq_wr_src2_valid;
+  logic [DISPATCH_W*TAG_W-1:0]          fq_wr_src2_tag;
+  logic [DISPATCH_W-1:0]                fq_wr_src2_ready;
+  logic [DISPATCH_W-1:0]                fq_wr_dst_valid;
+  logic [DISPATCH_W*TAG_W-1:0]          fq_wr_dst_tag;
+  logic [DISPATCH_W*CLASS_W-1:0]        fq_wr_class;
+  logic [DISPATCH_W*AGE_W-1:0]          fq_wr_age;
+  logic [DISPATCH_W*PAYLOAD_W-1:0]      fq_wr_payload;
+  logic [3:0]                           fq_count;
+  logic [FAST_ENTRIES-1:0]              fq_issue;
+  logic [FAST_ENTRIES-1:0]              fq_request;
+  logic [FAST_ENTRIES*FAST_ENTRIES-1:0] fq_older;
+  logic [FAST_ENTRIES*TAG_W-1:0]        fq_src1_tag;
+  logic [FAST_ENTRIES*TAG_W-1:0]        fq_src2_tag;
+  logic [FAST_ENTRIES-1:0]              fq_dst_valid;
+  logic [FAST_ENTRIES*TAG_W-1:0]        fq_dst_tag;
+  logic [FAST_ENTRIES*CLASS_W-1:0]      fq_class;
+  logic [FAST_ENTRIES*AGE_W-1:0]        fq_age;
+  logic [FAST_ENTRIES*PAYLOAD_W-1:0]    fq_payload;
+
+  // tile writes
+  logic [TILES-1:0]                     wr_valid;
+  logic [TILES-1:0]                     wr_src1_valid;
+  logic [TILES*TAG_W-1:0]               wr_src1_tag;
+  logic [TILES-1:0]                     wr_src1_ready;
+  logic [TILES-1:0]                     wr_src2_valid;
+  logic [TILES*TAG_W-1:0]               wr_src2_tag;
+  logic [TILES-1:0]                     wr_src2_ready;
+  logic [TILES-1:0]                     wr_dst_valid;
+  logic [TILES*TAG_W-1:0]               wr_dst_tag;
+  logic [TILES*CLASS_W-1:0]             wr_class;
+  logic [TILES*AGE_W-1:0]               wr_age;
+  logic [TILES*PAYLOAD_W-1:0]           wr_payload;
+  logic [TILES*5-1:0]                   cr_free;
+
+  // tile wakeup, grants and candidates
+  logic [TILES*WAKE_W-1:0]              wk_valid;
+  logic [TILES*WAKE_W*TAG_W-1:0]        wk_tag;
+  logic [TILES-1:0]                     gr_valid;
+  logic [2*TILES-1:0]                   gr_accept;
+  logic [2*TILES-1:0]                   cd_valid;
+  logic [2*TILES*TAG_W-1:0]             cd_src1_tag;
+  logic [2*TILES*TAG_W-1:0]             cd_src2_tag;
+  logic [2*TILES-1:0]                   cd_dst_valid;
+  logic [2*TILES*TAG_W-1:0]             cd_dst_tag;
+  logic [2*TILES*CLASS_W-1:0]           cd_class;
+  logic [2*TILES*AGE_W-1:0]             cd_age;
+  logic [2*TILES*PAYLOAD_W-1:0]         cd_payload;
+
+  // Clock root
+  clock_mux u_clock_mux (
+    .clk       (clk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (clk_root)
+  );
+
+  // Reset and flush
+  flush_control u_flush_control (
+    .clk              (clk_root),
+    .rst_n            (rst_n),
+    .flush_valid      (flush_valid),
+    .flush_age        (flush_age),
+    .rst              (rst),
+    .settle           (settle),
+    .inputs_live      (inputs_live),
+    .tile_rst_n       (tile_rst_n),
+    .flush_filter     (flush_filter),
+    .flush_filter_age (flush_filter_age),
+    .flush_hold_next  (flush_hold_next),
+    .fl_valid         (fl_valid),
+    .fl_age           (fl_age)
+  );
+
+  // Configuration
+  config_regs u_config_regs (
+    .clk             (clk_root),
+    .rst             (rst),
+    .cfg_write       (cfg_write),
+    .cfg_data        (cfg_data),
+    .throttle        (throttle),
+    .port_enable     (port_enable),
+    .steer_threshold (steer_threshold)
+  );
+
+  // Ready table
+  ready_table u_ready_table (
+    .clk         (clk_root),
+    .rst         (rst),
+    .clear_valid (clear_valid),
+    .clear_tag   (clear_tag),
+    .wake_valid  (wake_valid),
+    .wake_tag    (wake_tag),
+    .read_tag    (read_tag),
+    .read_ready  (read_ready)
+  );
+
+  // Dispatch
+  dispatch u_dispatch (
+    .clk              (clk_root),
+    .rst              (rst),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .disp_valid       (disp_valid),
+    .disp_cfg         (disp_cfg),
+    .disp_src1_valid  (disp_src1_valid),
+    .disp_src1_tag    (disp_src1_tag),
+    .disp_src1_long   (disp_src1_long),
+    .disp_src2_valid  (disp_src2_valid),
+    .disp_src2_tag    (disp_src2_tag),
+    .disp_src2_long   (disp_src2_long),
+    .disp_dst_valid   (disp_dst_valid),
+    .disp_dst_tag     (disp_dst_tag),
+    .disp_class       (disp_class),
+    .disp_age         (disp_age),
+    .disp_payload     (disp_payload),
+    .wake_valid       (wake_valid),
+    .wake_tag         (wake_tag),
+    .read_ready       (read_ready),
+    .steer_threshold  (steer_threshold),
+    .fq_count         (fq_count),
+    .flush_filter     (flush_filter),
+    .flush_filter_age (flush_filter_age),
+    .flush_hold_next  (flush_hold_next),
+    .settle           (settle),
+    .cr_free          (cr_free),
+    .disp_ready       (disp_ready),
+    .read_tag         (read_tag),
+    .clear_valid      (clear_valid),
+    .clear_tag        (clear_tag),
+    .cfg_write        (cfg_write),
+    .cfg_data         (cfg_data),
+    .fq_write         (fq_write),
+    .fq_wr_src1_valid (fq_wr_src1_valid),
+    .fq_wr_src1_tag   (fq_wr_src1_tag),
+    .fq_wr_src1_ready (fq_wr_src1_ready),
+    .fq_wr_src2_valid (fq_wr_src2_valid),
+    .fq_wr_src2_tag   (fq_wr_src2_tag),
+    .fq_wr_src2_ready (fq_wr_src2_ready),
+    .fq_wr_dst_valid  (fq_wr_dst_valid),
+    .fq_wr_dst_tag    (fq_wr_dst_tag),
+    .fq_wr_class      (fq_wr_class),
+    .fq_wr_age        (fq_wr_age),
+    .fq_wr_payload    (fq_wr_payload),
+    .wr_valid         (wr_valid),
+    .wr_src1_valid    (wr_src1_valid),
+    .wr_src1_tag      (wr_src1_tag),
+    .wr_src1_ready    (wr_src1_ready),
+    .wr_src2_valid    (wr_src2_valid),
+    .wr_src2_tag      (wr_src2_tag),
+    .wr_src2_ready    (wr_src2_ready),
+    .wr_dst_valid     (wr_dst_valid),
+    .wr_dst_tag       (wr_dst_tag),
+    .wr_class         (wr_class),
+    .wr_age           (wr_age),
+    .wr_payload       (wr_payload)
+  );
+
+  // Fast queue
+  fast_queue u_fast_queue (
+    .clk              (clk_root),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .flush_filter     (flush_filter),
+    .flush_filter_age (flush_filter_age),
+    .wake_valid       (wake_valid),
+    .wake_tag         (wake_tag),
+    .fq_write         (fq_write),
+    .fq_wr_src1_valid (fq_wr_src1_valid),
+    .fq_wr_src1_tag   (fq_wr_src1_tag),
+    .fq_wr_src1_ready (fq_wr_src1_ready),
+    .fq_wr_src2_valid (fq_wr_src2_valid),
+    .fq_wr_src2_tag   (fq_wr_src2_tag),
+    .fq_wr_src2_ready (fq_wr_src2_ready),
+    .fq_wr_dst_valid  (fq_wr_dst_valid),
+    .fq_wr_dst_tag    (fq_wr_dst_tag),
+    .fq_wr_class      (fq_wr_class),
+    .fq_wr_age        (fq_wr_age),
+    .fq_wr_payload    (fq_wr_payload),
+    .fq_issue         (fq_issue),
+    .fq_count         (fq_count),
+    .fq_request       (fq_request),
+    .fq_older         (fq_older),
+    .fq_src1_tag      (fq_src1_tag),
+    .fq_src2_tag      (fq_src2_tag),
+    .fq_dst_valid     (fq_dst_valid),
+    .fq_dst_tag       (fq_dst_tag),
+    .fq_class         (fq_class),
+    .fq_age           (fq_age),
+    .fq_payload       (fq_payload)
+  );
+
+  // Global select and issue
+  global_select u_global_select (
+    .clk              (clk_root),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .settle           (settle),
+    .inputs_live      (inputs_live),
+    .ld_valid         (ld_valid),
+    .ld_tag           (ld_tag),
+    .throttle         (throttle),
+    .port_enable      (port_enable),
+    .flush_filter     (flush_filter),
+    .flush_filter_age (flush_filter_age),
+    .fq_request       (fq_request),
+    .fq_older         (fq_older),
+    .fq_src1_tag      (fq_src1_tag),
+    .fq_src2_tag      (fq_src2_tag),
+    .fq_dst_valid     (fq_dst_valid),
+    .fq_dst_tag       (fq_dst_tag),
+    .fq_class         (fq_class),
+    .fq_age           (fq_age),
+    .fq_payload       (fq_payload),
+    .cd_valid         (cd_valid),
+    .cd_src1_tag      (cd_src1_tag),
+    .cd_src2_tag      (cd_src2_tag),
+    .cd_dst_valid     (cd_dst_valid),
+    .cd_dst_tag       (cd_dst_tag),
+    .cd_class         (cd_class),
+    .cd_age           (cd_age),
+    .cd_payload       (cd_payload),
+    .fq_issue         (fq_issue),
+    .iss_valid        (iss_valid),
+    .iss_src1_tag     (iss_src1_tag),
+    .iss_src2_tag     (iss_src2_tag),
+    .iss_dst_valid    (iss_dst_valid),
+    .iss_dst_tag      (iss_dst_tag),
+    .iss_class        (iss_class),
+    .iss_age          (iss_age),
+    .iss_payload      (iss_payload),
+    .wake_valid       (wake_valid),
+    .wake_tag         (wake_tag),
+    .wk_valid         (wk_valid),
+    .wk_tag           (wk_tag),
+    .gr_valid         (gr_valid),
+    .gr_accept        (gr_accept)
+  );
+
+  // Top scan chains are stitched in layout
+  assign scan_out[3:0] = 4'd0;
+
+  // Slow tiles
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
+    slow_tile u_slow_tile (
+      .clk           (clk_root),
+      .rst_n         (tile_rst_n[tile]),
+      .scan_en       (scan_en),
+      .scan_in       (scan_in[4*tile+4 +: 4]),
+      .scan_out      (scan_out[4*tile+4 +: 4]),
+      .wr_valid      (wr_valid[tile]),
+      .wr_src1_valid (wr_src1_valid[tile]),
+      .wr_src1_tag   (wr_src1_tag[TAG_W*tile +: TAG_W]),
+      .wr_src1_ready (wr_src1_ready[tile]),
+      .wr_src2_valid (wr_src2_valid[tile]),
+      .wr_src2_tag   (wr_src2_tag[TAG_W*tile +: TAG_W]),
+      .wr_src2_ready (wr_src2_ready[tile]),
+      .wr_dst_valid  (wr_dst_valid[tile]),
+      .wr_dst_tag    (wr_dst_tag[TAG_W*tile +: TAG_W]),
+      .wr_class      (wr_class[CLASS_W*tile +: CLASS_W]),
+      .wr_age        (wr_age[AGE_W*tile +: AGE_W]),
+      .wr_payload    (wr_payload[PAYLOAD_W*tile +: PAYLOAD_W]),
+      .wk_valid      (wk_valid[WAKE_W*tile +: WAKE_W]),
+      .wk_tag        (wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
+      .fl_valid      (fl_valid[tile]),
+      .fl_age        (fl_age[AGE_W*tile +: AGE_W]),
+      .gr_valid      (gr_valid[tile]),
+      .gr_accept     (gr_accept[2*tile +: 2]),
+      .cd_valid      (cd_valid[2*tile +: 2]),
+      .cd_src1_tag   (cd_src1_tag[2*TAG_W*tile +: 2*TAG_W]),
+      .cd_src2_tag   (cd_src2_tag[2*TAG_W*tile +: 2*TAG_W]),
+      .cd_dst_valid  (cd_dst_valid[2*tile +: 2]),
+      .cd_dst_tag    (cd_dst_tag[2*TAG_W*tile +: 2*TAG_W]),
+      .cd_class      (cd_class[2*CLASS_W*tile +: 2*CLASS_W]),
+      .cd_age        (cd_age[2*AGE_W*tile +: 2*AGE_W]),
+      .cd_payload    (cd_payload[2*PAYLOAD_W*tile +: 2*PAYLOAD_W]),
+      .cr_free       (cr_free[5*tile +: 5])
+    );
+  end
+
+endmodule

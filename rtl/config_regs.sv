@@ -1,0 +1,92 @@
+// Configuration registers
+
+module config_regs
+  import akita_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic [DISPATCH_W-1:0]    cfg_write,
+  // Bits 7:2 and 15:14 of each packet carry nothing
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DISPATCH_W*16-1:0] cfg_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [2:0]               throttle,
+  output logic [ISSUE_W-1:0]       port_enable,
+  output logic [3:0]               steer_threshold
+);
+
+  logic       throttle_write;
+  logic [2:0] throttle_value;
+  logic       enable_write;
+  logic [5:0] enable_value;
+  logic       threshold_write;
+  logic [3:0] threshold_value;
+  logic       threshold_pending;
+  logic [3:0] threshold_pending_value;
+
+  // Decode packets
+  // Later slots overwrite earlier ones, so the highest legal slot wins.
+  always_comb begin
+    throttle_write = 1'b0;
+    throttle_value = throttle;
+    enable_write = 1'b0;
+    enable_value = port_enable;
+    threshold_write = 1'b0;
+    threshold_value = steer_threshold;
+    for (int slot = 0; slot < DISPATCH_W; slot++) begin
+      logic [1:0] register_select;
+      logic [5:0] value;
+      register_select = cfg_data[16*slot +: 2];
+      value = cfg_data[16*slot+8 +: 6];
+      if (cfg_write[slot] && register_select == CFG_THROTTLE && value[2:0] != 3'd0 && value[2:0] != 3'd7) begin
+        throttle_write = 1'b1;
+        throttle_value = value[2:0];
+      end
+      if (cfg_write[slot] && register_select == CFG_PORT_ENABLE && value[2] && (value[0] || value[1]) && (value[4] || value[5])) begin
+        enable_write = 1'b1;
+        enable_value = value[5:0];
+      end
+      if (cfg_write[slot] && register_select == CFG_THRESHOLD && value[3:0] <= 4'd8) begin
+        threshold_write = 1'b1;
+        threshold_value = value[3:0];
+      end
+    end
+  end
+
+  // Load throttle and enables at end of D1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      throttle <= THROTTLE_RESET;
+      port_enable <= PORT_ENABLE_RESET;
+    end else begin
+      if (throttle_write) begin
+        throttle <= throttle_value;
+      end
+      if (enable_write) begin
+        port_enable <= enable_value;
+      end
+    end
+  end
+
+  // Delay threshold one stage
+  // The threshold loads at the end of D2 so that the packet's own group,
+  // steered in D2, still sees the old value.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      threshold_pending <= 1'b0;
+      steer_threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold_pending <= threshold_write;
+      if (threshold_pending) begin
+        steer_threshold <= threshold_pending_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (threshold_write) begin
+      threshold_pending_value <= threshold_value;
+    end
+  end
+
+endmodule

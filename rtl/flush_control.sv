@@ -1,0 +1,96 @@
+// Reset and flush control
+
+module flush_control
+  import akita_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     flush_valid,
+  input  logic [AGE_W-1:0]         flush_age,
+  output logic                     rst,
+  output logic                     settle,
+  output logic                     inputs_live,
+  output logic [TILES-1:0]         tile_rst_n,
+  output logic                     flush_filter,
+  output logic [AGE_W-1:0]         flush_filter_age,
+  output logic                     flush_hold_next,
+  output logic [TILES-1:0]         fl_valid,
+  output logic [TILES*AGE_W-1:0]   fl_age
+);
+
+  logic [1:0] settle_left;
+  logic [1:0] window_left;
+  logic       flush_take;
+  logic       flush_new;
+  logic       keep_age;
+
+  // Reset registers
+  always_ff @(posedge clk) begin
+    rst <= !rst_n;
+    tile_rst_n <= {TILES{rst_n}};
+  end
+
+  // Settle window
+  // Settle stays high for three cycles after rst so that the tiles, which
+  // register their reset again, are cleared before inputs are taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 1'b1;
+      settle_left <= 2'd3;
+    end else begin
+      settle <= settle_left != 2'd0;
+      if (settle_left != 2'd0) begin
+        settle_left <= settle_left - 2'd1;
+      end
+    end
+  end
+
+  assign inputs_live = rst_n & ~settle;
+
+  // Take the flush pins
+  assign flush_take = flush_valid & inputs_live;
+
+  // Keep the older age on overlap
+  assign keep_age = flush_filter & age_older(flush_filter_age, flush_age);
+
+  // Flush window of three cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_filter <= 1'b0;
+      window_left <= 2'd0;
+      flush_new <= 1'b0;
+    end else begin
+      flush_new <= flush_take;
+      if (flush_take) begin
+        flush_filter <= 1'b1;
+        window_left <= 2'd2;
+      end else begin
+        flush_filter <= window_left != 2'd0;
+        if (window_left != 2'd0) begin
+          window_left <= window_left - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_take && !keep_age) begin
+      flush_filter_age <= flush_age;
+    end
+  end
+
+  // Hold dispatch during the window
+  assign flush_hold_next = flush_take | (flush_filter & (window_left != 2'd0));
+
+  // Tile flush copies
+  always_ff @(posedge clk) begin
+    fl_valid <= {TILES{flush_new & ~rst}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_new) begin
+      fl_age <= {TILES{flush_filter_age}};
+    end
+  end
+
+endmodule
