@@ -1,0 +1,114 @@
+# Akita-IQ build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS := 4
+include flow/common/kit.mk
+include tools/tools.mk
+
+TILE := slow_tile
+TOP := akita_iq
+TILE_BUILD := build/$(TILE)
+TOP_BUILD := build/$(TOP)
+PYTHON ?= python3
+
+TILE_RTL := $(shell $(PYTHON) flow/common/rtl_files.py $(TILE))
+TOP_RTL := $(shell $(PYTHON) flow/common/rtl_files.py $(TOP) --stop $(TILE))
+TILE_FUNC_SDC := constraints/func/$(TILE).sdc
+TILE_SHIFT_SDC := constraints/shift/$(TILE).sdc
+TOP_FUNC_SDC := constraints/func/$(TOP).sdc
+TOP_SHIFT_SDC := constraints/shift/$(TOP).sdc
+COMMON_SDC := constraints/common/port_driver.sdc
+
+# Content stamps
+# A stage reruns when the contents of its inputs change. Each stamp holds a
+# hash of those contents and is rewritten only when the hash differs, so that
+# make's dates follow contents and never the time a file was rebuilt.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Tile synthesis
+$(TILE_BUILD)/synth.inputs: $(TILE_RTL) $(TILE_FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
+	@echo "synthesis: $(TILE)"
+	@$(call synthesize,$(TILE),$(TILE_BUILD),$(TILE_FUNC_SDC),$(TILE_RTL),)
+	@$(PYTHON) flow/common/cell_counts.py $@ $(TILE) | tee $(TILE_BUILD)/synth_counts.txt
+
+# Tile floorplan
+TILE_LAYOUT_COMMON := flow/common/read_design.tcl flow/common/scan.tcl flow/tile/settings.tcl
+$(TILE_BUILD)/floorplan.inputs: $(TILE_BUILD)/synth.v flow/tile/floorplan.tcl $(TILE_LAYOUT_COMMON) $(TILE_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.inputs
+	@echo "floorplan: $(TILE)"
+	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/floorplan.tcl,$(TILE_BUILD)/floorplan.log)
+
+# Tile placement
+$(TILE_BUILD)/place.inputs: $(TILE_BUILD)/floorplan.odb flow/tile/place.tcl $(TILE_LAYOUT_COMMON) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.inputs
+	@echo "placement: $(TILE)"
+	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/place.tcl,$(TILE_BUILD)/place.log)
+
+# Placed timing by mode
+$(TILE_BUILD)/timing.inputs: $(TILE_BUILD)/place.odb flow/common/report_timing.tcl $(TILE_LAYOUT_COMMON) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(COMMON_SDC) FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/timing_func.txt $(TILE_BUILD)/timing_shift.txt &: $(TILE_BUILD)/timing.inputs
+	@for mode in func shift; do \
+	  echo "placed timing: $(TILE) $$mode"; \
+	  BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) MODE=$$mode SDC=constraints/$$mode/$(TILE).sdc \
+	    $(call layout_step,flow/common/report_timing.tcl,$(TILE_BUILD)/timing_$$mode.log) || exit 1; \
+	  grep -E "^(wns|tns|hold)" $(TILE_BUILD)/timing_$$mode.txt; \
+	done
+
+# Top synthesis, with the tile as a black box
+$(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	@echo "synthesis: $(TOP)"
+	@$(call synthesize,$(TOP),$(TOP_BUILD),$(TOP_FUNC_SDC),$(TOP_RTL),$(TILE))
+	@$(PYTHON) flow/common/cell_counts.py $@ $(TOP) | tee $(TOP_BUILD)/synth_counts.txt
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+OPENROAD ?= openroad
+$(TILE_BUILD)/place.png: $(TILE_BUILD)/place.odb flow/common/picture.tcl
+	@echo "picture: $(TILE)"
+	@DEF=$(TILE_BUILD)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TILE_BUILD)/picture.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/picture.log; false; }
+
+# Stages
+.PHONY: synth-tile floorplan-tile place-tile timing-tile picture-tile check-tile-floorplan check-floorplan-cases synth-top ci-tile
+synth-tile: $(TILE_BUILD)/synth.v
+floorplan-tile: $(TILE_BUILD)/floorplan.odb
+place-tile: $(TILE_BUILD)/place.odb $(TILE_BUILD)/timing_func.txt $(TILE_BUILD)/timing_shift.txt
+timing-tile: $(TILE_BUILD)/timing_func.txt $(TILE_BUILD)/timing_shift.txt
+picture-tile: $(TILE_BUILD)/place.png
+synth-top: $(TOP_BUILD)/synth.v
+
+# Floorplan and scan check of the placed tile
+check-tile-floorplan: $(TILE_BUILD)/place.odb
+	$(PYTHON) flow/check_floorplan.py $(TILE_BUILD)/place.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+# Show the check passing on a good case and failing on a pin moved north
+check-floorplan-cases:
+	$(PYTHON) flow/check_floorplan.py tests/cases/floorplan_good.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+	@echo "expecting a failure: a signal pin on the north edge"
+	! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_pin_north.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+ci-tile: synth-tile place-tile check-tile-floorplan check-floorplan-cases
+
+-include flow/top.mk

@@ -1,0 +1,77 @@
+# Slow tile, functional mode
+
+# Clock
+set period 1250
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Hold scan shift off, as the top does in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port loads
+set_load 5 [all_outputs]
+
+# Leave the driver out where timing views are written, because there it
+# would be counted into every arc of the view
+if {![info exists ::timing_view] || !$::timing_view} {
+  source constraints/common/port_driver.sdc
+}
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every input leaves a top register and crosses up to 320 um of buffered wire,
+# which takes about half of this budget
+set input_budget [expr {0.4 * $period}]
+
+# Tile registers drive every output, and the top keeps the rest of the cycle
+# for the wire back and its candidate stage
+set output_budget [expr {0.6 * $period}]
+
+# Write
+set write_inputs [get_ports wr_*]
+set_input_delay {*}$outside -max $input_budget $write_inputs
+set_input_delay {*}$outside -min 0 $write_inputs
+
+# Wakeup, compared in the cycle it arrives
+set wakeup_inputs [get_ports wk_*]
+set_input_delay {*}$outside -max $input_budget $wakeup_inputs
+set_input_delay {*}$outside -min 0 $wakeup_inputs
+
+# Flush
+set flush_inputs [get_ports fl_*]
+set_input_delay {*}$outside -max $input_budget $flush_inputs
+set_input_delay {*}$outside -min 0 $flush_inputs
+
+# Grant
+set grant_inputs [get_ports gr_*]
+set_input_delay {*}$outside -max $input_budget $grant_inputs
+set_input_delay {*}$outside -min 0 $grant_inputs
+
+# Reset and scan
+set test_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max $input_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+
+# Candidates
+set candidate_outputs [get_ports cd_*]
+set_output_delay {*}$outside -max $output_budget $candidate_outputs
+set_output_delay {*}$outside -min 0 $candidate_outputs
+
+# Free count
+set free_outputs [get_ports cr_free*]
+set_output_delay {*}$outside -max $output_budget $free_outputs
+set_output_delay {*}$outside -min 0 $free_outputs
+
+# Scan outputs go to top pins, with the top's share of a pin budget
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max $input_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,139 @@
+# Slow tile floorplan
+
+source flow/common/read_design.tcl
+source flow/common/scan.tcl
+source flow/tile/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set design $::env(DESIGN)
+
+read_kit
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints $::env(SDC)
+
+# Cell area, counting each flop as the scan flop that replaces it and a
+# buffer at every port but the clock
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+proc master_area {master} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set port_count [expr {[llength [$block getBTerms]] - 1}]
+set cell_area [expr {$cell_area + $port_count * [master_area [$db findMaster $port_buffer]]}]
+
+# Square core at the target utilization, on the row and site grid
+foreach lib [$db getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} break
+}
+set site_width [expr {double([$site_object getWidth]) / $unit}]
+set row_height [expr {double([$site_object getHeight]) / $unit}]
+set side [expr {sqrt($cell_area / $utilization)}]
+set rows [expr {2 * int(ceil($side / $row_height / 2))}]
+set sites [expr {int(ceil($side / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, %d rows, utilization %.3f" \
+  $cell_area $core_width $core_height $rows [expr {$cell_area / $core_width / $core_height}]]
+
+# Scan flops
+swap_scan_flops $scan_enable
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Power grid
+# Rails on M1 and M2 follow the rows. The M5 stripes are the tile's power
+# pins, which the top's M6 straps land on from above.
+define_pdn_grid -name tile -pins $stripe_layer
+add_pdn_stripe -grid tile -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid tile -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid tile -layer $stripe_layer -width $stripe_width -spacing $stripe_spacing \
+  -pitch $stripe_pitch -offset $stripe_offset
+add_pdn_connect -grid tile -layers [list M1 M2]
+add_pdn_connect -grid tile -layers [list M2 $stripe_layer]
+pdngen
+
+# Pin groups along the south edge, from left to right
+# Inputs come first and outputs last, with the clock in the middle so that
+# the tree starts near the centre of the edge.
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [lmap port [get_ports $pattern] {get_full_name $port}]
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+set pin_groups [list \
+  write [ports_in_order {wr_valid wr_src1_valid wr_src1_tag* wr_src1_ready wr_src2_valid wr_src2_tag* wr_src2_ready \
+    wr_dst_valid wr_dst_tag* wr_class* wr_age* wr_payload*}] \
+  wakeup [ports_in_order {wk_valid* wk_tag*}] \
+  flush [ports_in_order {fl_valid fl_age*}] \
+  clock_reset_scan [ports_in_order {scan_in* scan_en rst_n clk scan_out*}] \
+  grant [ports_in_order {gr_valid gr_accept*}] \
+  free_count [ports_in_order {cr_free*}] \
+  candidates [ports_in_order {cd_valid* cd_src1_tag* cd_src2_tag* cd_dst_valid* cd_dst_tag* cd_class* cd_age* cd_payload*}]]
+
+# Give each group a stretch of the edge with room for its pins between the
+# stripes, and share out the rest by pin count. A group wider than the gap
+# between two stripes cannot stay in one run of pins, so the pins take their
+# places inside the stretch by wire length. Pins take every second M5 track.
+set pin_pitch [expr {2 * 0.048}]
+set stripe_pair [expr {2 * $stripe_width + $stripe_spacing}]
+set stripe_gap [expr {$stripe_pair + 0.2}]
+set stripe_share [expr {$stripe_pitch / ($stripe_pitch - $stripe_gap)}]
+set pin_total 0
+set needed 0.0
+foreach {group names} $pin_groups {
+  incr pin_total [llength $names]
+  set needed [expr {$needed + [llength $names] * $pin_pitch * $stripe_share + $stripe_gap}]
+}
+set edge_start [expr {$core_margin + 1.0}]
+set edge_length [expr {$core_width - 2.0}]
+set spare [expr {$edge_length - $needed}]
+if {$spare < 0} {
+  error "the south edge is $edge_length um long and the pins need $needed um"
+}
+set start $edge_start
+foreach {group names} $pin_groups {
+  set count [llength $names]
+  set end [expr {$start + $count * $pin_pitch * $stripe_share + $stripe_gap + $spare * $count / $pin_total}]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $start $end] -pin_names $names
+  puts [format "pins: %-16s %3d pins from %.2f to %.2f um" $group $count $start $end]
+  set start $end
+}
+
+# Keep pins clear of the power stripes, which end at the core edge above them
+set exclusions {}
+for {set x [expr {$core_margin + $stripe_offset}]} {$x < $core_margin + $core_width} {set x [expr {$x + $stripe_pitch}]} {
+  lappend exclusions -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.1}] [expr {$x + $stripe_pair + 0.1}]]
+}
+place_pins -hor_layers M4 -ver_layers $pin_layer {*}$exclusions
+
+# Save the stage
+check_supplies
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,34 @@
+# Slow tile layout settings
+
+# Outline
+set utilization 0.52
+set utilization_range {0.50 0.56}
+set core_margin 1.08
+set site asap7sc7p5t
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M5
+set min_clock_layer M4
+set pin_layer M5
+set pin_edge bottom
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid, M5 stripes as the tile's power pins
+set rail_width 0.018
+set stripe_layer M5
+set stripe_width 0.12
+set stripe_spacing 0.072
+set stripe_pitch 5.4
+set stripe_offset 0.3
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+
+# Placement
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L

@@ -1,0 +1,30 @@
+# Akita-IQ top layout settings
+
+# Outline
+set top_utilization 0.45
+set channel 8.0
+set site asap7sc7p5t
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set supply_top_layer M9
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pin_length 0.4
+set pin_min_distance 0.144
+
+# Drivers of the long nets to the tiles
+set tile_driver BUFx12f_ASAP7_75t_L
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+
+# Placement
+set place_density 0.60

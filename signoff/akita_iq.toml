@@ -1,0 +1,27 @@
+# Akita-IQ top-level sign-off
+include = "signoff/akita_iq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/akita_iq/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func/akita_iq.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/akita_iq.sdc"]
+
+[[macro]]
+name = "slow_tile"
+lef = "build/slow_tile/slow_tile.lef"
+lib = { slow = "build/slow_tile/slow_tile_ss.lib", typical = "build/slow_tile/slow_tile_tt.lib", fast = "build/slow_tile/slow_tile_ff.lib" }
+
+# Scan flops are swapped in and stitched after synthesis.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
