@@ -73,7 +73,7 @@ $(TOP_BUILD)/timing_func.txt $(TOP_BUILD)/timing_shift.txt &: $(TOP_BUILD)/timin
 $(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/place.odb flow/top/picture.tcl
 	@echo "picture: $(TOP)"
 	@PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(abspath $@) TILE_LEF=$(TILE_LEF) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/picture.log; false; }
 
 .PHONY: floorplan-top place-top timing-top picture-top check-top-floorplan check-top-floorplan-cases

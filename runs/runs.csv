@@ -6,3 +6,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 003-tile-place,slow_tile,placement shift with port buffers,5333.4,0.0,12.0,,,2523,uncommitted
 004-tile-entries-20,slow_tile,placement func at ENTRIES 20,62.6,0.0,,,,2060,uncommitted
 004-tile-entries-28,slow_tile,placement func at ENTRIES 28,67.5,0.0,,,,3036,uncommitted
+005-top-place,akita_iq,placement func on the provisional 80 um tile,15.9,0.0,-10.9,,,7009,uncommitted
+005-top-place,akita_iq,placement func on views of the placed tile,31.9,0.0,-7.9,,,7037,uncommitted
+005-top-place,akita_iq,placement shift on views of the placed tile,5350.0,0.0,-7.9,,,7037,uncommitted

@@ -53,7 +53,7 @@ if {[info exists ::env(TOP_CELL_AREA)] && $::env(TOP_CELL_AREA) ne ""} {
 
 # Snap slots to the M5 track pitch across and to the row height upward,
 # so every tile's pins land on tracks and channels stay equal.
-set track_pitch 48
+set track_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -164,11 +164,11 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [um $slot_height] [um [ex
   -pin_names [ports_matching {clk scan_clk rst_n test_mode scan_en scan_in* scan_out*}]
 
 # Put dispatch on the long arm's outer edge below the top slot
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" 1.0 [um [expr {$column0 - 1000}]]] \
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" 1.0 [expr {[um $column0] - 1.0}]] \
   -pin_names [ports_matching {disp_*}]
 
 # Put return tags and flush at the short arm's end
-set_io_pin_constraint -region [format "top:%.3f-%.3f" 1.0 [um [expr {$column0 - 1000}]]] \
+set_io_pin_constraint -region [format "top:%.3f-%.3f" 1.0 [expr {[um $column0] - 1.0}]] \
   -pin_names [ports_matching {ld_* flush_*}]
 
 # Put issue ports on the notch edges, port 0 and port 3 nearest the corner
@@ -178,10 +178,11 @@ set issue_fields {
   iss_class 2 iss_age 9 iss_payload 64
 }
 set pin_size [expr {int(round($pin_length * $dbu))}]
-set pin_width 24
+set pin_width [[[ord::get_db_tech] findLayer M5] getWidth]
+set track_offset [expr {$pin_width / 2}]
 
 # Keep pins three tracks clear of the notch obstruction, which the pin placer treats as metal.
-set notch_clearance 144
+set notch_clearance [expr {3 * $track_pitch}]
 proc issue_bits {port} {
   set bits {}
   dict for {field width} $::issue_fields {
@@ -199,7 +200,7 @@ set edge_span [expr {$slot_width - 2 * $margin_x}]
 set step [expr {($edge_span / [llength $long_edge_bits]) / $track_pitch * $track_pitch}]
 set index 0
 foreach name $long_edge_bits {
-  set x [expr {$edge_start + $index * $step + 12}]
+  set x [expr {$edge_start + $index * $step + $track_offset}]
   place_pin -pin_name $name -layer M5 -pin_size [list [um $pin_width] [um $pin_size]] \
     -location [list [um $x] [um [expr {$notch_y - $notch_clearance - $pin_size / 2}]]]
   incr index
@@ -209,7 +210,7 @@ set edge_span [expr {$slot_height - 2 * $margin_y}]
 set step [expr {($edge_span / [llength $short_edge_bits]) / $track_pitch * $track_pitch}]
 set index 0
 foreach name $short_edge_bits {
-  set y [expr {($edge_start + $index * $step) / $track_pitch * $track_pitch + 12}]
+  set y [expr {($edge_start + $index * $step) / $track_pitch * $track_pitch + $track_offset}]
   place_pin -pin_name $name -layer M4 -pin_size [list [um $pin_size] [um $pin_width]] \
     -location [list [um [expr {$column0 - $notch_clearance - $pin_size / 2}]] [um $y]]
   incr index

@@ -31,9 +31,13 @@ foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
     set name "tile_drive_$driven"
     insert_buffer -buffer_cell $tile_driver -net $net -load_pins $pin \
       -buffer_name $name -net_name ${name}_net
-    set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets ${name}_net]
-    puts $tile_nets "[get_full_name $pin] ${name}_net"
+
+    # Find the new driver by the tile pin, because the names get a number appended
+    set driven_net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $driven_net -filter "direction == output"]]
+    set_dont_touch $driver
+    set_dont_touch $driven_net
+    puts $tile_nets "[get_full_name $pin] [get_full_name $driven_net] [get_full_name $driver]"
     incr driven
   }
 }

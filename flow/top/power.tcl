@@ -18,6 +18,7 @@ set strap_offset [expr {$bump_offset - $strap_spacing / 2 - $strap_width / 2}]
 
 # Build the core grid
 # M1 and M2 rails exist only over the top's rows, and M5 stripes stop at the tiles.
+# M6 pairs stand every 20 um and leave the tracks between them to the nets to the tiles.
 # M9 runs to the die's edges, so that the pads of the bumps next to them lie over it.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -39,7 +40,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Drop the M6 straps onto the tiles' M5 stripes
 set halo_x [um $margin_x]
 set halo_y [um [expr {min($margin_y, $slot_height - $tile_height - $margin_y)}]]
-define_pdn_grid -macro -cells slow_tile -name tile -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
+define_pdn_grid -macro -cells [$tile_master getName] -name tile -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid tile -layers {M5 M6}
 
 pdngen
