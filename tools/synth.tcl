@@ -39,7 +39,9 @@ if {[llength $wrapper_cells]} {
   set_dont_touch $wrapper_cells
 }
 
-synthesize -effort medium
+# Write the inner stages beside the netlist
+# They guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $build_dir/stages
 
 # Reports
 report_results > $build_dir/synth_results.txt
