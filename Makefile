@@ -111,4 +111,15 @@ check-floorplan-cases:
 
 ci-tile: synth-tile place-tile check-tile-floorplan check-floorplan-cases
 
+# Equivalence of the placed tile to its RTL, and a case with one gate swapped
+include tools/equivalence.mk
+.PHONY: equiv-tile equiv-tile-fault
+equiv-tile: $(EQUIVALENCE_CHECK_INPUTS)
+	@echo "equivalence: $(TILE) placed netlist against the RTL"
+	@$(equivalence_check)
+
+equiv-tile-fault: $(EQUIVALENCE_FAULT_INPUTS)
+	@echo "expecting a failure: one $(FAULT_CELL) of the placed netlist changed to $(FAULT_SWAP)"
+	@$(equivalence_fault_check)
+
 -include flow/top.mk
