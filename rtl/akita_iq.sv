@@ -52,6 +52,9 @@ module akita_iq
   logic                                 flush_filter;
   logic [AGE_W-1:0]                     flush_filter_age;
   logic                                 flush_hold_next;
+  logic                                 flush_next_filter;
+  logic                                 flush_next_from_pin;
+  logic [AGE_W-1:0]                     flush_pin_age;
   logic [TILES-1:0]                     fl_valid;
   logic [TILES*AGE_W-1:0]               fl_age;
 
@@ -145,6 +148,9 @@ module akita_iq
     .flush_filter     (flush_filter),
     .flush_filter_age (flush_filter_age),
     .flush_hold_next  (flush_hold_next),
+    .flush_next_filter   (flush_next_filter),
+    .flush_next_from_pin (flush_next_from_pin),
+    .flush_pin_age       (flush_pin_age),
     .fl_valid         (fl_valid),
     .fl_age           (fl_age)
   );
@@ -238,8 +244,10 @@ module akita_iq
     .clk              (clk_root),
     .rst              (rst),
     .scan_en          (scan_en),
-    .flush_filter     (flush_filter),
     .flush_filter_age (flush_filter_age),
+    .flush_next_filter   (flush_next_filter),
+    .flush_next_from_pin (flush_next_from_pin),
+    .flush_pin_age       (flush_pin_age),
     .wake_valid       (wake_valid),
     .wake_tag         (wake_tag),
     .fq_write         (fq_write),
@@ -280,6 +288,9 @@ module akita_iq
     .port_enable      (port_enable),
     .flush_filter     (flush_filter),
     .flush_filter_age (flush_filter_age),
+    .flush_next_filter   (flush_next_filter),
+    .flush_next_from_pin (flush_next_from_pin),
+    .flush_pin_age       (flush_pin_age),
     .fq_request       (fq_request),
     .fq_older         (fq_older),
     .fq_src1_tag      (fq_src1_tag),

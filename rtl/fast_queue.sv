@@ -6,8 +6,10 @@ module fast_queue
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 scan_en,
-  input  logic                                 flush_filter,
   input  logic [AGE_W-1:0]                     flush_filter_age,
+  input  logic                                 flush_next_filter,
+  input  logic                                 flush_next_from_pin,
+  input  logic [AGE_W-1:0]                     flush_pin_age,
   input  logic [WAKE_W-1:0]                    wake_valid,
   input  logic [WAKE_W*TAG_W-1:0]              wake_tag,
   input  logic [DISPATCH_W-1:0]                fq_write,
@@ -87,6 +89,10 @@ module fast_queue
   // wakeup, flush and next state
   logic [ENTRIES-1:0] src1_wake;
   logic [ENTRIES-1:0] src2_wake;
+  logic [SLOTS-1:0] slot_flushed_next;
+  logic [ENTRIES-1:0] entry_flushed_next;
+  logic [ENTRIES-1:0] flushed_next;
+  logic [ENTRIES-1:0] flushed_by_age;
   logic [ENTRIES-1:0] removed;
   logic [ENTRIES-1:0] freed;
   logic [ENTRIES-1:0] valid_next;
@@ -194,10 +200,30 @@ module fast_queue
     end
   end
 
-  // request and removal
+  // flush of the next cycle
+  // Removal is decided a cycle ahead against the next window and kept in a register, so that the request
+  // vector, which starts the issue decision, carries no age compare. flushed_by_age holds the compare of each
+  // entry with the window age, which a held age leaves as it is, so only the flush pins are compared here.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [AGE_W-1:0] age;
+      age = fq_wr_age[AGE_W*s +: AGE_W];
+      slot_flushed_next[s] = flush_next_from_pin ? age_flushed(age, flush_pin_age) : age_flushed(age, flush_filter_age);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_flushed_next[e] = flush_next_from_pin ? age_flushed(entry_age[e], flush_pin_age) : flushed_by_age[e];
+      flushed_next[e] = entry_write[e] ? |(entry_slot[e] & slot_flushed_next) : entry_flushed_next[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flushed_by_age <= flushed_next;
+    removed <= flushed_next & {ENTRIES{flush_next_filter}};
+  end
+
+  // request
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      removed[e] = flush_filter & age_flushed(entry_age[e], flush_filter_age);
       fq_request[e] = valid[e] & src1_ready[e] & src2_ready[e] & ~(|depend[e]) & ~removed[e];
     end
   end

@@ -14,6 +14,9 @@ module flush_control
   output logic                     flush_filter,
   output logic [AGE_W-1:0]         flush_filter_age,
   output logic                     flush_hold_next,
+  output logic                     flush_next_filter,
+  output logic                     flush_next_from_pin,
+  output logic [AGE_W-1:0]         flush_pin_age,
   output logic [TILES-1:0]         fl_valid,
   output logic [TILES*AGE_W-1:0]   fl_age
 );
@@ -53,28 +56,31 @@ module flush_control
   // Keep the older age on overlap
   assign keep_age = flush_filter & age_older(flush_filter_age, flush_age);
 
+  // Window of the next cycle
+  // The units that hold candidates and queue entries compare their ages with it a cycle early, which keeps the
+  // age compare out of the issue decision.
+  assign flush_next_filter = ~rst & (flush_take | (window_left != 2'd0));
+  assign flush_next_from_pin = flush_take & ~keep_age;
+  assign flush_pin_age = flush_age;
+
   // Flush window of three cycles
   always_ff @(posedge clk) begin
+    flush_filter <= flush_next_filter;
     if (rst) begin
-      flush_filter <= 1'b0;
       window_left <= 2'd0;
       flush_new <= 1'b0;
     end else begin
       flush_new <= flush_take;
       if (flush_take) begin
-        flush_filter <= 1'b1;
         window_left <= 2'd2;
-      end else begin
-        flush_filter <= window_left != 2'd0;
-        if (window_left != 2'd0) begin
-          window_left <= window_left - 2'd1;
-        end
+      end else if (window_left != 2'd0) begin
+        window_left <= window_left - 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flush_take && !keep_age) begin
+    if (flush_next_from_pin) begin
       flush_filter_age <= flush_age;
     end
   end

@@ -14,6 +14,9 @@ module global_select
   input  logic [ISSUE_W-1:0]                   port_enable,
   input  logic                                 flush_filter,
   input  logic [AGE_W-1:0]                     flush_filter_age,
+  input  logic                                 flush_next_filter,
+  input  logic                                 flush_next_from_pin,
+  input  logic [AGE_W-1:0]                     flush_pin_age,
   input  logic [FAST_ENTRIES-1:0]              fq_request,
   input  logic [FAST_ENTRIES*FAST_ENTRIES-1:0] fq_older,
   input  logic [FAST_ENTRIES*TAG_W-1:0]        fq_src1_tag,
@@ -67,6 +70,7 @@ module global_select
   logic [CLASS_W-1:0] arrive_class [SLOW];
   logic [AGE_W-1:0] arrive_age [SLOW];
   logic [SLOW-1:0] arrive_valid;
+  logic [SLOW-1:0] arrive_live;
   logic [SLOW-1:0] arrive_older [SLOW];
   logic [SLOW-1:0] arrive_alu;
   logic [SLOW-1:0] arrive_branch;
@@ -79,6 +83,10 @@ module global_select
 
   // candidate registers
   logic [SLOW-1:0] slow_registered;
+  logic [SLOW-1:0] slow_alu;
+  logic [SLOW-1:0] slow_branch;
+  logic [SLOW-1:0] slow_muldiv;
+  logic [SLOW-1:0] slow_memory;
   logic [WORD_W-1:0] slow_word [SLOW];
   logic [2:0] slow_alu_before [SLOW];
   logic [1:0] slow_branch_before [SLOW];
@@ -111,44 +119,61 @@ module global_select
   logic fast_muldiv_total;
   logic [1:0] fast_memory_total;
 
+  // room left to slow candidates
+  logic [1:0] fast_branch_taken;
+  logic fast_muldiv_taken;
+  logic [1:0] fast_memory_taken;
+  logic [4:0] fast_admitted_total;
+  logic [2:0] slow_room;
+  logic [1:0] slow_branch_places;
+  logic slow_muldiv_places;
+  logic [1:0] slow_memory_places;
+
   // slow candidates
-  logic [SLOW-1:0] slow_valid;
-  logic [CLASS_W-1:0] slow_class_code [SLOW];
-  logic [SLOW-1:0] slow_alu;
-  logic [SLOW-1:0] slow_branch;
-  logic [SLOW-1:0] slow_muldiv;
-  logic [SLOW-1:0] slow_memory;
-  logic [1:0] slow_branch_rank [SLOW];
-  logic [SLOW-1:0] slow_muldiv_rank;
-  logic [1:0] slow_memory_rank [SLOW];
-  logic [4:0] slow_alu_rank [SLOW];
   logic [SLOW-1:0] slow_admitted;
-  logic [4:0] slow_admitted_before [SLOW];
+  logic [3:0] slow_admitted_before [SLOW];
   logic [SLOW-1:0] slow_issue;
 
-  // all candidates in priority order
+  // candidate roles in priority order
   logic [CANDIDATES-1:0] issue;
-  logic [CANDIDATES-1:0] cand_alu;
-  logic [CANDIDATES-1:0] cand_branch;
-  logic [CANDIDATES-1:0] cand_muldiv;
-  logic [CANDIDATES-1:0] cand_memory;
-  logic [CANDIDATES-1:0] cand_first;
   logic [CANDIDATES-1:0] cand_producer;
-  logic [PORTS-1:0] cand_alu_rank [CANDIDATES];
+  logic [CANDIDATES-1:0] role_branch_first;
+  logic [CANDIDATES-1:0] role_branch_second;
+  logic [CANDIDATES-1:0] role_muldiv;
+  logic [CANDIDATES-1:0] role_memory_first;
+  logic [CANDIDATES-1:0] role_memory_second;
+  logic [PORTS-1:0] role_alu_rank [CANDIDATES];
   logic [WORD_W-1:0] cand_word [CANDIDATES];
 
-  // port assignment
+  // issued roles
   logic branch_first_issued;
   logic branch_second_issued;
   logic muldiv_issued;
   logic memory_first_issued;
   logic memory_second_issued;
+  logic [PORTS-1:0] alu_rank_issued;
+  logic branch_first_producer;
+  logic branch_second_producer;
+  logic [PORTS-1:0] alu_rank_producer;
+
+  // port assignment
   logic [PORTS-1:0] alu_ports;
   logic [PORTS-1:0] port_alu_rank [PORTS];
-  logic [CANDIDATES-1:0] port_select [PORTS];
+  logic [WORD_W-1:0] alu_rank_word [PORTS];
+  logic [WORD_W-1:0] branch_first_word;
+  logic [WORD_W-1:0] branch_second_word;
+  logic [WORD_W-1:0] muldiv_word;
+  logic [WORD_W-1:0] memory_first_word;
+  logic [WORD_W-1:0] memory_second_word;
+  logic [PORTS-1:0] port_branch_first;
+  logic [PORTS-1:0] port_branch_second;
+  logic [PORTS-1:0] port_muldiv;
+  logic [PORTS-1:0] port_memory_first;
+  logic [PORTS-1:0] port_memory_second;
   logic [PORTS-1:0] port_valid;
   logic [PORTS-1:0] port_wake;
   logic [WORD_W-1:0] port_word [PORTS];
+  logic candidate_present;
 
   // count set bits of eight
   function automatic logic [3:0] count_eight(input logic [7:0] bits);
@@ -164,23 +189,19 @@ module global_select
   endfunction
 
   // count set bits up to two
+  // Pairs combine in a tree, so the count of sixteen bits takes four levels.
   function automatic logic [1:0] count_two(input logic [SLOW-1:0] bits);
-    logic seen;
-    logic twice;
-    seen = 1'b0;
-    twice = 1'b0;
-    for (int i = 0; i < SLOW; i++) begin
-      twice = twice | (seen & bits[i]);
-      seen = seen | bits[i];
+    logic [SLOW-1:0] one;
+    logic [SLOW-1:0] two;
+    one = bits;
+    two = '0;
+    for (int width = SLOW / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        two[i] = two[2*i] | two[2*i+1] | (one[2*i] & one[2*i+1]);
+        one[i] = one[2*i] | one[2*i+1];
+      end
     end
-    count_two = {twice, seen & ~twice};
-  endfunction
-
-  // add two counts that saturate at two
-  function automatic logic [1:0] add_two(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    add_two = (sum > 3'd2) ? 2'd2 : sum[1:0];
+    count_two = {two[0], one[0] & ~two[0]};
   endfunction
 
   // smaller of a count and the places of its class
@@ -246,9 +267,16 @@ module global_select
   end
 
   // drop candidates in settle and flushed candidates
+  // A candidate that the window of the next cycle removes is registered as not live, so the decision applies
+  // that window without an age compare of its own.
   always_comb begin
     for (int k = 0; k < SLOW; k++) begin
-      arrive_valid[k] = cd_valid[k] & ~settle & ~(flush_filter & age_flushed(arrive_age[k], flush_filter_age));
+      logic flushed_now;
+      logic flushed_next;
+      flushed_now = age_flushed(arrive_age[k], flush_filter_age);
+      flushed_next = flush_next_from_pin ? age_flushed(arrive_age[k], flush_pin_age) : flushed_now;
+      arrive_valid[k] = cd_valid[k] & ~settle & ~(flush_filter & flushed_now);
+      arrive_live[k] = arrive_valid[k] & ~(flush_next_filter & flushed_next);
     end
   end
 
@@ -287,8 +315,16 @@ module global_select
   always_ff @(posedge clk) begin
     if (rst) begin
       slow_registered <= '0;
+      slow_alu <= '0;
+      slow_branch <= '0;
+      slow_muldiv <= '0;
+      slow_memory <= '0;
     end else begin
       slow_registered <= arrive_valid;
+      slow_alu <= arrive_live & arrive_alu;
+      slow_branch <= arrive_live & arrive_branch;
+      slow_muldiv <= arrive_live & arrive_muldiv;
+      slow_memory <= arrive_live & arrive_memory;
     end
   end
 
@@ -378,67 +414,90 @@ module global_select
     fast_memory_total = count_two({8'b0, fast_memory});
   end
 
+  // room left to slow candidates
+  always_comb begin
+    fast_branch_taken = limit_two(fast_branch_total, branch_places);
+    fast_muldiv_taken = fast_muldiv_total & muldiv_places;
+    fast_memory_taken = limit_two(fast_memory_total, memory_places);
+    fast_admitted_total = {1'b0, fast_alu_total} + {3'b0, fast_branch_taken} + {4'b0, fast_muldiv_taken} + {3'b0, fast_memory_taken};
+    slow_room = (fast_admitted_total < {2'b0, issue_limit}) ? issue_limit - fast_admitted_total[2:0] : 3'd0;
+    slow_branch_places = branch_places - fast_branch_taken;
+    slow_muldiv_places = muldiv_places & ~fast_muldiv_taken;
+    slow_memory_places = memory_places - fast_memory_taken;
+  end
+
   // slow issue after the fast candidates
+  // Only admitted slow candidates before this one count against the room the fast ones leave.
   always_comb begin
     for (int k = 0; k < SLOW; k++) begin
       logic [1:0] branch_limited;
       logic [1:0] memory_limited;
       logic [2:0] restricted;
-      slow_class_code[k] = slow_word[k][PAYLOAD_W+AGE_W +: CLASS_W];
-      slow_valid[k] = slow_registered[k] & ~(flush_filter & age_flushed(slow_word[k][PAYLOAD_W +: AGE_W], flush_filter_age));
-      slow_alu[k] = slow_valid[k] & (slow_class_code[k] == CLASS_ALU);
-      slow_branch[k] = slow_valid[k] & (slow_class_code[k] == CLASS_BRANCH);
-      slow_muldiv[k] = slow_valid[k] & (slow_class_code[k] == CLASS_MULDIV);
-      slow_memory[k] = slow_valid[k] & (slow_class_code[k] == CLASS_MEM);
-      slow_branch_rank[k] = add_two(fast_branch_total, slow_branch_before[k]);
-      slow_muldiv_rank[k] = fast_muldiv_total | slow_muldiv_before[k];
-      slow_memory_rank[k] = add_two(fast_memory_total, slow_memory_before[k]);
-      slow_alu_rank[k] = {1'b0, fast_alu_total} + {2'b0, slow_alu_before[k]};
       slow_admitted[k] = slow_alu[k];
-      slow_admitted[k] = slow_admitted[k] | (slow_branch[k] & (slow_branch_rank[k] < branch_places));
-      slow_admitted[k] = slow_admitted[k] | (slow_muldiv[k] & ~slow_muldiv_rank[k] & muldiv_places);
-      slow_admitted[k] = slow_admitted[k] | (slow_memory[k] & (slow_memory_rank[k] < memory_places));
-      branch_limited = limit_two(slow_branch_rank[k], branch_places);
-      memory_limited = limit_two(slow_memory_rank[k], memory_places);
-      restricted = {1'b0, branch_limited} + {1'b0, memory_limited} + {2'b0, slow_muldiv_rank[k] & muldiv_places};
-      slow_admitted_before[k] = slow_alu_rank[k] + {2'b0, restricted};
-      slow_issue[k] = slow_admitted[k] & (slow_admitted_before[k] < {2'b0, issue_limit});
+      slow_admitted[k] = slow_admitted[k] | (slow_branch[k] & (slow_branch_before[k] < slow_branch_places));
+      slow_admitted[k] = slow_admitted[k] | (slow_muldiv[k] & ~slow_muldiv_before[k] & slow_muldiv_places);
+      slow_admitted[k] = slow_admitted[k] | (slow_memory[k] & (slow_memory_before[k] < slow_memory_places));
+      branch_limited = limit_two(slow_branch_before[k], slow_branch_places);
+      memory_limited = limit_two(slow_memory_before[k], slow_memory_places);
+      restricted = {1'b0, branch_limited} + {1'b0, memory_limited} + {2'b0, slow_muldiv_before[k] & slow_muldiv_places};
+      slow_admitted_before[k] = {1'b0, slow_alu_before[k]} + {1'b0, restricted};
+      slow_issue[k] = slow_admitted[k] & (slow_admitted_before[k] < {1'b0, slow_room});
     end
   end
 
-  // gather all candidates
+  // roles of the candidates
+  // Each role is held by one candidate at most, and a port takes a role, so the port select needs no issue bit
+  // of its own.
   always_comb begin
     for (int i = 0; i < FAST; i++) begin
       issue[i] = fq_issue[i];
-      cand_alu[i] = fast_alu[i];
-      cand_branch[i] = fast_branch[i];
-      cand_muldiv[i] = fast_muldiv[i];
-      cand_memory[i] = fast_memory[i];
-      cand_first[i] = (fast_branch[i] & (fast_branch_before[i] == 2'd0)) | (fast_memory[i] & (fast_memory_before[i] == 2'd0));
-      cand_alu_rank[i] = rank_one_hot({1'b0, fast_alu_before[i]});
+      role_branch_first[i] = fast_branch[i] & (fast_branch_before[i] == 2'd0);
+      role_branch_second[i] = fast_branch[i] & (fast_branch_before[i] == 2'd1);
+      role_muldiv[i] = fast_muldiv[i] & ~fast_muldiv_before[i];
+      role_memory_first[i] = fast_memory[i] & (fast_memory_before[i] == 2'd0);
+      role_memory_second[i] = fast_memory[i] & (fast_memory_before[i] == 2'd1);
+      role_alu_rank[i] = {PORTS{fast_alu[i]}} & rank_one_hot({1'b0, fast_alu_before[i]});
       cand_producer[i] = (fast_alu[i] | fast_branch[i]) & fq_dst_valid[i];
       cand_word[i] = fast_word[i];
     end
     for (int k = 0; k < SLOW; k++) begin
+      logic [2:0] branch_rank;
+      logic [2:0] memory_rank;
+      branch_rank = {1'b0, fast_branch_total} + {1'b0, slow_branch_before[k]};
+      memory_rank = {1'b0, fast_memory_total} + {1'b0, slow_memory_before[k]};
       issue[FAST+k] = slow_issue[k];
-      cand_alu[FAST+k] = slow_alu[k];
-      cand_branch[FAST+k] = slow_branch[k];
-      cand_muldiv[FAST+k] = slow_muldiv[k];
-      cand_memory[FAST+k] = slow_memory[k];
-      cand_first[FAST+k] = (slow_branch[k] & (slow_branch_rank[k] == 2'd0)) | (slow_memory[k] & (slow_memory_rank[k] == 2'd0));
-      cand_alu_rank[FAST+k] = rank_one_hot(slow_alu_rank[k]);
+      role_branch_first[FAST+k] = slow_branch[k] & (branch_rank == 3'd0);
+      role_branch_second[FAST+k] = slow_branch[k] & (branch_rank == 3'd1);
+      role_muldiv[FAST+k] = slow_muldiv[k] & ~fast_muldiv_total & ~slow_muldiv_before[k];
+      role_memory_first[FAST+k] = slow_memory[k] & (memory_rank == 3'd0);
+      role_memory_second[FAST+k] = slow_memory[k] & (memory_rank == 3'd1);
+      role_alu_rank[FAST+k] = {PORTS{slow_alu[k]}} & rank_one_hot({1'b0, fast_alu_total} + {2'b0, slow_alu_before[k]});
       cand_producer[FAST+k] = (slow_alu[k] | slow_branch[k]) & slow_word[k][PAYLOAD_W+AGE_W+CLASS_W+TAG_W];
       cand_word[FAST+k] = slow_word[k];
     end
   end
 
+  // issued roles
+  always_comb begin
+    branch_first_issued = |(issue & role_branch_first);
+    branch_second_issued = |(issue & role_branch_second);
+    muldiv_issued = |(issue & role_muldiv);
+    memory_first_issued = |(issue & role_memory_first);
+    memory_second_issued = |(issue & role_memory_second);
+    branch_first_producer = |(cand_producer & role_branch_first);
+    branch_second_producer = |(cand_producer & role_branch_second);
+    for (int r = 0; r < PORTS; r++) begin
+      alu_rank_issued[r] = 1'b0;
+      alu_rank_producer[r] = 1'b0;
+      for (int x = 0; x < CANDIDATES; x++) begin
+        alu_rank_issued[r] = alu_rank_issued[r] | (issue[x] & role_alu_rank[x][r]);
+        alu_rank_producer[r] = alu_rank_producer[r] | (cand_producer[x] & role_alu_rank[x][r]);
+      end
+    end
+  end
+
   // ports left to ALU candidates
   always_comb begin
-    branch_first_issued = |(issue & cand_branch & cand_first);
-    branch_second_issued = |(issue & cand_branch & ~cand_first);
-    muldiv_issued = |(issue & cand_muldiv);
-    memory_first_issued = |(issue & cand_memory & cand_first);
-    memory_second_issued = |(issue & cand_memory & ~cand_first);
     alu_ports[0] = port_enable[0] & ~branch_first_issued;
     alu_ports[1] = port_enable[1] & ~(port_enable[0] ? branch_second_issued : branch_first_issued);
     alu_ports[2] = port_enable[2] & ~muldiv_issued;
@@ -447,7 +506,9 @@ module global_select
     alu_ports[5] = port_enable[5] & ~(port_enable[4] ? memory_second_issued : memory_first_issued);
   end
 
-  // rank of the ALU candidate each port takes
+  // role each port takes
+  // The ALU rank a port takes follows from the restricted ports alone. Whether that rank issues only gates the
+  // valid bit, because the fields are undefined while it is low.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [2:0] below;
@@ -459,24 +520,40 @@ module global_select
         port_alu_rank[p][r] = alu_ports[p] & (below == 3'(r));
       end
     end
+    port_branch_first = '0;
+    port_branch_second = '0;
+    port_muldiv = '0;
+    port_memory_first = '0;
+    port_memory_second = '0;
+    port_branch_first[0] = port_enable[0] & branch_first_issued;
+    port_branch_first[1] = ~port_enable[0] & branch_first_issued;
+    port_branch_second[1] = port_enable[0] & branch_second_issued;
+    port_muldiv[2] = muldiv_issued;
+    port_memory_first[4] = port_enable[4] & memory_first_issued;
+    port_memory_first[5] = ~port_enable[4] & memory_first_issued;
+    port_memory_second[5] = port_enable[4] & memory_second_issued;
   end
 
-  // select one candidate per port
+  // pick the word of each role
+  // The role of a candidate is known before the decision, so these multiplexers work beside it.
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int x = 0; x < CANDIDATES; x++) begin
-        port_select[p][x] = cand_alu[x] & (|(cand_alu_rank[x] & port_alu_rank[p]));
-        port_select[p][x] = port_select[p][x] | (cand_muldiv[x] & (p == 2));
-      end
+    branch_first_word = '0;
+    branch_second_word = '0;
+    muldiv_word = '0;
+    memory_first_word = '0;
+    memory_second_word = '0;
+    for (int r = 0; r < PORTS; r++) begin
+      alu_rank_word[r] = '0;
     end
     for (int x = 0; x < CANDIDATES; x++) begin
-      port_select[0][x] = port_select[0][x] | (cand_branch[x] & cand_first[x] & port_enable[0]);
-      port_select[1][x] = port_select[1][x] | (cand_branch[x] & (cand_first[x] ^ port_enable[0]));
-      port_select[4][x] = port_select[4][x] | (cand_memory[x] & cand_first[x] & port_enable[4]);
-      port_select[5][x] = port_select[5][x] | (cand_memory[x] & (cand_first[x] ^ port_enable[4]));
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      port_select[p] = port_select[p] & issue;
+      branch_first_word = branch_first_word | ({WORD_W{role_branch_first[x]}} & cand_word[x]);
+      branch_second_word = branch_second_word | ({WORD_W{role_branch_second[x]}} & cand_word[x]);
+      muldiv_word = muldiv_word | ({WORD_W{role_muldiv[x]}} & cand_word[x]);
+      memory_first_word = memory_first_word | ({WORD_W{role_memory_first[x]}} & cand_word[x]);
+      memory_second_word = memory_second_word | ({WORD_W{role_memory_second[x]}} & cand_word[x]);
+      for (int r = 0; r < PORTS; r++) begin
+        alu_rank_word[r] = alu_rank_word[r] | ({WORD_W{role_alu_rank[x][r]}} & cand_word[x]);
+      end
     end
   end
 
@@ -484,11 +561,19 @@ module global_select
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       port_word[p] = '0;
-      for (int x = 0; x < CANDIDATES; x++) begin
-        port_word[p] = port_word[p] | ({WORD_W{port_select[p][x]}} & cand_word[x]);
+      for (int r = 0; r <= p; r++) begin
+        port_word[p] = port_word[p] | ({WORD_W{port_alu_rank[p][r]}} & alu_rank_word[r]);
       end
-      port_valid[p] = |port_select[p];
-      port_wake[p] = |(port_select[p] & cand_producer);
+      port_word[p] = port_word[p] | ({WORD_W{port_branch_first[p]}} & branch_first_word);
+      port_word[p] = port_word[p] | ({WORD_W{port_branch_second[p]}} & branch_second_word);
+      port_word[p] = port_word[p] | ({WORD_W{port_muldiv[p]}} & muldiv_word);
+      port_word[p] = port_word[p] | ({WORD_W{port_memory_first[p]}} & memory_first_word);
+      port_word[p] = port_word[p] | ({WORD_W{port_memory_second[p]}} & memory_second_word);
+      port_valid[p] = (|(port_alu_rank[p] & alu_rank_issued)) | port_branch_first[p] | port_branch_second[p];
+      port_valid[p] = port_valid[p] | port_muldiv[p] | port_memory_first[p] | port_memory_second[p];
+      port_wake[p] = |(port_alu_rank[p] & alu_rank_issued & alu_rank_producer);
+      port_wake[p] = port_wake[p] | (port_branch_first[p] & branch_first_producer);
+      port_wake[p] = port_wake[p] | (port_branch_second[p] & branch_second_producer);
     end
   end
 
@@ -509,7 +594,12 @@ module global_select
     end
   end
 
+  // any candidate in this decision
+  assign candidate_present = (|fq_request) | (|slow_alu) | (|slow_branch) | (|slow_muldiv) | (|slow_memory);
+
   // issue fields under a clock gate per port
+  // The gate opens whenever a candidate is present and the port is enabled, not only when the port issues,
+  // because the decision is too late for the gate's enable. The fields are undefined while iss_valid is low.
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     logic port_clk;
     logic [WORD_W-1:0] word;
@@ -517,7 +607,7 @@ module global_select
 
     clock_gate u_port_gate (
       .clk         (clk),
-      .enable      (port_valid[p]),
+      .enable      (port_enable[p] & candidate_present),
       .test_enable (scan_en),
       .gated_clk   (port_clk)
     );

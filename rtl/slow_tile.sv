@@ -3,7 +3,7 @@
 module slow_tile
   import akita_pkg::*;
 #(
-  parameter int ENTRIES = 28
+  parameter int ENTRIES = 27
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
