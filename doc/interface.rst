@@ -172,8 +172,9 @@ Ages
 
 Age *a* is older than age *b* when their wrap bits are equal and
 ``a[7:0] < b[7:0]``, or when the wrap bits differ and ``a[7:0] > b[7:0]``.
-This order is correct while at most 200 micro-ops are in the window, which
-the reorder buffer guarantees. A micro-op is removed by a flush when its age
+This order is correct while the ages of all micro-ops in flight span fewer
+than 256, which the reorder buffer of 256 entries guarantees. The block holds
+up to 8 × ``ENTRIES`` + 8 micro-ops (224 at 27 entries). A micro-op is removed by a flush when its age
 equals the flush age or is younger.
 
 Dispatch link
@@ -247,7 +248,8 @@ Steering
 Each micro-op goes to the fast queue or to one tile.
 
 * A source is ready when its register's ready bit is set and no older slot of
-  the same group writes it.
+  the same group writes it. The ready state used for steering counts every
+  wakeup value up to cycle *A* + 2 of a group accepted in *A*.
 * A micro-op goes to a tile when one of its valid sources is not ready and is
   predicted long-latency.
 * It also goes to a tile when the fast queue, counting its valid entries and
@@ -363,7 +365,9 @@ reset values. A reset of one cycle is enough.
 
 * ``disp_ready`` is low from *R* + 1 and rises in *R* + *k* + 5.
 * ``ld_valid`` and ``flush_valid`` are ignored from *R* to *R* + *k* + 4.
-* No micro-op accepted before the reset issues after *R* + 1.
+* No micro-op accepted in *R* or earlier issues after *R* + 1.
+* Every issue from *R* + 2 on uses the reset values of the configuration. A
+  configuration packet accepted before the reset is undone by it.
 * Once ``disp_ready`` rises, neither return port carries the tag of a
   micro-op issued before the reset. The core must cancel or drain its
   outstanding loads and divides across a reset of the scheduler, because the

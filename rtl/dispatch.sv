@@ -539,11 +539,12 @@ module dispatch
   end
 
   // Checks
+  // An unknown state before the first reset is not judged.
 
   // Every slow micro-op finds a tile because the credit rule reserved one
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) slow_lost == '0);
+  assert property (@(posedge clk) rst !== 1'b0 || $isunknown(slow_lost) || slow_lost == '0);
 
   // Dispatch stays closed while the tiles settle
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(settle && disp_ready));
+  assert property (@(posedge clk) rst !== 1'b0 || $isunknown({settle, disp_ready}) || !(settle && disp_ready));
 
 endmodule

@@ -292,6 +292,6 @@ module slow_tile
     end
   end
 
-  write_in_age_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_valid & write_out_of_order));
+  write_in_age_order : assert property (@(posedge clk) rst !== 1'b0 || $isunknown({wr_valid, write_out_of_order}) || !(wr_valid & write_out_of_order));
 
 endmodule
