@@ -174,8 +174,10 @@ Age *a* is older than age *b* when their wrap bits are equal and
 ``a[7:0] < b[7:0]``, or when the wrap bits differ and ``a[7:0] > b[7:0]``.
 This order is correct while the ages of all micro-ops in flight span fewer
 than 256, which the reorder buffer of 256 entries guarantees. The block holds
-up to 8 × ``ENTRIES`` + 8 micro-ops (224 at 27 entries). A micro-op is removed by a flush when its age
-equals the flush age or is younger.
+up to 8 × ``ENTRIES`` + 8 micro-ops (208 at 25 entries).
+
+A micro-op is removed by a flush when its age equals the flush age or is
+younger.
 
 Dispatch link
 -------------

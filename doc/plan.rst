@@ -36,7 +36,7 @@ Name              Value  Meaning
 ``WAKE_W``        8      wakeup buses, six from the issue ports and two from
                          the return ports
 ``TILES``         8      slow tiles
-``ENTRIES``       27     entries in each tile, from 20 to 28
+``ENTRIES``       25     entries in each tile, from 20 to 28
 ``FAST_ENTRIES``  8      fast-queue entries
 ================  =====  ======================================================
 

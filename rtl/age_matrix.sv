@@ -1,7 +1,7 @@
 // Age matrix and oldest-two select
 
 module age_matrix #(
-  parameter int ENTRIES = 27
+  parameter int ENTRIES = 25
 ) (
   input  logic               clk,
   input  logic [ENTRIES-1:0] valid,

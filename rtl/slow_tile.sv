@@ -3,7 +3,7 @@
 module slow_tile
   import akita_pkg::*;
 #(
-  parameter int ENTRIES = 27
+  parameter int ENTRIES = 25
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -9,3 +9,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 005-top-place,akita_iq,placement func on the provisional 80 um tile,15.9,0.0,-10.9,,,7009,uncommitted
 005-top-place,akita_iq,placement func on views of the placed tile,31.9,0.0,-7.9,,,7037,uncommitted
 005-top-place,akita_iq,placement shift on views of the placed tile,5350.0,0.0,-7.9,,,7037,uncommitted
+006-entries-25,slow_tile,placement func at ENTRIES 25,68.7,0.0,,,,,uncommitted
+007-top-place,akita_iq,placement func after the decision restructure,77.7,0.0,-13.0,,,8035,uncommitted
+007-top-place,akita_iq,placement shift after the decision restructure,5382.9,0.0,-13.0,,,8035,uncommitted
