@@ -73,6 +73,80 @@ $(TILE_BUILD)/timing_func.txt $(TILE_BUILD)/timing_shift.txt &: $(TILE_BUILD)/ti
 	  grep -E "^(wns|tns|hold)" $(TILE_BUILD)/timing_$$mode.txt; \
 	done
 
+# Tile clock tree, with setup repair at SS and hold repair at SS and FF
+TILE_BACKEND_COMMON := $(TILE_LAYOUT_COMMON) flow/common/corners.tcl flow/common/figures.tcl
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/place.odb flow/tile/cts.tcl $(TILE_BACKEND_COMMON) $(TILE_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
+	@echo "clock tree: $(TILE)"
+	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
+	@grep -E "^cells:|^worst slack|^tns" $(TILE_BUILD)/cts.log
+
+# Timing of a saved stage in each mode at SS and FF, one corner a session
+# $(call stage_timing,STAGE,WIRES)
+stage_timing = for mode in func shift; do \
+	  for corner in ss ff; do \
+	    echo "$(1) timing: $(TILE) $$mode $$corner"; \
+	    libs="$(SLOW_LIBS)"; if [ $$corner = ff ]; then libs="$(FAST_LIBS)"; fi; \
+	    BUILD_DIR=$(TILE_BUILD) STAGE=$(1) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" PARASITICS=$(2) \
+	      SDC=constraints/$$mode/$(TILE).sdc \
+	      $(call layout_step,flow/common/stage_timing.tcl,$(TILE_BUILD)/timing_$(1)_$${mode}_$$corner.log) || exit 1; \
+	  done; \
+	done
+
+TILE_STAGE_TIMING := flow/common/stage_timing.tcl flow/common/corners.tcl flow/common/read_design.tcl $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(COMMON_SDC)
+$(TILE_BUILD)/timing_cts.done: $(TILE_BUILD)/cts.odb $(TILE_STAGE_TIMING)
+	@$(call stage_timing,cts,placement)
+	@touch $@
+
+# Tile routing, global and detailed, on M5 and below
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_BACKEND_COMMON) $(TILE_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.inputs
+	@echo "routing: $(TILE)"
+	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/route.tcl,$(TILE_BUILD)/route.log)
+	@grep -E "^route:|^cells:" $(TILE_BUILD)/route.log
+
+$(TILE_BUILD)/timing_route.done: $(TILE_BUILD)/route.odb $(TILE_STAGE_TIMING)
+	@$(call stage_timing,route,extracted)
+	@touch $@
+
+# Tile finish: fill, final database, DEF, netlist and parasitics
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/route.odb flow/tile/finish.tcl $(TILE_BACKEND_COMMON) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: $(TILE_BUILD)/final.inputs
+	@echo "finish: $(TILE)"
+	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) $(call layout_step,flow/tile/finish.tcl,$(TILE_BUILD)/finish.log)
+	@grep -E "^finish:|^cells:" $(TILE_BUILD)/finish.log
+
+# Tile GDS, the routed DEF merged with the kit's cell layouts by KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(foreach tag,$(KIT_LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/common/def_to_gds.py
+	@echo "gds: $(TILE)"
+	@$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --gds $(KIT_GDS) --def $< --out $@ > $(TILE_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/gds.log; false; }
+	@tail -n 1 $(TILE_BUILD)/gds.log
+
+$(TILE_BUILD)/timing_final.done: $(TILE_BUILD)/final.odb $(TILE_STAGE_TIMING)
+	@$(call stage_timing,final,extracted)
+	@touch $@
+
+# Tile views for the top: the abstract and one timing view a corner, each
+# corner in a session of its own
+$(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib $(TILE_BUILD)/$(TILE)_tt.lib $(TILE_BUILD)/$(TILE)_ff.lib &: \
+  $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/tile/views.tcl flow/common/corners.tcl flow/common/read_design.tcl $(TILE_FUNC_SDC)
+	@for corner in ss tt ff; do \
+	  echo "views: $(TILE) $$corner"; \
+	  case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+	  BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) CORNER=$$corner CORNER_LIBS="$$libs" SDC=$(TILE_FUNC_SDC) \
+	    $(call layout_step,flow/tile/views.tcl,$(TILE_BUILD)/views_$$corner.log) || exit 1; \
+	done
+
 # Top synthesis, with the tile as a black box
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk FORCE
 	$(content_stamp)
@@ -123,3 +197,33 @@ equiv-tile-fault: $(EQUIVALENCE_FAULT_INPUTS)
 	@$(equivalence_fault_check)
 
 -include flow/top.mk
+
+# Continuous integration
+# The jobs run side by side, and make builds their shared stages once. Each
+# sign-off run has a folder of its own, because a run empties its folder.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 3
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-jobs ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
+ci:
+	$(MAKE) -j 4 --output-sync=target ci-jobs
+
+ci-jobs: ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
+
+ci-function-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
+
+# Both equivalence targets work in one folder, so they run in turn
+equiv-tile-fault: | equiv-tile
+ci-layout-tile: ci-tile equiv-tile equiv-tile-fault
+
+ci-early-tile: place-tile
+	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_early
+
+# The top's early run reads views written from the placed tile
+ci-early-top: synth-top tile-views-placed
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early

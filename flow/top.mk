@@ -31,13 +31,18 @@ $(PROVISIONAL_TILE)/$(TILE).lef $(PROVISIONAL_TILE)/$(TILE)_ss.lib &: flow/top/p
 	$(PYTHON) flow/top/provisional_tile.py $(PROVISIONAL_TILE) 80 80
 
 # Write each corner's view in a session of its own, so that no view takes another corner's delays
-$(PLACED_TILE_VIEWS)/$(TILE).lef $(PLACED_TILE_VIEWS)/$(TILE)_ss.lib $(PLACED_TILE_VIEWS)/$(TILE)_ff.lib &: $(TILE_BUILD)/place.odb flow/top/tile_views.tcl $(TILE_FUNC_SDC)
+$(PLACED_TILE_VIEWS)/$(TILE).lef $(PLACED_TILE_VIEWS)/$(TILE)_ss.lib $(PLACED_TILE_VIEWS)/$(TILE)_tt.lib $(PLACED_TILE_VIEWS)/$(TILE)_ff.lib &: $(TILE_BUILD)/place.odb flow/top/tile_views.tcl $(TILE_FUNC_SDC)
 	@mkdir -p $(PLACED_TILE_VIEWS)
 	@echo "tile views: $(TILE) from its placement"
 	@VIEW_DIR=$(PLACED_TILE_VIEWS) VIEW_CORNER=ss VIEW_LIBS="$(SLOW_LIBS)" TILE_DB=$(TILE_BUILD)/place.odb DESIGN=$(TILE) \
 	  SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/top/tile_views.tcl,$(PLACED_TILE_VIEWS)/views_ss.log)
+	@VIEW_DIR=$(PLACED_TILE_VIEWS) VIEW_CORNER=tt VIEW_LIBS="$(TYPICAL_LIBS)" TILE_DB=$(TILE_BUILD)/place.odb DESIGN=$(TILE) \
+	  SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/top/tile_views.tcl,$(PLACED_TILE_VIEWS)/views_tt.log)
 	@VIEW_DIR=$(PLACED_TILE_VIEWS) VIEW_CORNER=ff VIEW_LIBS="$(FAST_LIBS)" TILE_DB=$(TILE_BUILD)/place.odb DESIGN=$(TILE) \
 	  SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/top/tile_views.tcl,$(PLACED_TILE_VIEWS)/views_ff.log)
+
+.PHONY: tile-views-placed
+tile-views-placed: $(PLACED_TILE_VIEWS)/$(TILE).lef
 
 # Top floorplan
 $(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) flow/top/floorplan.tcl flow/top/power.tcl $(TOP_LAYOUT_COMMON) $(TOP_FUNC_SDC) $(SHARED_SDC) tools/tools.mk FORCE

@@ -14,10 +14,14 @@ sdc = ["constraints/func/akita_iq.sdc"]
 name = "shift"
 sdc = ["constraints/shift/akita_iq.sdc"]
 
+# The hardened tile's views; an early run may point at views of the placed tile
+[vars]
+tile_views = "build/slow_tile"
+
 [[macro]]
 name = "slow_tile"
-lef = "build/slow_tile/slow_tile.lef"
-lib = { slow = "build/slow_tile/slow_tile_ss.lib", typical = "build/slow_tile/slow_tile_tt.lib", fast = "build/slow_tile/slow_tile_ff.lib" }
+lef = "$tile_views/slow_tile.lef"
+lib = { slow = "$tile_views/slow_tile_ss.lib", typical = "$tile_views/slow_tile_tt.lib", fast = "$tile_views/slow_tile_ff.lib" }
 
 # Scan flops are swapped in and stitched after synthesis.
 [[inserted]]
