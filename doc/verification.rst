@@ -24,8 +24,8 @@ Testbench structure
      - micro-op records, port and latency checks, configuration model,
        ``disp_ready`` windows
    * - ``tb/iq_rename.svh``
-     - free list, ready registers, ages, the 200 micro-op window, groups and
-       the traffic generators
+     - free list, ready registers, ages, the age span, groups and the traffic
+       generators
    * - ``tb/iq_load_unit.svh``
      - return tags of MULDIV and MEM micro-ops, cancelled across flushes and
        resets
@@ -41,8 +41,9 @@ dispatch group, the flush and the reset for that cycle. Cycle numbers in the
 messages follow the interface guide: cycle *t* ends at rising edge *t*.
 
 Rename behaves as the integration rules require. Ages increase with the slot
-and across groups and wrap every 512. The window from the oldest micro-op not
-yet retired to the youngest offered never exceeds 200. Destination tags come
+and across groups and wrap every 512. The ages from the oldest micro-op not
+yet retired to the youngest offered span at most 250, a margin below the 256
+that the reorder buffer allows. Destination tags come
 from a free list and are freed only after their producer has woken and every
 reader has issued. A waiting group is held unchanged. After a flush, rename
 withdraws the waiting group, restarts ages at the flush age and offers
@@ -78,6 +79,20 @@ traced back to its dispatch.
      - no micro-op at or younger than a flush age in *F* issues from *F* + 2
    * - reset
      - no micro-op accepted in *R* or earlier issues after *R* + 1
+   * - configuration after a reset
+     - writes due by *R* + 1 apply as usual, and every issue from *R* + 2 on
+       is checked against the reset values, so a packet accepted in *R* − 2,
+       *R* − 1 or *R* is undone
+   * - tile capacity
+     - the micro-ops that the steering rule sends to a tile, accepted and not
+       yet issued, never exceed the 216 tile entries (checked from *A* + 2 on,
+       in every run)
+   * - credit stalls
+     - in the full-tile run, a group waits on ``disp_ready`` only while the
+       block may hold at least 115 micro-ops (five tiles with fewer than *k*
+       free entries), or 181 at the first stall of a level fill; with three
+       tiles drained, the groups place no more micro-ops beyond three tiles
+       than the other five tiles have free entries
    * - throttle
      - at most the throttle in force issue in a cycle
    * - ports
@@ -100,21 +115,37 @@ traced back to its dispatch.
        and a watchdog ends a run at a cycle limit (60,000 by default) or 1 ms
        of simulated time
 
+The steering rule is taken from the pins. A source predicted long is ready
+for the steering of its group when its wakeup is on a bus in *A* + 2 or
+earlier: the producer's issue cycle *I* for ALU and BRANCH, *R* + 1 for a
+return tag on the pins in *R*. A micro-op with such a source not ready, or
+written by an older slot of its group, goes to a tile whatever the fast queue
+holds. The bench classifies every accepted micro-op this way in *A* + 2 and
+counts the tile micro-ops held.
+
+Dispatch readiness is bounded from the pins as follows. A group is written by
+*A* + 3, so at most four groups wait unsteered and *k* is at most five. A
+stall therefore needs five tiles with at most four free entries each, so at
+least 23 micro-ops in each and 115 in all. In a level fill, where the rotation keeps every tile within
+one entry of the others, at most three tiles keep *k* free entries at a
+stall, so at least 181 micro-ops are held. The held count that the bench
+compares is an upper bound: micro-ops accepted and not yet issued, plus every
+issue of the last ten cycles.
+
 The uncontended cycle of a directed micro-op accepted in *A* is the latest of
 *A* + 4 (fast queue) or *A* + 7 (tile), and for each source *I* + 1 (fast
 consumer of a fast-queue ALU or BRANCH producer), *I* + 2 (fast consumer of a
 tile producer), *R* + 3 (fast consumer of a return tag), *I* + 5 or *R* + 6
 (tile consumer). Directed cases predict the queue from the steering rules and
 keep the block free of contention, or add the planned wait where a test
-limits ports on purpose. Tile consumers of a load are predicted only when they
-are accepted three or more cycles before the return, because the cycle in
-which steering reads the ready table is not part of the interface.
+limits ports on purpose. A consumer predicted long is expected in the fast
+queue from *A* = *R* − 1 or *A* = *I* − 2 on, and in a tile before.
 
 Configuration writes take effect in the scoreboard at *A* + 3 for the throttle
 and the enables, the highest legal slot winning and illegal values ignored.
-After a reset the defaults apply from *R* + 2, because the issue in *R* + 1 was
-selected with the old settings. Rename sends no configuration packet in the
-four cycles before a reset.
+At a reset the scoreboard keeps the writes due by *R* + 1, drops the later
+ones and applies the reset values from *R* + 2. Rename may send configuration
+packets up to and in the reset cycle.
 
 Runs
 ----
@@ -140,15 +171,20 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
        at their exact cycle, and fast consumers of tile producers (*I* + 2)
    * - ``+test=full_tiles +seed=3``
      - R3
-     - only slow micro-ops, waiting on held loads, for 6,000 cycles. The
-       window is kept full for 20 cycles at a time, so that the tiles hold as
-       many micro-ops as the 200 micro-op window allows, and then every load
-       returns. The run fails if dispatch never stalls on the tiles. Every
-       accepted micro-op must issue.
+     - only slow micro-ops, waiting on held loads, for 6,000 cycles. A group
+       is offered every cycle. The empty tiles first fill level until
+       ``disp_ready`` falls. The five tiles of one load then drain while the
+       rotation takes the last entries of the other three and skips them once
+       full, and then those three drain, so that every group needs an entry
+       in the five refilled tiles. Random releases follow, with the age span
+       kept full for 20 cycles at a time. The run fails if dispatch never
+       stalls on the tiles. Every accepted micro-op must issue once.
    * - ``+test=long_producers +seed=4``
      - R4
      - MULDIV and MEM producers returned from eight cycles after to three
-       before the consumer's acceptance, multiply then add in the fast queue,
+       before the consumer's acceptance, with the queue of a consumer
+       predicted long checked on both sides of *A* + 2, multiply then add in
+       the fast queue,
        consumers of two loads, one tag on both return ports, then 3,000 cycles
        rich in loads and divides with many short predictions
    * - ``+test=flush +seed=5``
@@ -164,7 +200,13 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
      - resets of 1, 13, 2, 1, 5 and 21 cycles in traffic with loads and divides
        outstanding, flushes inside the reset window, reset and flush in one
        cycle, and a group in the first cycle ``disp_ready`` is high after
-       each, with its exact issue cycle
+       each, with its exact issue cycle. Two planned resets of 1 and 7
+       cycles follow ready micro-ops accepted in *R* − 3 to *R*, tile
+       consumers due in *R* + 1 and *R* + 2, and packets in *R* − 2, *R* − 1
+       and *R* that set the throttle to 1 and 2, reduce the enables and set
+       the threshold to 0 and 1. After each, a full group issues in *A* + 4,
+       six micro-ops issue in one cycle on six ports and a full group goes to
+       the fast queue.
    * - ``+test=config +seed=7``
      - R7
      - throttle written with its own micro-ops, throttle and enables applied
@@ -182,7 +224,8 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
      - R12
      - sixteen pairs of fast-queue occupancy and threshold, each probed with a
        full group of ready micro-ops and with a group that mixes one tile
-       micro-op among them
+       micro-op among them, then consumers predicted long accepted from
+       *I* − 5 to *I* + 1 of a fast-queue and of a tile ALU producer
    * - ``+test=random +seed=10``, ``+test=random +seed=11``
      - all
      - 6,000 cycles of mixed traffic with flushes, configuration writes and
@@ -197,17 +240,18 @@ and prints ``FIGURE uops_per_cycle`` as the lower of the dispatch and issue
 rates. It fails below 4.00. It then fills the block for the burst: a chain of
 five micro-ops wakes five waves of six tile micro-ops one cycle apart, each
 later wave waits on the wave five cycles earlier, and twenty held loads wait
-for the return buses. The rest of the window holds micro-ops that the last
+for the return buses. The rest of the age span holds micro-ops that the last
 wave wakes after the burst. For 20 cycles six ALU micro-ops issue on all six
-ports, both return ports carry a new tag, and rename refills as the window and
-``disp_ready`` allow. Destination and return tags are chosen in advance, each
+ports, both return ports carry a new tag, and rename refills as the age span
+and ``disp_ready`` allow. Destination and return tags are chosen in advance, each
 the free tag farthest in Hamming distance from the last on its bus. The run
 prints ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` (the burst),
 ``FIGURE occupancy_pct`` and ``FIGURE hamming_bus0`` to ``hamming_bus7``.
-Occupancy is inferred from the pins: micro-ops accepted and not yet issued in
-each burst cycle, over 200 entries (eight in the fast queue, 24 in each tile).
-The run fails when a burst cycle issues fewer than six or the mean occupancy is
-below 80%.
+Occupancy is inferred from the pins and printed with its basis: in each burst
+cycle, the micro-ops accepted four or more cycles before, so written into an
+entry, and not issued before that cycle, over the 224 entries of the block
+(eight in the fast queue and eight tiles of 27). The run fails when a burst
+cycle issues fewer than six or the mean occupancy is below 80%.
 
 Running
 -------
@@ -227,16 +271,46 @@ RVT models, renamed, into ``build/tb/kit_cells.v``. They are not part of the
 bench file list.
 
 A run takes ``+trace`` to print every acceptance, issue and return, and
-``+inject=N`` to corrupt its own observation on purpose (1: one payload bit,
-2: one lost issue, 3: every ALU wakeup one cycle late, 4: throttle taken as
-one), which shows that the checks fire.
+``+inject=N`` to corrupt its own observation on purpose, which shows that the
+checks fire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - Corruption
+     - Check that fires
+   * - 1
+     - one payload bit
+     - identity
+   * - 2
+     - one lost issue
+     - exactly once
+   * - 3
+     - every ALU wakeup one cycle late
+     - readiness
+   * - 4
+     - throttle taken as one
+     - throttle
+   * - 5
+     - stalled slow groups taken as accepted (``full_tiles``)
+     - tile capacity, exactly once, the level-fill stall
+   * - 6
+     - held micro-ops misread (``full_tiles``)
+     - credit stalls, both floors and the three-tile bound
+   * - 7
+     - configuration kept across a reset (``reset``)
+     - throttle and ports after a reset
+   * - 8
+     - steering read in *A* + 1 (``long_producers``, ``steering``)
+     - latency at the steering boundary
 
 Results
 -------
 
 The results below were last seen with ``python3 tb/run.py`` (Verilator 5.046)
 on the RTL of the working tree. The seconds are wall time of each run, four
-runs at a time, 17.7 s in all.
+runs at a time, 13.6 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -246,25 +320,29 @@ runs at a time, 17.7 s in all.
      - Seconds
    * - ``test=intra_group,seed=1``
      - pass
-     - 0.9
+     - 0.8
    * - ``test=chains,seed=2``
      - pass
-     - 1.3
+     - 1.1
    * - ``test=full_tiles,seed=3``
-     - fail: dispatch never stalled (198 slow micro-ops held at once)
-     - 2.2
+     - pass: the level fill stalls with 198 of 216 tile entries held, the
+       three nearly full tiles are refilled while five drain, and with three
+       tiles drained 33 groups place 33 micro-ops beyond them, against at
+       most 97 free entries in the other five
+     - 1.7
    * - ``test=long_producers,seed=4``
      - pass
      - 1.2
    * - ``test=flush,seed=5``
-     - pass, 246 flushes, 31 across the age wrap, 47 groups withdrawn
-     - 4.2
+     - pass, 246 flushes, 31 across the age wrap, 51 groups withdrawn, 4 of
+       them stalled on the tiles
+     - 1.6
    * - ``test=reset,seed=6``
      - pass
-     - 1.1
+     - 0.9
    * - ``test=config,seed=7``
      - pass
-     - 1.0
+     - 0.9
    * - ``test=oldest_first,seed=8``
      - pass
      - 0.1
@@ -273,25 +351,36 @@ runs at a time, 17.7 s in all.
      - 0.3
    * - ``test=random,seed=10``
      - pass
-     - 2.0
+     - 1.8
    * - ``test=random,seed=11``
      - pass
-     - 1.9
+     - 1.7
    * - ``test=workload,seed=12``
-     - pass, 4.00 micro-ops a cycle, occupancy 81%, Hamming distance 7.53 on
-       every bus, burst from 4444 ns to 4470 ns
-     - 1.4
+     - fail: occupancy 71% (mean 159, lowest 134 of 224 entries); 4.00
+       micro-ops a cycle, six issues in every burst cycle, Hamming distance
+       7.53 on every bus, burst from 4444 ns to 4470 ns
+     - 1.3
 
-The full-tile run stays in and is listed in ``tb/pending``. The design holds
-198 slow micro-ops without lowering ``disp_ready``, so its tiles have more
-than the 24 entries assumed here, and the 200 micro-op window cannot fill them.
-The occupancy figure uses 200 entries. With larger tiles the true share is
-lower.
+The workload run stays in and is listed in ``tb/pending``. Before the burst
+the block holds 205 micro-ops, because the credit rule stalls dispatch with
+about 18 tile entries free. ``disp_ready`` rises again only in the fourth
+burst cycle, once the tiles report the first freed entries, and from then on
+six issues against four dispatches lose two entries a cycle. A temporary
+count of the micro-ops accepted and not yet issued, without waiting for their
+write, gave a mean of 171 (76%) in the simulator, so neither basis reaches
+80% with this burst.
 
-The same runs in the simulator (``poppy sim`` with the file list, the kit cell
-copy and the same plusargs) give the same verdicts and figures, but each exits
-with 1. Two concurrent assertions of the design, in ``rtl/dispatch.sv`` at
-lines 544 and 547, fail at 625 ps, the first clock edge, while ``rst_n`` is low
-and the registers are still unknown. Verilator starts every register at a
-known value and does not see this. The testbench skips the issue ports in
-cycle *R* + 1 of the first reset for the same reason.
+The same runs pass in the simulator with ``poppy sim -f build/tb/poppy/files.f
+--top akita_iq_tb --seed 1 +test=NAME +seed=N +period_ns=1.25``, with the
+same verdicts, the workload run failing with the same figures, and exit code
+0 for the eleven passing runs. The design's assertions are quiet before the
+first reset. The cycle counts of some runs, such as the reset and full-tile
+runs, differ by a few percent between the two simulators. The testbench skips the issue ports in
+cycle *R* + 1 of the first reset, whose issue registers may still hold
+power-up values in a four-state simulator.
+
+Each injection of the table above was run once in the simulator and made its
+run fail: 5 with the tile count at 218 and more, 6 with both stall floors and
+the three-tile bound, 7 with throttle and port errors after the reset, and 8
+with tile consumers issuing three cycles before their tile cycle in
+``long_producers`` and ``steering``.

@@ -93,6 +93,7 @@ module akita_iq_tb;
 
   // requests from the test to the cycle engine
   int reset_request;
+  int reset_at;
   int reset_left;
   int reset_cycle;
   bit flush_request;
@@ -104,6 +105,9 @@ module akita_iq_tb;
   int flush_ignored_count;
   int stall_cycles;
   int offer_cycles;
+  int credit_floor;
+  string credit_rule;
+  int accept_history[16];
 
   // workload measurements
   int burst_from;
@@ -244,7 +248,11 @@ module akita_iq_tb;
     bit resetting;
     int occupancy;
     ready = disp_ready;
-    occupancy = sb.live_count;
+
+    // Count as held only micro-ops accepted four or more cycles earlier, which have left the dispatch pipeline
+    occupancy = sb.live_count - accept_history[(cycle - 1) & 15] - accept_history[(cycle - 2) & 15] -
+                accept_history[(cycle - 3) & 15];
+    accept_history[cycle & 15] = 0;
 
     // checks of the cycle's outputs
     sb.apply_config(cycle);
@@ -282,15 +290,24 @@ module akita_iq_tb;
       drive_group(g);
       offer_cycles++;
       if (verbose) $display("trace cycle %0d offer group %0d ready %b cfg %b", cycle, g.id, ready, g.has_cfg());
-      if (ready === 1'b1) rn.on_accept(cycle);
-      else stall_cycles++;
+
+      // Take a stalled group as accepted on request, as a design that ignores its credits would
+      if (ready === 1'b1 || (sb.inject == 5 && rn.mode == iq_rename::MODE_SLOW)) begin
+        int count_before;
+        count_before = sb.accepted_count;
+        rn.on_accept(cycle);
+        accept_history[cycle & 15] = sb.accepted_count - count_before;
+      end else begin
+        stall_cycles++;
+        if (credit_floor > 0) sb.check_credit_stall(cycle, credit_floor, credit_rule);
+      end
     end
 
     // flush
     flushing = 0;
     flush_valid = 1'b0;
     flush_age = 9'(rng.next());
-    resetting = reset_request >= 0 && reset_left == 0 && cycle - sb.last_cfg_accept > 4;
+    resetting = reset_request >= 0 && reset_left == 0 && cycle >= reset_at;
     if (flush_request) begin
       int age;
       flush_request = 0;
@@ -326,6 +343,7 @@ module akita_iq_tb;
       rst_n = 1'b1;
     end
 
+    sb.steer_step(cycle);
     sb.retire();
     rn.trim_pool();
     if (cycle % 128 == 0) sb.check_starvation(cycle, 400);
@@ -386,7 +404,9 @@ module akita_iq_tb;
     while (flush_request) @(posedge clk);
   endtask
 
-  task automatic request_reset(int k);
+  // Reset for k + 1 cycles from the next cycle, or from cycle at
+  task automatic request_reset(int k, int at = 0);
+    reset_at = at;
     reset_request = k;
     while (reset_request >= 0) @(posedge clk);
   endtask
@@ -442,6 +462,11 @@ module akita_iq_tb;
   // Add a held load whose return the test schedules
   function automatic int held_load(iq_group g, int s, int cls = MEM);
     return op(g, s, cls, pool(), 0, none(), 0, QUEUE_FAST, 0, 1);
+  endfunction
+
+  // Predict the queue of a micro-op whose only source predicted long wakes on a bus in bus_cycle
+  function automatic int steered_queue(int bus_cycle, int accept_cycle);
+    return bus_cycle <= accept_cycle + 2 - (sb.inject == 8) ? QUEUE_FAST : QUEUE_SLOW;
   endfunction
 
   // Run random traffic for a number of cycles
@@ -620,6 +645,31 @@ module akita_iq_tb;
     rn.half_anchor[half] = -1;
   endtask
 
+  // Count the micro-ops still waiting on a load
+  function automatic int waiting_on(int load);
+    int n;
+    n = 0;
+    foreach (sb.order[i]) if (sb.uops[sb.order[i]].issued < 0 && sb.uops[sb.order[i]].src1_uid == load) n++;
+    return n;
+  endfunction
+
+  // Offer slow groups until none is accepted for 30 cycles, and tell whether the credits stopped them
+  task automatic fill_until_stalled(int limit, output bit stalled);
+    int idle_run;
+    int start;
+    int accepted;
+    idle_run = 0;
+    start = cycle;
+    accepted = sb.accepted_count;
+    while (idle_run < 30 && cycle < start + limit) begin
+      @(posedge clk);
+      if (sb.accepted_count == accepted) idle_run++;
+      else idle_run = 0;
+      accepted = sb.accepted_count;
+    end
+    stalled = idle_run >= 30 && rn.queue.size() > 0 && disp_ready === 1'b0;
+  endtask
+
   task automatic test_full_tiles();
     int end_cycle;
     int low_run;
@@ -628,26 +678,97 @@ module akita_iq_tb;
     int window_run;
     int credit_stalls;
     int most_live;
-    $display("test full_tiles: slow micro-ops only, tiles held full");
+    int level_held;
+    int first_anchor;
+    int first_held;
+    int three_free;
+    int refill_held;
+    int five_room;
+    int beyond_three;
+    bit stalled;
+    $display("test full_tiles: slow micro-ops only, into nearly full and full tiles");
     rn.mode = iq_rename::MODE_SLOW;
     rn.group_percent = 100;
     lu.mem_min = 3;
     lu.mem_max = 30;
     end_cycle = cycle + 6000;
+    credit_stalls = stall_cycles;
+
+    // Fill the empty tiles with both loads held, so that the rotation keeps them level
+    credit_floor = LEVEL_STALL_FLOOR;
+    credit_rule = "a level fill of the tiles";
+    fill_until_stalled(500, stalled);
+    level_held = sb.tile_held;
+    $display("test full_tiles: the level fill stalled with %0d tile micro-ops held, %0d entries in the tiles",
+             level_held, TILE_TOTAL);
+    if (!stalled) sb.error("dispatch did not stall on the filled tiles");
+
+    // Drain the five tiles of the second load, so that the rotation fills the other three to the last entry
+    first_anchor = rn.half_anchor[0];
+    first_held = waiting_on(first_anchor);
+    three_free = 3 * TILE_ENTRIES - first_held;
+    rn.half_anchor[0] = -1;
+    credit_floor = STALL_FLOOR;
+    credit_rule = "the credit rule";
+    rn.accepted_log.delete();
+    rn.log_accepted = 1;
+    release_half(1);
+    fill_until_stalled(800, stalled);
+    rn.log_accepted = 0;
+    refill_held = 0;
+    foreach (rn.accepted_log[i])
+      for (int s = 0; s < 4; s++)
+        if (rn.accepted_log[i].valid[s] && !rn.accepted_log[i].cfg[s] &&
+            sb.uops[rn.accepted_log[i].uid[s]].steer == STEER_TILE &&
+            sb.uops[rn.accepted_log[i].uid[s]].issued < 0) refill_held++;
+
+    // The age span stops this refill before the credits do, because the held micro-ops of the first load are old
+    $display("test full_tiles: with five tiles drained, %0d tile micro-ops were refilled into the three tiles with %0d free entries and the five drained ones, %0d held, stopped by %s",
+             refill_held, three_free, sb.tile_held, stalled ? "the credits" : "the age span");
+    if (refill_held < 2 * three_free) sb.error("the refill did not reach the three nearly full tiles");
+
+    // room left in the five refilled tiles
+    five_room = TILE_TOTAL - refill_held - first_held;
+
+    // Misread the held micro-ops on request, to show that the check fires
+    if (sb.inject == 6) five_room = TILE_TOTAL - 2 * (refill_held + first_held);
+
+    // Drain the three tiles of the first load, so that every group needs an entry in the five refilled tiles
+    rn.accepted_log.delete();
+    rn.log_accepted = 1;
+    void'(lu.schedule(first_anchor, cycle + 1));
+    fill_until_stalled(800, stalled);
+    rn.log_accepted = 0;
+    beyond_three = 0;
+    foreach (rn.accepted_log[i]) begin
+      int tile_count;
+      tile_count = 0;
+      for (int s = 0; s < 4; s++)
+        if (rn.accepted_log[i].valid[s] && !rn.accepted_log[i].cfg[s] &&
+            sb.uops[rn.accepted_log[i].uid[s]].steer == STEER_TILE) tile_count++;
+      if (tile_count > 3) beyond_three += tile_count - 3;
+    end
+    $display("test full_tiles: with three tiles drained, %0d groups put %0d micro-ops beyond three tiles, the five refilled tiles had at most %0d free entries",
+             rn.accepted_log.size(), beyond_three, five_room);
+    if (!stalled) sb.error("dispatch did not stall again with three tiles drained");
+    if (beyond_three > five_room)
+      sb.error($sformatf("groups put %0d micro-ops beyond three tiles, the five refilled tiles had at most %0d free entries",
+                         beyond_three, five_room));
+    rn.accepted_log.delete();
+    release_half(0);
+
+    // Hold the tiles full for a while, then release every load
+    release_half(1);
     low_run = 0;
     full_events = 0;
     longest_low = 0;
     window_run = 0;
-    credit_stalls = 0;
     most_live = 0;
     while (cycle < end_cycle) begin
       @(posedge clk);
       if (rn.queue.size() > 0 && disp_ready === 1'b0) low_run++;
       else low_run = 0;
       if (low_run > longest_low) longest_low = low_run;
-
-      // Hold the window full for a while, then release every load
-      if (rn.queue.size() > 0 && disp_ready === 1'b0) credit_stalls++;
       if (sb.live_count > most_live) most_live = sb.live_count;
       if (rn.can_build(4) && low_run < 12) window_run = 0;
       else window_run++;
@@ -660,9 +781,11 @@ module akita_iq_tb;
         release_half(0);
       end
     end
-    $display("test full_tiles: %0d micro-ops held at most, %0d offer cycles stalled, %0d stalls of 12 cycles or more, longest %0d",
-             most_live, credit_stalls, full_events, longest_low);
+    credit_stalls = stall_cycles - credit_stalls;
+    $display("test full_tiles: %0d micro-ops held at most, %0d of them in the tiles, %0d offer cycles stalled, %0d stalls of 12 cycles or more, longest %0d",
+             most_live, sb.tile_held_most, credit_stalls, full_events, longest_low);
     if (credit_stalls == 0) sb.error("dispatch never stalled on the tiles");
+    credit_floor = 0;
     drain(6000);
   endtask
 
@@ -687,8 +810,7 @@ module akita_iq_tb;
         g = rn.begin_group();
         void'(op(g, 0, ALU, of(load), 0, pool(), 0, QUEUE_FAST));
         void'(op(g, 1, MEM, pool(), 0, of(load), 0, QUEUE_FAST));
-        if (offset <= -3) void'(op(g, 2, ALU, of(load), 1, none(), 0, QUEUE_SLOW));
-        else void'(op(g, 2, ALU, of(load), 1, none(), 0, QUEUE_UNKNOWN));
+        void'(op(g, 2, ALU, of(load), 1, none(), 0, steered_queue(return_cycle + 1, return_cycle + offset)));
         void'(op(g, 3, BRANCH, of(load), 0, none(), 0, QUEUE_FAST));
         rn.push(g, return_cycle + offset);
         wait_accepted(g);
@@ -843,6 +965,73 @@ module akita_iq_tb;
     if (slow_first) release_return(u[0], cycle + 3);
   endtask
 
+  // Accept packets and micro-ops in the last cycles before a planned reset, none of which may survive it
+  task automatic reset_edge_case(int k);
+    iq_group g;
+    iq_group late_group[4];
+    int early_load;
+    int late_load;
+    int start;
+    int planned;
+    rn.mode = iq_rename::MODE_OFF;
+
+    // Tile consumers of returns that would issue in R + 1 and R + 2
+    g = rn.begin_group();
+    early_load = held_load(g, 0);
+    late_load = held_load(g, 1);
+    rn.push(g, cycle + 1);
+    g = rn.begin_group();
+    void'(op(g, 0, ALU, of(early_load), 1, pool(), 0, QUEUE_SLOW));
+    void'(op(g, 1, ALU, of(late_load), 1, pool(), 0, QUEUE_SLOW));
+    void'(op(g, 2, ALU, of(late_load), 0, pool(), 0, QUEUE_FAST));
+    rn.push(g, cycle + 1);
+    wait_accepted(g);
+    wait_issued(early_load);
+    wait_issued(late_load);
+    start = cycle + 12;
+    void'(lu.schedule(early_load, start - 5));
+    void'(lu.schedule(late_load, start - 4));
+
+    // Ready micro-ops in R - 3 to R, with packets in R - 2 to R
+    late_group[0] = rn.begin_group();
+    for (int s = 0; s < 4; s++) void'(op(late_group[0], s, ALU, pool(), 0, pool(), 0, QUEUE_FAST));
+    rn.push(late_group[0], start - 3);
+    late_group[1] = rn.begin_group();
+    rn.add_cfg(late_group[1], 0, CFG_THROTTLE, 1);
+    for (int s = 1; s < 4; s++) void'(op(late_group[1], s, ALU, pool(), 0, pool(), 0, QUEUE_FAST));
+    rn.push(late_group[1], start - 2);
+    late_group[2] = rn.begin_group();
+    rn.add_cfg(late_group[2], 0, CFG_ENABLES, 6'b010101);
+    rn.add_cfg(late_group[2], 1, CFG_THRESHOLD, 0);
+    for (int s = 2; s < 4; s++) void'(op(late_group[2], s, ALU, pool(), 0, pool(), 0, QUEUE_FAST));
+    rn.push(late_group[2], start - 1);
+    late_group[3] = rn.begin_group();
+    rn.add_cfg(late_group[3], 0, CFG_THROTTLE, 2);
+    rn.add_cfg(late_group[3], 1, CFG_ENABLES, 6'b100110);
+    rn.add_cfg(late_group[3], 2, CFG_THRESHOLD, 1);
+    void'(op(late_group[3], 3, BRANCH, pool(), 0, pool(), 0, QUEUE_FAST));
+    rn.push(late_group[3], start);
+    request_reset(k, start);
+    for (int i = 0; i < 4; i++)
+      if (late_group[i].accepted != start - 3 + i)
+        sb.error($sformatf("testbench setup: group %0d before the reset accepted in %0d, planned %0d", i,
+                           late_group[i].accepted, start - 3 + i));
+    if (reset_cycle != start) sb.error($sformatf("testbench setup: reset in %0d, planned %0d", reset_cycle, start));
+
+    // Check the reset values with a full group in A + 4, six issues on six ports and a full fast group
+    planned = start + k + 5;
+    g = rn.begin_group();
+    for (int s = 0; s < 4; s++) void'(op(g, s, s == 0 ? BRANCH : ALU, pool(), 0, pool(), 0, QUEUE_FAST));
+    rn.push(g, start + k + 1);
+    wait_accepted(g);
+    if (g.accepted != planned) sb.error($sformatf("first group after the reset in cycle %0d accepted in %0d, not %0d",
+                                                  start, g.accepted, planned));
+    wait_quiet();
+    probe_rate(6);
+    probe_threshold(8);
+    wait_quiet();
+  endtask
+
   task automatic test_reset();
     int lengths[6] = '{0, 12, 1, 0, 4, 20};
     $display("test reset: one-cycle and long resets in traffic");
@@ -870,6 +1059,13 @@ module akita_iq_tb;
     join
     rn.mode = iq_rename::MODE_OFF;
     reset_case(0, 0, 0);
+    drain();
+
+    // Packets and micro-ops just before planned resets of one and seven cycles
+    $display("test reset: packets and micro-ops accepted in R - 3 to R");
+    reset_edge_case(0);
+    drain();
+    reset_edge_case(6);
     drain();
   endtask
 
@@ -1197,6 +1393,32 @@ module akita_iq_tb;
     if (threshold != 8) push_config(CFG_THRESHOLD, 8);
   endtask
 
+  // Accept a consumer predicted long around the issue cycle I of its ALU producer
+  task automatic steering_read_case(bit tile_producer, int lead);
+    iq_group g;
+    int load;
+    int producer;
+    int return_cycle;
+    int wake;
+    g = rn.begin_group();
+    load = held_load(g, 0);
+    producer = op(g, 1, ALU, of(load), tile_producer, none(), 0, tile_producer ? QUEUE_SLOW : QUEUE_FAST);
+    rn.push(g, cycle + 1);
+    wait_issued(load);
+    return_cycle = cycle + 12;
+    void'(lu.schedule(load, return_cycle));
+    wake = return_cycle + (tile_producer ? 6 : 3);
+
+    // Steering reads the ready state of A + 2, so the consumer is fast from A = I - 2 on
+    g = rn.begin_group();
+    void'(op(g, 0, ALU, of(producer), 1, pool(), 0, steered_queue(wake, wake + lead)));
+    rn.push(g, wake + lead);
+    wait_accepted(g);
+    if (g.accepted != wake + lead)
+      sb.error($sformatf("testbench setup: group accepted in %0d, planned %0d", g.accepted, wake + lead));
+    wait_quiet();
+  endtask
+
   task automatic test_steering();
     int occupied[16] = '{0, 0, 0, 0, 2, 2, 3, 4, 4, 5, 5, 6, 7, 8, 8, 1};
     int threshold[16] = '{8, 4, 1, 0, 4, 5, 5, 6, 4, 8, 5, 8, 8, 8, 3, 2};
@@ -1205,6 +1427,9 @@ module akita_iq_tb;
       steering_case(occupied[i], threshold[i], 0);
       steering_case(occupied[i], threshold[i], 1);
     end
+    $display("test steering: consumers accepted around the wakeup of their ALU producer");
+    for (int tile_producer = 0; tile_producer < 2; tile_producer++)
+      for (int lead = -5; lead <= 1; lead++) steering_read_case(tile_producer, lead);
   endtask
 
   // random mixed traffic
@@ -1375,9 +1600,11 @@ module akita_iq_tb;
     rn.filler_sources.delete();
     $display("FIGURE virus_start_ns %0d", $rtoi(start_ns));
     $display("FIGURE virus_end_ns %0d", $rtoi(end_ns + 0.999));
-    $display("FIGURE occupancy_pct %0d", int'(100.0 * real'(occupancy_sum) / (20.0 * real'(ENTRIES_TOTAL))));
-    $display("test workload: lowest occupancy %0d of %0d entries, %0d burst cycles short of six issues",
-             occupancy_min, ENTRIES_TOTAL, burst_issue_short);
+    $display("test workload: occupancy counts the micro-ops accepted four or more cycles before and not yet issued, over %0d entries (%0d in the fast queue and %0d tiles of %0d)",
+             ENTRIES_TOTAL, FAST_ENTRIES, TILES, TILE_ENTRIES);
+    $display("FIGURE occupancy_pct %0d", $rtoi(100.0 * real'(occupancy_sum) / (20.0 * real'(ENTRIES_TOTAL))));
+    $display("test workload: mean occupancy %.1f, lowest %0d of %0d entries, %0d burst cycles short of six issues",
+             real'(occupancy_sum) / 20.0, occupancy_min, ENTRIES_TOTAL, burst_issue_short);
     for (int b = 0; b < 8; b++)
       $display("FIGURE hamming_bus%0d %.2f", b,
                bus_distance_count[b] > 0 ? real'(bus_distance_sum[b]) / real'(bus_distance_count[b]) : 0.0);
@@ -1404,8 +1631,12 @@ module akita_iq_tb;
     cycle = 0;
     finished = 0;
     reset_request = -1;
+    reset_at = 0;
     reset_left = 0;
     reset_cycle = -1;
+    credit_floor = 0;
+    credit_rule = "";
+    foreach (accept_history[i]) accept_history[i] = 0;
     flush_request = 0;
     flush_count = 0;
     flush_wrap_count = 0;

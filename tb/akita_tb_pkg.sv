@@ -4,11 +4,23 @@ package akita_tb_pkg;
 
   // sizes
   localparam int TAGS = 256;
-  localparam int WINDOW = 200;
   localparam int FAST_ENTRIES = 8;
   localparam int TILES = 8;
-  localparam int TILE_ENTRIES = 24;
-  localparam int ENTRIES_TOTAL = FAST_ENTRIES + TILES * TILE_ENTRIES;
+  localparam int TILE_ENTRIES = 25;
+  localparam int TILE_TOTAL = TILES * TILE_ENTRIES;
+  localparam int ENTRIES_TOTAL = FAST_ENTRIES + TILE_TOTAL;
+
+  // Keep the ages in flight within 250, a margin below the 256 of the reorder buffer
+  localparam int AGE_SPAN = 250;
+
+  // A group is steered by A + 3, so at most four groups wait unsteered and k is at most five
+  localparam int CREDIT_K_MAX = 5;
+
+  // least micro-ops held at a stall, with five tiles short of k free entries
+  localparam int STALL_FLOOR = 5 * (TILE_ENTRIES + 1 - CREDIT_K_MAX);
+
+  // least micro-ops held at the first stall of a level fill, with at most three tiles keeping k free entries
+  localparam int LEVEL_STALL_FLOOR = TILE_TOTAL + 5 - TILES * CREDIT_K_MAX;
 
   // port classes
   localparam int ALU = 0;
@@ -20,6 +32,11 @@ package akita_tb_pkg;
   localparam int QUEUE_UNKNOWN = 0;
   localparam int QUEUE_FAST = 1;
   localparam int QUEUE_SLOW = 2;
+
+  // steering seen from the pins in A + 2
+  localparam int STEER_UNKNOWN = 0;
+  localparam int STEER_TILE = 1;
+  localparam int STEER_OPEN = 2;
 
   // configuration registers
   localparam int CFG_THROTTLE = 0;
@@ -62,6 +79,8 @@ package akita_tb_pkg;
     int extra;
     bit hold_return;
     bit starved;
+    int steer;
+    bit tile_counted;
   } uop_t;
 
   typedef struct {

@@ -22,6 +22,8 @@ class iq_rename;
   bit withdraw_pending;
   bit wait_low;
   int withdrawn_groups;
+  bit log_accepted;
+  iq_group accepted_log[$];
 
   // generator
   int mode;
@@ -59,6 +61,7 @@ class iq_rename;
     withdraw_pending = 0;
     wait_low = 0;
     withdrawn_groups = 0;
+    log_accepted = 0;
     mode = MODE_OFF;
     group_percent = 70;
     full_percent = 60;
@@ -161,9 +164,9 @@ class iq_rename;
     return tag_state[tag] == TAG_FREE && tag_refs[tag] == 0 && !reserved[tag];
   endfunction
 
-  // Tell whether n more micro-ops fit the window and the free list
+  // Tell whether n more micro-ops fit the age span and the free list
   function bit can_build(int n);
-    if (age_distance(sb.oldest_age(), age_add(next_age, n)) > WINDOW) return 0;
+    if (age_distance(sb.oldest_age(), age_add(next_age, n)) > AGE_SPAN) return 0;
     return free_tags.size() >= n + 4;
   endfunction
 
@@ -264,6 +267,7 @@ class iq_rename;
     iq_group g;
     g = queue.pop_front();
     sb.accept_group(g, c);
+    if (log_accepted) accepted_log.push_back(g);
     for (int s = 0; s < 4; s++)
       if (g.valid[s] && !g.cfg[s] && sb.uops[g.uid[s]].dst_valid) begin
         recent.push_back(g.uid[s]);
@@ -529,7 +533,7 @@ class iq_rename;
       end
       MODE_FILLER: begin
         int room;
-        room = WINDOW - age_distance(sb.oldest_age(), next_age);
+        room = AGE_SPAN - age_distance(sb.oldest_age(), next_age);
         if (room <= 0 || filler_sources.size() == 0) return;
         g = begin_group();
         for (int s = 0; s < 4 && s < room; s++)

@@ -26,7 +26,12 @@ class iq_scoreboard;
   int pending_cycle[$];
   int pending_register[$];
   int pending_value[$];
-  int last_cfg_accept;
+
+  // tile micro-ops known from the steering rule
+  int steer_queue[$];
+  int tile_held;
+  int tile_held_most;
+  int issue_history[16];
 
   // disp_ready expectations
   bit checking;
@@ -53,7 +58,9 @@ class iq_scoreboard;
     throttle = 6;
     enables = 63;
     threshold = 8;
-    last_cfg_accept = -100;
+    tile_held = 0;
+    tile_held_most = 0;
+    foreach (issue_history[i]) issue_history[i] = 0;
     checking = 0;
     check_from = 0;
     low_until = -1;
@@ -111,6 +118,8 @@ class iq_scoreboard;
     u.extra = 0;
     u.hold_return = 0;
     u.starved = 0;
+    u.steer = STEER_UNKNOWN;
+    u.tile_counted = 0;
     uops[u.uid] = u;
     return u.uid;
   endfunction
@@ -134,11 +143,11 @@ class iq_scoreboard;
         register_index = int'(group.payload[s][1:0]);
         value = int'(group.payload[s][15:8]);
         if (config_legal(register_index, value)) new_value[register_index] = value;
-        last_cfg_accept = c;
         continue;
       end
       uops[group.uid[s]].accepted = c;
       order.push_back(group.uid[s]);
+      steer_queue.push_back(group.uid[s]);
       live_count++;
       accepted_count++;
       last_age = uops[group.uid[s]].age;
@@ -178,6 +187,73 @@ class iq_scoreboard;
     if (c <= low_until && ready) error($sformatf("disp_ready is high, must stay low through cycle %0d (%s)", low_until,
                                                  low_reason));
     if (c == high_at && !ready) error($sformatf("disp_ready is low, must rise in cycle %0d after the reset", high_at));
+  endfunction
+
+  // Tell whether a source counts as ready for the steering of its group
+  function bit steering_ready(int uid, int producer);
+    uop_t p;
+    int bus_cycle;
+    int read_cycle;
+    if (producer < 0) return 1;
+    p = uops[producer];
+    if (p.group == uops[uid].group && p.slot < uops[uid].slot) return 0;
+    if (p.wake < 0) return 0;
+
+    // Return tags reach the wakeup buses one cycle after the pins
+    bus_cycle = p.wake + ((p.cls == MULDIV || p.cls == MEM) ? 1 : 0);
+    read_cycle = uops[uid].accepted + 2 - (inject == 8);
+    return bus_cycle <= read_cycle;
+  endfunction
+
+  // Tell whether the steering rule sends a micro-op to a tile whatever the fast queue holds
+  function int steering_of(int uid);
+    uop_t u;
+    u = uops[uid];
+    if (u.src1_valid && u.src1_long && !steering_ready(uid, u.src1_uid)) return STEER_TILE;
+    if (u.src2_valid && u.src2_long && !steering_ready(uid, u.src2_uid)) return STEER_TILE;
+    return STEER_OPEN;
+  endfunction
+
+  // Classify the micro-ops steered in cycle c and check the tile capacity
+  function void steer_step(int c);
+    while (steer_queue.size() > 0 && uops[steer_queue[0]].accepted <= c - 2) begin
+      int uid;
+      uid = steer_queue.pop_front();
+      if (uops[uid].flushed >= 0 || uops[uid].killed >= 0) continue;
+      uops[uid].steer = steering_of(uid);
+      if (uops[uid].steer == STEER_TILE && uops[uid].issued < 0) begin
+        uops[uid].tile_counted = 1;
+        tile_held++;
+      end
+    end
+    if (tile_held > tile_held_most) tile_held_most = tile_held;
+    if (tile_held > TILE_TOTAL)
+      error($sformatf("%0d micro-ops that the steering rule sends to the tiles are held, the tiles have %0d entries",
+                      tile_held, TILE_TOTAL));
+  endfunction
+
+  // Drop a micro-op from the tile count when it leaves the block
+  function void tile_leave(int uid);
+    if (!uops[uid].tile_counted) return;
+    uops[uid].tile_counted = 0;
+    tile_held--;
+  endfunction
+
+  // Sum the issues of the last n cycles up to c
+  function int recent_issues(int c, int n);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < n && i < 16; i++) sum += issue_history[(c - i) & 15];
+    return sum;
+  endfunction
+
+  // Check that a group waits on the tile credits only while the tiles are nearly full
+  function void check_credit_stall(int c, int floor, string rule);
+    int held;
+    held = live_count + recent_issues(c, 10);
+    if (inject == 6) held = held / 2;
+    if (held < floor)
+      error($sformatf("disp_ready is low with at most %0d micro-ops in the block, %s needs %0d", held, rule, floor));
   endfunction
 
   // Compute the uncontended issue cycle of a directed micro-op
@@ -232,6 +308,7 @@ class iq_scoreboard;
     int issued;
     issued_now.delete();
     issue_count_now = 0;
+    issue_history[c & 15] = 0;
 
     // Skip R + 1 of the first reset, whose issue registers may still hold power-up values
     if (!checking || c <= check_from) return;
@@ -303,6 +380,7 @@ class iq_scoreboard;
         error($sformatf("%s issues on port %0d after the reset in cycle %0d", describe(uid), p, uops[uid].killed));
       uops[uid].issued = c;
       uops[uid].port = p;
+      tile_leave(uid);
 
       // sources
       if (uops[uid].src1_valid) check_source(c, uid, 1, uops[uid].src1_uid);
@@ -323,6 +401,7 @@ class iq_scoreboard;
       if (uops[uid].flushed < 0 && uops[uid].killed < 0) live_count--;
     end
     issue_count_now = issued;
+    issue_history[c & 15] = issued;
 
     // Record wakeups after every port is checked, so that a same-cycle consumer fails
     foreach (issued_now[i]) begin
@@ -406,6 +485,7 @@ class iq_scoreboard;
       if (uops[uid].flushed < 0 && uops[uid].killed < 0 && age_flushed(uops[uid].age, flush_age)) begin
         uops[uid].flushed = c;
         flushed_count++;
+        tile_leave(uid);
         if (uops[uid].issued < 0) live_count--;
         last_flushed.push_back(uid);
       end else begin
@@ -428,20 +508,38 @@ class iq_scoreboard;
       if (uops[uid].flushed < 0 && uops[uid].killed < 0) begin
         uops[uid].killed = c;
         killed_count++;
+        tile_leave(uid);
         if (uops[uid].issued < 0) live_count--;
       end
     end
     order.delete();
-    pending_cycle.delete();
-    pending_register.delete();
-    pending_value.delete();
-    pending_cycle.push_back(c + 2);
-    pending_register.push_back(CFG_THROTTLE);
-    pending_value.push_back(6);
-    pending_cycle.push_back(c + 2);
-    pending_register.push_back(CFG_ENABLES);
-    pending_value.push_back(63);
-    threshold = 8;
+
+    // Keep the writes due by R + 1, whose issues were selected before the reset
+    begin
+      int keep_cycle[$];
+      int keep_register[$];
+      int keep_value[$];
+      foreach (pending_cycle[i])
+        if (pending_cycle[i] <= c + 1 || inject == 7) begin
+          keep_cycle.push_back(pending_cycle[i]);
+          keep_register.push_back(pending_register[i]);
+          keep_value.push_back(pending_value[i]);
+        end
+      pending_cycle = keep_cycle;
+      pending_register = keep_register;
+      pending_value = keep_value;
+    end
+
+    // Return to the reset values from R + 2, or keep the old ones on request to show that the checks fire
+    if (inject != 7) begin
+      pending_cycle.push_back(c + 2);
+      pending_register.push_back(CFG_THROTTLE);
+      pending_value.push_back(6);
+      pending_cycle.push_back(c + 2);
+      pending_register.push_back(CFG_ENABLES);
+      pending_value.push_back(63);
+      threshold = 8;
+    end
     if (!checking) begin
       checking = 1;
       check_from = c + 1;
