@@ -85,7 +85,7 @@ traced back to its dispatch.
        *R* − 1 or *R* is undone
    * - tile capacity
      - the micro-ops that the steering rule sends to a tile, accepted and not
-       yet issued, never exceed the 216 tile entries (checked from *A* + 2 on,
+       yet issued, never exceed the 200 tile entries (checked from *A* + 2 on,
        in every run)
    * - credit stalls
      - in the full-tile run, a group waits on ``disp_ready`` only while the
@@ -249,8 +249,8 @@ prints ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns`` (the burst),
 ``FIGURE occupancy_pct`` and ``FIGURE hamming_bus0`` to ``hamming_bus7``.
 Occupancy is inferred from the pins and printed with its basis: in each burst
 cycle, the micro-ops accepted four or more cycles before, so written into an
-entry, and not issued before that cycle, over the 224 entries of the block
-(eight in the fast queue and eight tiles of 27). The run fails when a burst
+entry, and not issued before that cycle, over the 208 entries of the block
+(eight in the fast queue and eight tiles of 25). The run fails when a burst
 cycle issues fewer than six or the mean occupancy is below 80%.
 
 Running
@@ -325,10 +325,10 @@ runs at a time, 13.6 s in all.
      - pass
      - 1.1
    * - ``test=full_tiles,seed=3``
-     - pass: the level fill stalls with 198 of 216 tile entries held, the
+     - pass: the level fill stalls with 198 of 200 tile entries held, the
        three nearly full tiles are refilled while five drain, and with three
        tiles drained 33 groups place 33 micro-ops beyond them, against at
-       most 97 free entries in the other five
+       most 81 free entries in the other five
      - 1.7
    * - ``test=long_producers,seed=4``
      - pass
@@ -356,7 +356,7 @@ runs at a time, 13.6 s in all.
      - pass
      - 1.7
    * - ``test=workload,seed=12``
-     - fail: occupancy 71% (mean 159, lowest 134 of 224 entries); 4.00
+     - fail: occupancy 76% (mean 159.2, lowest 134 of 208 entries); 4.00
        micro-ops a cycle, six issues in every burst cycle, Hamming distance
        7.53 on every bus, burst from 4444 ns to 4470 ns
      - 1.3
