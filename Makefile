@@ -147,6 +147,20 @@ $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib $(TILE_BUILD)/$(TILE)_tt.
 	    $(call layout_step,flow/tile/views.tcl,$(TILE_BUILD)/views_$$corner.log) || exit 1; \
 	done
 
+# Picture of the routed tile, drawn by OpenROAD from the final DEF
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final.def flow/common/picture.tcl
+	@echo "picture: $(TILE) routed"
+	@DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TILE_BUILD)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/final_picture.log; false; }
+
+# Tile stages after placement
+.PHONY: cts-tile route-tile finish-tile views-tile
+cts-tile: $(TILE_BUILD)/cts.odb $(TILE_BUILD)/timing_cts.done
+route-tile: $(TILE_BUILD)/route.odb $(TILE_BUILD)/timing_route.done
+finish-tile: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/timing_final.done $(TILE_BUILD)/final.png
+views-tile: $(TILE_BUILD)/$(TILE).lef $(TILE_BUILD)/$(TILE)_ss.lib $(TILE_BUILD)/$(TILE)_tt.lib $(TILE_BUILD)/$(TILE)_ff.lib
+
 # Top synthesis, with the tile as a black box
 $(TOP_BUILD)/synth.inputs: $(TOP_RTL) $(TOP_FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk FORCE
 	$(content_stamp)

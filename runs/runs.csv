@@ -12,3 +12,18 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 006-entries-25,slow_tile,placement func at ENTRIES 25,68.7,0.0,,,,,uncommitted
 007-top-place,akita_iq,placement func after the decision restructure,77.7,0.0,-13.0,,,8035,uncommitted
 007-top-place,akita_iq,placement shift after the decision restructure,5382.9,0.0,-13.0,,,8035,uncommitted
+008-tile-cts-hold0,slow_tile,clock tree func both corners at a hold margin of 0 ps,42.2,0.0,0.4,,,2712.4,uncommitted
+008-tile-cts-hold10,slow_tile,clock tree func both corners at a hold margin of 10 ps,42.2,0.0,10.0,,,2848.2,uncommitted
+008-tile-cts,slow_tile,clock tree func SS,47.2,0.0,20.5,,,2834.2,uncommitted
+008-tile-cts,slow_tile,clock tree func FF,338.6,0.0,5.4,,,2834.2,uncommitted
+008-tile-cts,slow_tile,clock tree shift SS,5297.2,0.0,20.5,,,2834.2,uncommitted
+008-tile-cts,slow_tile,clock tree shift FF,5588.6,0.0,5.4,,,2834.2,uncommitted
+009-tile-route-first,slow_tile,routed func SS without a setup margin,26.0,0.0,23.3,0,0,2860.6,uncommitted
+009-tile-route-first,slow_tile,routed func FF without a setup margin,331.8,0.0,6.0,0,0,2860.6,uncommitted
+009-tile-route,slow_tile,global route func both corners,39.9,0.0,7.0,0,,2873.2,uncommitted
+009-tile-route,slow_tile,routed func SS,46.6,0.0,22.5,0,0,2873.2,uncommitted
+009-tile-route,slow_tile,routed func FF,335.3,0.0,6.3,0,0,2873.2,uncommitted
+009-tile-route,slow_tile,routed shift SS,5296.6,0.0,22.5,0,0,2873.2,uncommitted
+009-tile-route,slow_tile,routed shift FF,5588.8,0.0,6.3,0,0,2873.2,uncommitted
+009-tile-route,slow_tile,sign-off func SS,50.8,0.0,21.0,0,0,2873.2,uncommitted
+009-tile-route,slow_tile,sign-off func FF,340.7,0.0,6.1,0,0,2873.2,uncommitted

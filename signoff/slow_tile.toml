@@ -4,7 +4,8 @@ design = "designs/slow_tile.json"
 
 [files]
 synth = "build/slow_tile/synth.v"
-def = "build/slow_tile/place.def"
+def = "build/slow_tile/final.def"
+gds = "build/slow_tile/final.gds"
 
 [[mode]]
 name = "func"
