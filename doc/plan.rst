@@ -611,13 +611,18 @@ The tile starts at 52% utilization:
 
 The outline is square, rounded up to the cell-row grid.
 
-==========================  ===============================================
-Figure                      Value
-==========================  ===============================================
-tile cell area              **to be set from the first synthesis**
-provisional tile cell area  3,328 µm² (22,000 cells at about 0.15 µm² each)
-provisional outline         80 × 80 µm (6,400 µm²)
-==========================  ===============================================
+============================  =============================================
+Figure                        Value
+============================  =============================================
+estimate                      22,000 cells, about 3,328 µm², 80 × 80 µm
+first synthesis, 24 entries   13,312 cells, 2,110.6 µm²
+synthesis, 25 entries         14,164 cells, 2,225.1 µm²
+core at 52%                   69.7 × 70.2 µm (4,279 µm² of rows)
+die with the pin margin       71.9 × 72.4 µm
+============================  =============================================
+
+The tile is about 60% of its estimate, so the outline is set from the
+synthesized area and not from the estimate (runs 001 and 006).
 
 Column 0
 ~~~~~~~~
@@ -639,16 +644,18 @@ Setting the top area to the top's cell area / 0.45 gives
 =========================  ====================================================
 Figure                     Value
 =========================  ====================================================
-top cell area              **to be set from the first synthesis**
-provisional top cell area  4,200 µm², from about 3,900 flops and a 24-input
-                           issue multiplexer of 600 bits (66% of a tile
-                           outline)
-provisional *W*\ :sub:`0`  (4,200 / 36 + 176) / 3 = 97.6, so 98 µm
-top area, provisional      80 × (294 − 176) = 9,440 µm², 44.5% utilized
+estimate                   17,000 cells, about 4,200 µm²
+first synthesis            36,416 cells, 5,204 µm² (run 002)
+synthesis after the        43,225 cells, 6,141 µm², 6,592 µm² with each flop
+decision restructure       counted as its scan flop
+*W*\ :sub:`0`              114.0 µm, which places the top's 6,592 µm² at 45.0%
+                           of its 14,657 µm² of rows
 =========================  ====================================================
 
-The top's own cell count is expected above its estimate of 17,000, so its
-first synthesis, not the estimate, sets *W*\ :sub:`0`.
+The top's own count is more than twice its estimate of 17,000, because the
+issue multiplexer, the candidate registers, the per-tile copies of the
+wakeup, write and grant registers and the ready table are larger than a
+tile's equivalents. The synthesized area, not the estimate, sets *W*\ :sub:`0`.
 
 Channels
 ~~~~~~~~
@@ -663,15 +670,16 @@ to leave room for drops moved aside by straps, and 2 µm under the 10 µm limit.
 Bounding box
 ~~~~~~~~~~~~
 
-With an edge margin *e* of 4 µm for the pins and the boundary cells:
+With an edge margin *e* for the pins and the boundary cells, the box is
 
-    width = 2 *e* + *W*\ :sub:`0` + 3 *c* + 3 *w* = 8 + 98 + 24 + 240 = 370 µm
+    width = 2 *e* + *W*\ :sub:`0` + 3 *c* + 3 *w*
 
-    height = 2 *e* + 3 *h* + 2 *c* = 8 + 240 + 16 = 264 µm
+    height = 2 *e* + 3 *h* + 2 *c*
 
-The notch runs from (110, 180) µm to the upper right corner, 260 × 84 µm, or
-22% of the 97,680 µm² box. With the provisional box, seven bump columns
-(x = 25 to 325 µm) and five bump rows (y = 25 to 225 µm) cross the die.
+With the tile of 25 entries (*w* = 71.9 µm, *h* = 72.4 µm), *c* = 8 µm and
+*W*\ :sub:`0` = 114.0 µm, the placed top's die is 353.8 × 241.4 µm. The
+notch is the upper right three slots, about 22% of the box. Seven bump
+columns and five bump rows cross the die, and 25 bumps lie over the L.
 
 Routing across the corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,28 +698,32 @@ Sizes
 
    * - Level
      - Cells, estimate
-     - Flops, estimate
      - Cells, first synthesis
+     - Cells, synthesis at 25 entries
      - Placements
-     - Cells as placed, estimate
+     - Instances as placed
    * - ``slow_tile``
      - 22,000
-     - 3,100
-     - **to be set from the first synthesis**
+     - 13,312 at 24 entries
+     - 14,164
      - 8
-     - 176,000
+     - 16,668 each, 133,344 in all
    * - ``akita_iq`` own logic
      - 17,000
-     - 3,900
-     - **to be set from the first synthesis**
+     - 36,416
+     - 43,225
      - 1
-     - 17,000
+     - 57,934
    * - total
-     -
-     -
-     -
-     -
      - 193,000
+     -
+     -
+     -
+     - 191,278
+
+Placed counts include taps and the buffers of placement. ``ENTRIES`` is 25,
+the size that brings the placed total nearest 193,000 (run 006). The clock
+tree and hold repair add about 2,500 cells to each tile after placement.
 
 The first synthesis decides. The figures here are corrected to it, and the
 design is neither cut nor padded to meet them.
