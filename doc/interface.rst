@@ -137,8 +137,10 @@ Slot *s* (0 to 3) of a vector field occupies bits ``[W*s +: W]``, and port *p*
 
 Every functional input is registered at the top before use. ``rst_n`` also
 clears the ``disp_ready`` register directly and stops the return-tag and flush
-inputs from being taken, and ``flush_valid`` also clears ``disp_ready``. Every output leaves a register. The fields
-of an issue port are undefined while its ``iss_valid`` bit is low.
+inputs from being taken, and ``flush_valid`` also clears ``disp_ready``.
+Every output leaves a register. The fields of an issue port, its
+``iss_dst_valid`` bit included, are undefined while its ``iss_valid`` bit is
+low, and can be unknown after a reset until the port first issues.
 
 Port classes
 ------------

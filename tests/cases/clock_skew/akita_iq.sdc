@@ -1,0 +1,5 @@
+# Clock of the clock case
+
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay 0 -clock clk [get_ports d]
+set_output_delay 0 -clock clk [get_ports q]
