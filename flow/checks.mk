@@ -108,5 +108,47 @@ check-faults:
 	$(call expect_miss,top_channels_wide,$(PYTHON) flow/checks/floorplan_targets.py channels \
 	  --placed tests/cases/top_channels_wide.def --tile $(TILE) --lef tests/cases/tile_outline_70um.lef $(CELL_LEFS)); \
 	$(call expect_miss,clock_skew,$(call clock_check,ss,$(SLOW_LIBS),$(CLOCK_CASE)/$(TOP).v,$(CLOCK_CASE)/$(TOP).spef,$(CLOCK_CASE)/$(TILE).v,$(CLOCK_CASE)/$(TILE).spef,$(CLOCK_CASE)/$(TOP).sdc,$(FAULTS_BUILD)/clock_skew_run.log)); \
+	$(call expect_miss,ir_bumps_column0,$(IR_DROP) --sources tests/cases/ir_bumps_column0.toml --out $(FAULTS_BUILD)/ir); \
 	if [ $$failed -eq 0 ]; then echo "check-faults: every case caught"; else echo "check-faults: FAIL"; fi; \
 	exit $$failed
+
+# Static IR drop of every tile placement, from the bumps to the cells
+# The top is read from its latest layout. The tile's power is the virus
+# activity's from a full sign-off run of the tile where one exists, and
+# otherwise an estimate at a uniform toggle rate. The top's power is always
+# such an estimate, scaled by the tile's measured to estimated ratio once the
+# tile's measured power exists.
+IR_BUILD := $(CHECKS_BUILD)/ir
+IR_TOP_DEF ?= $(firstword $(wildcard $(TOP_BUILD)/final.def $(TOP_BUILD)/route.def $(TOP_BUILD)/cts.def) $(TOP_BUILD)/place.def)
+IR_TILE_DEF ?= $(TILE_BUILD)/final.def
+IR_SOURCES ?= $(TOP_BUILD)/bump_sources.toml
+IR_ACTIVITY ?= 0.5
+IR_TILE_MEASURED ?= $(SIGNOFF_OUT)/tile_full/power/instances.tsv
+IR_TILE_ESTIMATE := $(IR_BUILD)/tile_estimate.tsv
+IR_TOP_ESTIMATE := $(IR_BUILD)/top_estimate.tsv
+IR_TILE_POWER = $(if $(wildcard $(IR_TILE_MEASURED)),$(IR_TILE_MEASURED),$(IR_TILE_ESTIMATE))
+IR_POWER_OPTIONS = $(if $(wildcard $(IR_TILE_MEASURED)),--top-power-scale $(IR_TILE_MEASURED) $(IR_TILE_ESTIMATE),--estimate tile_power) \
+  --estimate top_power
+IR_DROP = IR_THREADS=$(THREADS) $(PYTHON) flow/checks/ir_drop.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
+  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_ESTIMATE) $(IR_POWER_OPTIONS) \
+  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(TILE_BUILD)/$(TILE).lef --rc $(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the power of each instance at the typical corner
+# A table is made again when its layout or the script is newer than it.
+# $(call ir_estimate,TABLE,DEF,NAME,VARIABLES)
+ir_estimate = if [ ! -s $(1) ] || [ $(2) -nt $(1) ] || [ flow/checks/ir_power.tcl -nt $(1) ]; then \
+	  echo "ir power: $(3) from $(2) at a toggle rate of $(IR_ACTIVITY), log in $(1:.tsv=.log)"; \
+	  POWER_DEF=$(2) POWER_TABLE=$(1) POWER_ACTIVITY=$(IR_ACTIVITY) $(4) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ir_power.tcl > $(1:.tsv=.log) 2>&1 \
+	    || { tail -n 20 $(1:.tsv=.log); rm -f $(1); exit 1; }; \
+	  tail -n 1 $(1:.tsv=.log); \
+	fi
+
+.PHONY: check-ir
+check-ir:
+	@mkdir -p $(IR_BUILD)
+	@$(call ir_estimate,$(IR_TILE_ESTIMATE),$(IR_TILE_DEF),$(TILE),POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC))
+	@$(call ir_estimate,$(IR_TOP_ESTIMATE),$(IR_TOP_DEF),$(TOP),POWER_SDC=$(TOP_BACKEND_SDC) POWER_SKIP_MASTER=$(TILE) \
+	  POWER_EXTRA_LEF=$(TILE_BUILD)/$(TILE).lef POWER_EXTRA_LIB=$(TILE_BUILD)/$(TILE)_tt.lib)
+	@echo "ir drop: $(IR_TOP_DEF) with $(IR_TILE_DEF), power from $(IR_TILE_POWER) and $(IR_TOP_ESTIMATE)"
+	@$(IR_DROP) --sources $(IR_SOURCES) --out $(IR_BUILD)
