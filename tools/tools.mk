@@ -21,3 +21,7 @@ layout_step = $(PNR) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2
 # Simulation and equivalence
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
+
+# Clock tree options of the place-and-route tool that OpenROAD's command
+# lacks: the top's tree bounds the spread of the tile clock pins.
+export CLOCK_TREE_OPTIONS := -max_skew 30
