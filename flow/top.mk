@@ -95,3 +95,120 @@ check-top-floorplan: $(TOP_BUILD)/place.odb
 check-top-floorplan-cases: $(PROVISIONAL_TILE)/$(TILE).lef
 	@echo "expecting a failure: tests/cases/top_floorplan_bad.def"
 	! $(PYTHON) flow/check_top_floorplan.py tests/cases/top_floorplan_bad.def flow/top/settings.tcl $(PROVISIONAL_TILE)/$(TILE).lef $(CELL_LEFS)
+
+# Top back end
+# The fast timing view of the tile sits beside the slow one. Each stage
+# after placement reads both corners, and each saved stage is then timed
+# one mode and one corner a session.
+TILE_LIB_FAST := $(TILE_LIB:_ss.lib=_ff.lib)
+
+# Functional constraints of the back end
+# The functional SDC gives the unused scan_clk pin no input delay, which
+# check_setup reports. This run-time copy adds the shift mode's treatment
+# of the stopped clock until the SDC has it.
+TOP_BACKEND_SDC := $(TOP_BUILD)/backend_func.sdc
+$(TOP_BACKEND_SDC): $(TOP_FUNC_SDC)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' "source $(TOP_FUNC_SDC)" \
+	  "set_input_delay {*}\$$outside -max \$$pin_budget [get_ports scan_clk]" \
+	  "set_input_delay {*}\$$outside -min 0 [get_ports scan_clk]" > $@
+
+TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) TILE_LIB_FAST=$(TILE_LIB_FAST) SDC=$(TOP_BACKEND_SDC) CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
+TOP_BACKEND_COMMON := $(TOP_LAYOUT_COMMON) flow/common/corners.tcl flow/common/figures.tcl $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST)
+
+# Timing of a saved top stage in each mode at SS and FF, with the clock
+# arrivals at the tile pins and the top's registers at each corner
+# $(call top_stage_timing,STAGE,WIRES)
+top_stage_timing = for corner in ss ff; do \
+	  libs="$(SLOW_LIBS) $(TILE_LIB)"; if [ $$corner = ff ]; then libs="$(FAST_LIBS) $(TILE_LIB_FAST)"; fi; \
+	  tile_lib=$(TILE_LIB); if [ $$corner = ff ]; then tile_lib=$(TILE_LIB_FAST); fi; \
+	  for mode in func shift; do \
+	    echo "$(1) timing: $(TOP) $$mode $$corner"; \
+	    BUILD_DIR=$(TOP_BUILD) STAGE=$(1) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" PARASITICS=$(2) \
+	      SDC=$$(if [ $$mode = func ]; then echo $(TOP_BACKEND_SDC); else echo constraints/$$mode/$(TOP).sdc; fi) \
+	      $(call layout_step,flow/common/stage_timing.tcl,$(TOP_BUILD)/timing_$(1)_$${mode}_$$corner.log) || exit 1; \
+	    grep -E "^(wns|tns|hold) " $(TOP_BUILD)/timing_$(1)_$${mode}_$$corner.txt | paste -sd ' '; \
+	  done; \
+	  echo "$(1) clock: $(TOP) $$corner"; \
+	  BUILD_DIR=$(TOP_BUILD) STAGE=$(1) CORNER=$$corner CORNER_LIBS="$$libs" TILE_CORNER_LIB=$$tile_lib PARASITICS=$(2) \
+	    DESIGN_TILE=$(TILE) SDC=$(TOP_BACKEND_SDC) \
+	    $(call layout_step,flow/top/clock_figures.tcl,$(TOP_BUILD)/timing_$(1)_clock_$$corner.log) || exit 1; \
+	  grep -E "^(tile_pin_window|top_offset|insertion_max) " $(TOP_BUILD)/timing_$(1)_clock_$$corner.txt | paste -sd ' '; \
+	done
+
+TOP_STAGE_TIMING := flow/common/stage_timing.tcl flow/top/clock_figures.tcl flow/common/corners.tcl flow/common/read_design.tcl \
+  $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(COMMON_SDC) $(TILE_LIB) $(TILE_LIB_FAST)
+
+# Top clock tree, with setup repair at SS and hold repair at SS and FF
+# The tree builder's own options come from the tool layer and count as an input
+$(TOP_BUILD)/cts.options: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(CLOCK_TREE_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.options flow/top/cts.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.inputs
+	@echo "clock tree: $(TOP)"
+	@$(TOP_BACKEND_ENV) $(call layout_step,flow/top/cts.tcl,$(TOP_BUILD)/cts.log)
+	@grep -E "^cells:|^worst slack|^tns" $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/timing_cts.done: $(TOP_BUILD)/cts.odb $(TOP_STAGE_TIMING)
+	@$(call top_stage_timing,cts,placement)
+	@touch $@
+
+.PHONY: cts-top
+cts-top: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/timing_cts.done
+
+# Top routing, global and detailed, on M7 and below
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs
+	@echo "routing: $(TOP)"
+	@$(TOP_BACKEND_ENV) $(call layout_step,flow/top/route.tcl,$(TOP_BUILD)/route.log)
+	@grep -E "^route:|^cells:" $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/timing_route.done: $(TOP_BUILD)/route.odb $(TOP_STAGE_TIMING)
+	@$(call top_stage_timing,route,extracted)
+	@touch $@
+
+# Top finish: fill, final database, DEF, netlist and parasitics
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.inputs
+	@echo "finish: $(TOP)"
+	@$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
+	@grep -E "^finish:|^cells:" $(TOP_BUILD)/finish.log
+
+$(TOP_BUILD)/timing_final.done: $(TOP_BUILD)/final.odb $(TOP_STAGE_TIMING)
+	@$(call top_stage_timing,final,extracted)
+	@touch $@
+
+# Top GDS, with the eight tiles filled from the hardened tile's layout
+# The tile's layout is merged without the kit's cells that it holds, which
+# the kit's own layouts fill. It comes last, so that its cell takes the
+# place of the empty one that the top's DEF makes from the tile's abstract.
+TILE_GDS := $(TILE_BUILD)/final.gds
+$(TOP_BUILD)/tile_layout.gds: $(TILE_GDS) flow/top/tile_layout.py
+	@$(KLAYOUT_PYTHON) flow/top/tile_layout.py --gds $< --cell $(TILE) --out $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/tile_layout.gds $(TILE_LEF) flow/common/def_to_gds.py
+	@echo "gds: $(TOP)"
+	@$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) --gds $(KIT_GDS) $(TOP_BUILD)/tile_layout.gds --def $< --out $@ > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/gds.log; false; }
+	@tail -n 1 $(TOP_BUILD)/gds.log
+
+# Picture of the routed top
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	@echo "picture: $(TOP) routed"
+	@PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) TILE_LEF=$(TILE_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/final_picture.log; false; }
+
+.PHONY: route-top finish-top
+route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/timing_route.done
+finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/timing_final.done $(TOP_BUILD)/final.png

@@ -27,3 +27,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 009-tile-route,slow_tile,routed shift FF,5588.8,0.0,6.3,0,0,2873.2,uncommitted
 009-tile-route,slow_tile,sign-off func SS,50.8,0.0,21.0,0,0,2873.2,uncommitted
 009-tile-route,slow_tile,sign-off func FF,340.7,0.0,6.1,0,0,2873.2,uncommitted
+010-top-clock-tree,akita_iq,clock tree func SS without a skew bound,11.5,0.0,15.2,,,8227.9,uncommitted
+010-top-clock-tree,akita_iq,clock tree func SS,37.4,0.0,18.5,,,8310.6,uncommitted
+010-top-clock-tree,akita_iq,clock tree func FF,264.1,0.0,7.0,,,8310.6,uncommitted
+010-top-clock-tree,akita_iq,clock tree shift SS,5287.4,0.0,18.5,,,8310.6,uncommitted
+010-top-clock-tree,akita_iq,clock tree shift FF,5514.1,0.0,7.0,,,8310.6,uncommitted
+011-top-global-route,akita_iq,global route func SS before repair,-347.0,-47354.6,,0,,8310.6,uncommitted
+011-top-global-route,akita_iq,global route func after repair at SS and FF,-319.7,-38252.3,-25.6,0,,8740.9,uncommitted

@@ -1,0 +1,91 @@
+# Top clock tree
+
+source flow/common/read_design.tcl
+source flow/common/corners.tcl
+source flow/common/figures.tcl
+source flow/top/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set sdc $::env(SDC)
+
+# Read both corners with the tile's timing view of each
+read_kit_corners
+read_lef $::env(TILE_LEF)
+read_liberty -corner slow $::env(TILE_LIB)
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+read_db $build_dir/place.odb
+read_constraints $sdc
+set_tile_wires
+layout_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Keep the clock multiplexer as instantiated
+# The tree builder would otherwise move the AO22 and give it another
+# threshold. The tree then starts at its output, next to the clk pin.
+set clock_mux [get_cells u_clock_mux.u_mux_ao22]
+set_dont_touch $clock_mux
+
+# Build one tree from the multiplexer to the tiles and the top's registers
+# The tile pins are sinks whose own insertion the tree builder reads from
+# the clock tree paths of the tile's timing view, so the top's registers
+# come out delayed to the tiles' registers. LVT buffers alone. A bound on
+# skew is an option of the tree builder alone, so the tool layer passes it
+# in CLOCK_TREE_OPTIONS. Without one the builder spends skew on the tile
+# paths and opens the tile pin window to about 90 ps at SS.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set tool_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tool_options
+report_cts
+unset_dont_touch $clock_mux
+
+# Widen the clock wires into the tiles
+# Each tile's clk pin hangs on one wire from the edge of the top's slot, up
+# to 200 um long, because the channels hold no cells. At the tree's own rule
+# that wire gives the far tiles over 300 ps of slew, above the tile pin's
+# limit, and a delay that does not scale with corner. Twice the width and
+# spacing halve its resistance.
+create_ndr -name tile_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
+  set pin [get_pins -of_objects $tile -filter "direction == input && is_clock"]
+  assign_ndr -ndr tile_clock -net [get_full_name [get_nets -of_objects $pin]]
+}
+
+# Time against the tree
+# The tree's wires are estimated first, because the port budgets count from
+# the clock arrivals that the constraints measure as they are read.
+estimate_parasitics -placement
+read_constraints_after_tree $sdc
+report_clock_latency -clocks clk -scenes slow -include_internal_latency
+report_clock_latency -clocks clk -scenes fast -include_internal_latency
+
+# Repair setup at the slow corner with the tile drivers kept
+set setup_margin 25
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# Repair hold at both corners with the scan enable free, as in the tile
+set hold_margin 5
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable]
+
+# Legal placement
+detailed_placement
+check_placement
+
+# Connect the supplies of the new cells
+global_connect
+check_supplies
+check_constraints
+
+# Figures
+estimate_parasitics -placement
+report_cell_figures
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Save the stage
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def
