@@ -27,8 +27,8 @@ report_cts
 # the clock arrivals that the constraints measure as they are read.
 estimate_parasitics -placement
 read_constraints_after_tree $sdc
-report_clock_latency -clock clk -corner slow
-report_clock_latency -clock clk -corner fast
+report_clock_latency -clocks clk -scenes slow
+report_clock_latency -clocks clk -scenes fast
 
 # Repair setup at the slow corner, keeping the buffer at every port
 # The margin keeps slack in hand for the routed wires and for flat timing
