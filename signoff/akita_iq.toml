@@ -29,3 +29,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# The power virus keeps at least 80% of the entries valid during its burst
+[[goal]]
+figure = "bench_occupancy_pct"
+min = 80

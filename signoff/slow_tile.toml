@@ -48,3 +48,8 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The power virus keeps at least 80% of the entries valid during its burst
+[[goal]]
+figure = "bench_occupancy_pct"
+min = 80
