@@ -7,7 +7,8 @@ concrete case, and the plan was fixed before design work began. The second
 table keeps later cases in the same form. A serious fault gives wrong
 results, loses a micro-op, breaks a limit or leaves a layout that cannot be
 built. A minor fault weakens a rule or a margin. The status of a row stays
-open until its test or run has passed.
+open until its test or run has passed. Bench results are from
+``python3 tb/run.py``, where all twelve runs pass.
 
 Plan review
 -----------
@@ -34,7 +35,7 @@ Plan review
        counts for steering.
      - Bench run with dependent pairs and chains inside groups, checked by
        the scoreboard
-     - open
+     - passed, intra_group run
    * - R2
      - Fast consumer written while its producer is selected
      - The producer is written in cycle 1 and selected in 2, and the consumer
@@ -48,7 +49,7 @@ Plan review
        woken and never points at an entry freed in *S*.
      - Dependent chains across back-to-back groups, with the scoreboard's
        one-cycle check, and the workload's throughput figure
-     - open
+     - passed, chains run; workload 4.00 a cycle
    * - R3
      - The credit check misses the group just accepted
      - Four tiles have one free entry each. Group G1 is accepted in *t* and
@@ -59,7 +60,7 @@ Plan review
        flight.
      - Slow-only dispatch into full tiles, with assertions that no write
        meets a full tile and no accepted micro-op is lost
-     - open
+     - passed, full_tiles run
    * - R4
      - The matrix wakes consumers of return-tag producers
      - A multiply writes p50 and an add reads it, both in the fast queue. The
@@ -70,7 +71,7 @@ Plan review
        destination.
      - MULDIV and MEM producers with fast-queue consumers, including a load
        predicted short
-     - open
+     - passed, long_producers run
    * - R5
      - The flush filter ends a cycle early
      - A flush arrives in *F*. Tile T2 pre-selects a younger entry never
@@ -86,7 +87,7 @@ Plan review
        age.
      - Flushes with candidates, grants and writes in flight, back-to-back
        flushes in both orders, and flushes across the age wrap
-     - open
+     - passed, flush run (246 flushes, 31 across the wrap)
    * - R6
      - Reset leaves a window at each end
      - ``rst_n`` is low in *R*. The registered reset clears ``disp_ready``
@@ -99,7 +100,7 @@ Plan review
        tile, and a one-cycle reset is supported.
      - One-cycle and long resets in mid-traffic, each followed by a dispatch
        in the first cycle that ``disp_ready`` is high
-     - open
+     - passed, reset run
    * - R7
      - Configuration can stop issue for good
      - A packet clears the enable of port 2, the only MULDIV port, while a
@@ -113,7 +114,7 @@ Plan review
        group, and the highest slot wins.
      - Configuration run covering each rule, with the scoreboard following
        the settings cycle by cycle
-     - open
+     - passed, config run
    * - R8
      - The top does not fit a tile's slot
      - By the plan's own counts the top holds about 3,900 flops, 1,616 of them
@@ -125,7 +126,7 @@ Plan review
        synthesis. T0 and T7 sit against column 1, and the outer strips belong
        to the top.
      - First synthesis of both levels, and the top's placed utilization
-     - open
+     - met: column 0 of 114 µm holds the top at 45.0% (run 007)
    * - R9
      - The bump map starves the end columns
      - With VDD and VSS bumps in alternate columns, the end columns (the top,
@@ -137,7 +138,7 @@ Plan review
        row, each bump fed over its pad footprint, and the split moved to 0.4%
        in the tile and 2.1% in the top at the virus power.
      - IR drop of the top at each of the eight placements, and of the tile
-     - open
+     - open: own per-placement check reads 14 to 19% on an estimated power (doc/power.rst)
    * - R10
      - The virus leaves tag buses idle
      - Sustained issue is four a cycle, so two of the six issue buses repeat
@@ -151,7 +152,7 @@ Plan review
        cycle, and the power window is the burst.
      - The workload run's figures (occupancy and Hamming distance per bus)
        and the power of its window
-     - open
+     - open: six issues and a Hamming distance of 7.53 on every bus, but occupancy 76% against 80%
    * - R11
      - Oldest first across offers
      - A rejected candidate is out of sight for three cycles, and a younger
@@ -160,7 +161,7 @@ Plan review
      - Oldest first is stated per decision, among the candidates presented
        to it.
      - Scoreboard check of oldest first among each decision's candidates
-     - open
+     - passed, oldest_first run
    * - R12
      - Steering threshold read once per group
      - The fast queue holds 5 of 8 with a threshold of 8. Four fast-eligible
@@ -169,7 +170,7 @@ Plan review
      - The count includes the group's older fast picks and never exceeds the
        queue.
      - Steering at and around the threshold with full groups
-     - open
+     - passed, steering run
    * - R13
      - Return tag of a flushed divide
      - A divide flushed after issue returns its tag after rename has reused
@@ -178,7 +179,7 @@ Plan review
      - Interface rule that neither return port carries a flushed micro-op's
        tag after the cycle following the flush.
      - The bench's stimulus keeps the rule, and doc/interface.rst states it
-     - open
+     - passed, flush run; stated in the interface
    * - R14
      - No multiplexer cell in ASAP7
      - ``clock_mux`` cannot be one cell, and an inverter with an AO22 is not
@@ -188,7 +189,7 @@ Plan review
        ``test_mode`` changes only with both clocks stopped, and a reset
        follows.
      - Shift-mode timing and the structure check of the multiplexer
-     - open
+     - tile passed shift timing and structure (run 012); top not yet signed off
    * - R15
      - Unbuffered nets between slots
      - Channels hold no cells, so a net from the top to T3 is one wire of up
@@ -197,7 +198,7 @@ Plan review
      - Strong drivers in the top, routing on M6 and M7 (M4 where short), and
        M6 straps in pairs about every 20 µm.
      - M6 and M7 use and slew at the top's first global route
-     - open
+     - open: the top fails setup by 320 ps at global route (run 011)
    * - R16
      - Tile pin window at FF
      - Wire delay to the far tiles does not scale with corner, so a 30 ps
@@ -207,7 +208,7 @@ Plan review
      - The window is 30 ps at SS and 50 ps at FF, and the hold buffers are
        counted in the top's area.
      - Flat skew and insertion script at SS and FF
-     - open
+     - open: 20 ps at SS, 55 ps at FF after the top tree (run 010)
 
 Later cases
 -----------
@@ -234,7 +235,7 @@ Later cases
        cycle after the flush and offers corrected micro-ops only after
        ``disp_ready`` has fallen.
      - The bench's flush run with a stalled group
-     - open
+     - passed, flush run (51 groups withdrawn, 4 stalled on the tiles)
    * - C2
      - The drop along the tile's M5 stripes falls between the two IR budgets
      - Between M6 drops 20 µm apart, a stripe drops 15.6 µA/µm × 3.5 Ω/µm ×
@@ -247,7 +248,7 @@ Later cases
        the bumps to the cells, M5 included, instead of adding two maxima.
      - The per-placement IR script, listed in doc/verification.rst and not
        built yet
-     - open
+     - open: the tile fed at its M6 landings drops 22 mV on an estimated power (doc/power.rst)
    * - C3
      - A return tag from before a reset wakes a new consumer
      - A load or divide issued before a reset returns its tag after the
@@ -256,4 +257,4 @@ Later cases
      - The interface's reset rule. No return tag of a micro-op from before
        the reset arrives once ``disp_ready`` rises.
      - The bench's reset run with loads and divides outstanding
-     - open
+     - passed, reset run with loads and divides outstanding
