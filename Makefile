@@ -242,3 +242,27 @@ ci-early-tile: place-tile
 # The top's early run reads views written from the placed tile
 ci-early-top: synth-top tile-views-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early
+
+# Pictures for the documents
+# The committed pictures are scaled copies of the flow's own, so that the
+# repository keeps them small.
+TOP_PICTURE := $(firstword $(wildcard $(TOP_BUILD)/final.png) $(TOP_BUILD)/top_placed.png)
+.PHONY: doc-pictures
+doc-pictures: $(TILE_BUILD)/final.png
+	@mkdir -p doc/images
+	convert $(TOP_PICTURE) -resize 800x800 -colors 64 doc/images/akita_iq.png
+	convert $(TILE_BUILD)/final.png -resize 480x480 -colors 64 doc/images/slow_tile.png
+
+# Sign-off of every level
+# Each level is rebuilt to GDS and judged by the sign-off command, and the
+# project's own checks follow. Every step runs even after a failure, and the
+# target fails if any did.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) finish-tile views-tile || failed=1; \
+	$(SIGNOFF) run signoff/$(TILE).toml -j 4 || failed=1; \
+	$(MAKE) finish-top || failed=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 || failed=1; \
+	$(MAKE) -k checks || failed=1; \
+	exit $$failed

@@ -34,3 +34,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 010-top-clock-tree,akita_iq,clock tree shift FF,5514.1,0.0,7.0,,,8310.6,uncommitted
 011-top-global-route,akita_iq,global route func SS before repair,-347.0,-47354.6,,0,,8310.6,uncommitted
 011-top-global-route,akita_iq,global route func after repair at SS and FF,-319.7,-38252.3,-25.6,0,,8740.9,uncommitted
+007-top-place-routed-tile,akita_iq,placement func on the routed tile views,101.0,0.0,-4.5,,,,uncommitted
+007-top-place-routed-tile,akita_iq,placement shift on the routed tile views,5379.8,0.0,-4.5,,,,uncommitted

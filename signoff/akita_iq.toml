@@ -5,6 +5,8 @@ patience = 4
 
 [files]
 synth = "build/akita_iq/synth.v"
+def = "$top_layout"
+gds = "build/akita_iq/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +19,7 @@ sdc = ["constraints/shift/akita_iq.sdc"]
 # The hardened tile's views; an early run may point at views of the placed tile
 [vars]
 tile_views = "build/slow_tile"
+top_layout = "build/akita_iq/final.def"
 
 [[macro]]
 name = "slow_tile"
