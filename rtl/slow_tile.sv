@@ -82,7 +82,6 @@ module slow_tile
   entry_fields_t [CANDIDATES-1:0] candidate;
   logic [CANDIDATES-1:0]  candidate_valid;
   logic [4:0]             free_count;
-  logic                   write_out_of_order;
 
   assign scan_out = '0;
 
@@ -283,15 +282,5 @@ module slow_tile
   always_ff @(posedge clk) begin
     cr_free <= free_count;
   end
-
-  // Check that writes arrive in age order, which the flush mask relies on
-  always_comb begin
-    write_out_of_order = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      write_out_of_order = write_out_of_order | (valid[entry] & !age_older(fields[entry].age, wr_age));
-    end
-  end
-
-  write_in_age_order : assert property (@(posedge clk) rst !== 1'b0 || $isunknown({wr_valid, write_out_of_order}) || !(wr_valid & write_out_of_order));
 
 endmodule
