@@ -152,3 +152,61 @@ check-ir:
 	  POWER_EXTRA_LEF=$(TILE_BUILD)/$(TILE).lef POWER_EXTRA_LIB=$(TILE_BUILD)/$(TILE)_tt.lib)
 	@echo "ir drop: $(IR_TOP_DEF) with $(IR_TILE_DEF), power from $(IR_TILE_POWER) and $(IR_TOP_ESTIMATE)"
 	@$(IR_DROP) --sources $(IR_SOURCES) --out $(IR_BUILD)
+
+# Flat timing of the top with the tile's netlist in each copy
+# Each mode and corner is timed in a session of its own, with the top's
+# extracted wires. Until the top is routed, a run by hand can take the
+# placed top with FLAT_TOP_NETLIST=$(TOP_BUILD)/place.v and
+# FLAT_TOP_PARASITICS=estimate, which estimates the top's wires from
+# $(FLAT_TOP_DB) and times the clocks as ideal unless FLAT_CLOCKS=propagated.
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_TOP_DB ?= $(TOP_BUILD)/place.odb
+FLAT_TOP_PARASITICS ?= extracted
+FLAT_CLOCKS ?=
+FLAT_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+FLAT_TILE_SPEF ?= $(TILE_BUILD)/final.spef
+
+# $(call flat_timing,MODE,CORNER,LIBS,TOP_NETLIST,TOP_WIRES,SDC,REPORT_DIR,LOG)
+flat_timing = DESIGN=$(TOP) DESIGN_TILE=$(TILE) TILE_COUNT=$(TOP_TILES) MODE=$(1) CORNER=$(2) CORNER_LIBS="$(3)" \
+  TOP_NETLIST=$(4) FLAT_TOP_PARASITICS=$(5) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_DB=$(FLAT_TOP_DB) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_SPEF=$(FLAT_TILE_SPEF) SDC=$(6) REPORT_DIR=$(7) \
+  $(call layout_step,flow/checks/flat_timing.tcl,$(8))
+
+.PHONY: check-flat-timing flat-timing-fault
+checks: check-flat-timing
+
+check-flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; \
+	for corner in ss ff; do \
+	  libs="$(SLOW_LIBS)"; if [ $$corner = ff ]; then libs="$(FAST_LIBS)"; fi; \
+	  for mode in func shift; do \
+	    log=$(FLAT_BUILD)/flat_$${mode}_$$corner.log; \
+	    echo "flat timing: $$mode at $$corner, log in $$log"; \
+	    if $(call flat_timing,$$mode,$$corner,$$libs,$(FLAT_TOP_NETLIST),$(FLAT_TOP_PARASITICS),constraints/$$mode/$(TOP).sdc,$(FLAT_BUILD),$$log); then \
+	      grep -E "^(pass|MISS|flat timing: (PASS|ESTIMATE|IDEAL|clock|[0-9]))|^      " $$log; \
+	    else \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Flat timing with the clock cut to 600 ps, on the latest top
+# The placed top has no hold repair yet, so the case has to show a setup
+# miss and not only any miss.
+FLAT_FAULT_ROUTED := $(and $(wildcard $(TOP_BUILD)/final.v),$(wildcard $(TOP_BUILD)/final.spef))
+FLAT_FAULT_NETLIST := $(if $(FLAT_FAULT_ROUTED),$(TOP_BUILD)/final.v,$(TOP_BUILD)/place.v)
+FLAT_FAULT_WIRES := $(if $(FLAT_FAULT_ROUTED),extracted,estimate)
+check-faults: flat-timing-fault
+
+flat-timing-fault:
+	@mkdir -p $(FAULTS_BUILD)/flat_timing
+	@failed=0; \
+	$(call expect_miss,flat_timing_600ps,$(call flat_timing,func,ss,$(SLOW_LIBS),$(FLAT_FAULT_NETLIST),$(FLAT_FAULT_WIRES),tests/cases/flat_timing_600ps.sdc,$(FAULTS_BUILD)/flat_timing,$(FAULTS_BUILD)/flat_timing_600ps_run.log)); \
+	if ! grep -q "^MISS  setup" $(FAULTS_BUILD)/flat_timing_600ps_run.log; then \
+	  echo "NOT CAUGHT: flat_timing_600ps, no setup miss in $(FAULTS_BUILD)/flat_timing_600ps_run.log"; failed=1; \
+	fi; \
+	exit $$failed
