@@ -34,3 +34,35 @@ run. The occupancy bound is a goal on ``bench_occupancy_pct`` in the sign-off
 configurations now, and the run itself passes, so that it gives the activity
 for power and IR and lets coverage and mutants run. The occupancy miss stays
 listed under the goal.
+
+Second whole run
+----------------
+
+With the occupancy bound moved to a goal, the whole run was repeated on the
+same databases with ``--record`` (``signoff run signoff/slow_tile.toml -j 3
+--record``, 49 minutes beside other runs). It passed 25 checks, among them
+bench, gatesim on both netlists, coverage, power, IR and DRC. The goal stays
+open at 76%, and mutants failed.
+
+==============  =======  ==============================================
+Check           Result   Figure or cause
+==============  =======  ==============================================
+power           pass     2.71 mW over the whole workload run
+ir              pass     1.01 mV, 0.145% (limit 0.4%), fed along the
+                         M5 pins
+coverage        pass     lines and branches over 90%, no exclusion
+gatesim         pass     24 of 24 on both netlists
+mutants         fail     23 of 30 in the tile's own draw (76.7%, at
+                         least 85), 20 of 20 in control logic
+goals           open     ``bench_occupancy_pct`` 76, against 80
+==============  =======  ==============================================
+
+The power of this run covers the whole workload run, 4,517 ns, and not its
+virus burst. The power window is the burst now (``[power]`` in the
+configuration), which moves the power and IR figures of the next run.
+
+The mutant draw over the tile's own modules left survivors that the draw over
+the whole block had not shown: the second-oldest pick and the bit clear of
+the age matrix, the lowest-free select of the write, one bit of the flush
+age compare, the second source's valid at the write, and one bit of the free
+count adder. They need better tests at the pins.

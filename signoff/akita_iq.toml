@@ -37,3 +37,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [[goal]]
 figure = "bench_occupancy_pct"
 min = 80
+
+# Power and IR take the activity of the virus burst of the workload run
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -53,3 +53,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_occupancy_pct"
 min = 80
+
+# Power and IR take the activity of the virus burst of the workload run
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
