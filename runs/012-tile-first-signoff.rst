@@ -53,7 +53,7 @@ ir              pass     1.01 mV, 0.145% (limit 0.4%), fed along the
 coverage        pass     lines and branches over 90%, no exclusion
 gatesim         pass     24 of 24 on both netlists
 mutants         fail     23 of 30 in the tile's own draw (76.7%, at
-                         least 85), 20 of 20 in control logic
+                         least 85), 16 of 20 in control logic (80%)
 goals           open     ``bench_occupancy_pct`` 76, against 80
 ==============  =======  ==============================================
 
