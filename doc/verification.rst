@@ -109,7 +109,9 @@ traced back to its dispatch.
        of the interface guide plus any planned wait for a port
    * - ``disp_ready``
      - low in *F* + 1 to *F* + 3 after a flush, low from *R* + 1 and high in
-       exactly *R* + *k* + 5 after a reset, and never unknown
+       exactly *R* + *k* + 5 after a reset, never unknown, and high within
+       16 cycles in an age-order case once every tile has a free entry and
+       no group waits
    * - test mode
      - with both clocks stopped and ``test_mode`` set, ``clk`` alone changes
        no output, and ``scan_clk`` alone with ``scan_en`` low runs the block,
@@ -175,6 +177,19 @@ wake entries 21, 22 and 24 together in fill order, put entry 24 ahead of
 refilled entries 21 and 22, and entry 22 ahead of refilled entry 21. The wake
 loads are held just before the kept entries, which keeps every case within
 the age span.
+
+Further age-order cases follow. In the first, every waiter reads its load on
+the second source, so that a tile entry written with a second source not yet
+ready must wait for it. Entry 2 is woken with entries 6 and 22, entry 4 with
+entry 21, and kept entry 19 with refilled entry 7. Entry 6 must then issue in
+the cycle of entry 2, and every issue must carry the payload of a single
+micro-op. Three hole cases then fill every entry below entry 14, 15 or
+24 and free one hole below it (entry 9, 8 or 10). The refill writes the hole
+and then the free entry above it, and both wake together behind two kept
+entries, so both issue in one cycle only if the first write took the hole
+alone. The last case frees only entries 4 and 5 of every tile. The refill
+groups are accepted only if each tile counts its two free entries, since
+every other entry stays held until the refill has been written.
 
 The test-mode case stops both clocks low. The cycle engine pauses while
 ``clk`` runs alone and keeps its cycle count, and the inputs it drove for the
@@ -247,7 +262,10 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
        younger age, ages biased to micro-ops still waiting, and windows across
        the age wrap. Back-to-back flushes in both orders follow, then attempts to
        stall a group on nearly full tiles and withdraw it across a flush. The
-       run fails if no waiting group is ever withdrawn.
+       run fails if no waiting group is ever withdrawn. Last, 18 entries of
+       every tile wait on one load and a flush takes an age with bit 3 of
+       its low byte set, at most eight ages above micro-ops of entry 16 that
+       it keeps. Those micro-ops must issue once the load returns.
    * - ``+test=reset +seed=6``
      - R6, reset
      - resets of 1, 13, 2, 1, 5 and 21 cycles in traffic with loads and divides
@@ -279,7 +297,10 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
        a young fast micro-op ahead of an old tile candidate, restricted class
        places in age order, then fourteen age-order cases in which entries
        21, 22 and 24 of every tile are older than refilled lower entries,
-       each woken with younger entries of its tile at their exact cycles
+       each woken with younger entries of its tile at their exact cycles,
+       and five more: pairs of entries woken alone with the load on the
+       second source, holes below entries 14, 15 and 24, and tiles whose only
+       free entries are 4 and 5
    * - ``+test=steering +seed=9``
      - R12
      - sixteen pairs of fast-queue occupancy and threshold, each probed with a
@@ -372,7 +393,7 @@ Results
 
 The results below were last seen with ``python3 tb/run.py`` (Verilator 5.046)
 on the RTL of the working tree. The seconds are wall time of each run, four
-runs at a time, 15.3 s in all.
+runs at a time, 16.7 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -386,44 +407,45 @@ runs at a time, 15.3 s in all.
    * - ``test=chains,seed=2``
      - pass, 5,109 cycles, every issue checked against its uncontended
        cycle except the 3,200 consumers of the full-block wakeups
-     - 1.5
+     - 1.8
    * - ``test=full_tiles,seed=3``
      - pass: the level fill stalls with 198 of 200 tile entries held, the
        three nearly full tiles are refilled while five drain, and with three
        tiles drained 33 groups place 33 micro-ops beyond them, against at
        most 81 free entries in the other five
-     - 1.8
+     - 1.9
    * - ``test=long_producers,seed=4``
      - pass
-     - 1.2
+     - 1.3
    * - ``test=flush,seed=5``
      - pass, 246 flushes, 31 across the age wrap, 51 groups withdrawn, 4 of
-       them stalled on the tiles
-     - 1.7
+       them stalled on the tiles, and a flush at age 376 that keeps five
+       micro-ops of entry 16
+     - 1.8
    * - ``test=reset,seed=6``
      - pass, including the test-mode case
-     - 0.9
+     - 1.0
    * - ``test=config,seed=7``
      - pass
-     - 1.2
+     - 1.0
    * - ``test=oldest_first,seed=8``
-     - pass, 3,361 cycles, 1,093 issues checked against their uncontended
+     - pass, 4,222 cycles, 1,883 issues checked against their uncontended
        cycle
-     - 0.9
+     - 1.2
    * - ``test=steering,seed=9``
      - pass
-     - 0.4
+     - 0.5
    * - ``test=random,seed=10``
      - pass
      - 1.9
    * - ``test=random,seed=11``
      - pass
-     - 1.9
+     - 2.3
    * - ``test=workload,seed=12``
      - pass: occupancy 76% (mean 159.2, lowest 134 of 208 entries), below
        the 80% goal, 4.00 micro-ops a cycle, six issues in every burst cycle,
        Hamming distance 7.53 on every bus, burst from 4444 ns to 4470 ns
-     - 1.3
+     - 1.2
 
 The occupancy of the workload run misses its goal of 80%. Before the burst
 the block holds 205 micro-ops, because the credit rule stalls dispatch with
@@ -434,8 +456,8 @@ count of the micro-ops accepted and not yet issued, without waiting for their
 write, gave a mean of 171 (76%) in the simulator, so neither basis reaches
 80% with this burst.
 
-The simulator runs below were made before the test-mode, wakeup-bus and
-age-order cases were added and have not been repeated since. The same runs
+The simulator runs below were made before the test-mode, wakeup-bus,
+age-order and bit 3 flush cases were added and have not been repeated since. The same runs
 passed in the simulator with ``poppy sim -f build/tb/poppy/files.f
 --top akita_iq_tb --seed 1 +test=NAME +seed=N +period_ns=1.25``, with the
 same verdicts, the workload run failing with the same figures, and exit code

@@ -140,6 +140,7 @@ module akita_iq_tb;
   iq_group waiter_group;
   iq_group waiter_last;
   int waiter_slot;
+  bit waiter_on_second;
 
   // workload measurements
   int burst_from;
@@ -1064,6 +1065,48 @@ module akita_iq_tb;
     $display("test flush: %0d groups stalled on the tiles withdrawn across a flush, %0d withdrawn in all",
              stalled_flushes, rn.withdrawn_groups);
     if (rn.withdrawn_groups == 0) sb.error("no waiting group was withdrawn across a flush");
+
+    flush_low_byte_case();
+  endtask
+
+  // Flush at an age with bit 3 of its low byte set, just above kept micro-ops of entry 16
+  task automatic flush_low_byte_case();
+    int loads[$];
+    int occupant[18][TILES];
+    int flush_age;
+    int kept;
+    $display("test flush: micro-ops of entry 16 kept by a flush age with bit 3 of its low byte set");
+    hold_loads(1, loads);
+    for (int e = 0; e < 18; e++)
+      for (int t = 0; t < TILES; t++) occupant[e][t] = add_waiter(loads[0], 0);
+    wait_accepted(waiter_last);
+    wait_cycles(4);
+
+    // Pick the oldest later age with bit 3 set that keeps a micro-op of entry 16 within eight ages below it
+    flush_age = -1;
+    for (int i = 1; i < 2 * TILES && flush_age < 0; i++) begin
+      int age;
+      age = sb.uops[occupant[16 + i / TILES][i % TILES]].age;
+      if (age[3] == 0) continue;
+      for (int t = 0; t < TILES; t++) begin
+        int older;
+        older = sb.uops[occupant[16][t]].age;
+        if (older[8] == age[8] && older[7:0] < age[7:0] && older[7:0] >= age[7:0] - 8) flush_age = age;
+      end
+    end
+    if (flush_age < 0) begin
+      sb.error("testbench setup: no flush age for the bit 3 case");
+      flush_age = sb.uops[occupant[17][0]].age;
+    end
+    kept = 0;
+    for (int t = 0; t < TILES; t++) if (age_older(sb.uops[occupant[16][t]].age, flush_age)) kept++;
+    $display("test flush: flush age %0d keeps %0d micro-ops of entry 16", flush_age, kept);
+    request_flush(flush_age);
+    wait_cycles(4);
+
+    // Every kept entry must issue once its load returns
+    void'(lu.schedule(loads[0], cycle + 1));
+    wait_quiet();
   endtask
 
   // R6: resets
@@ -1634,7 +1677,10 @@ module akita_iq_tb;
       waiter_group = rn.begin_group();
       waiter_slot = 0;
     end
-    uid = rn.add_uop(waiter_group, waiter_slot, ALU, of(load), 1, none(), 0, 0, QUEUE_SLOW, exact);
+    if (waiter_on_second)
+      uid = rn.add_uop(waiter_group, waiter_slot, ALU, none(), 0, of(load), 1, 0, QUEUE_SLOW, exact);
+    else
+      uid = rn.add_uop(waiter_group, waiter_slot, ALU, of(load), 1, none(), 0, 0, QUEUE_SLOW, exact);
     waiter_slot++;
     if (waiter_slot == 4) begin
       rn.push(waiter_group, cycle + 1);
@@ -1693,6 +1739,14 @@ module akita_iq_tb;
       if (fill_owner[e] < 0)
         for (int t = 0; t < TILES; t++) wait_issued(occupant[e][t]);
     wait_cycles(4);
+
+    // Expect dispatch open, since every tile now has a free entry and no group waits
+    for (int i = 0; i < 16 && disp_ready !== 1'b1; i++) @(posedge clk);
+    if (disp_ready !== 1'b1) begin
+      sb.error("disp_ready stays low in an age-order case with a free entry in every tile");
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // Refill the lowest free entries, fillers below the targets
     free_entries.delete();
@@ -1777,6 +1831,63 @@ module akita_iq_tb;
     fill_owner[22] = 0;
     refill_owner[21] = 0;
     age_order_case(23, 1);
+
+    // Second-oldest pick behind entry 2, entries 6 and 4 below entries 22 and 21, kept entry 19 ahead of refilled 7
+    $display("test oldest_first: pairs of old entries woken alone, waiting on the second source");
+    clear_owners();
+    fill_owner[2] = 0;
+    fill_owner[6] = 0;
+    fill_owner[22] = 0;
+    fill_owner[4] = 1;
+    fill_owner[21] = 1;
+    fill_owner[19] = 2;
+    refill_owner[7] = 2;
+    waiter_on_second = 1;
+    age_order_case(TILE_ENTRIES, 3);
+    waiter_on_second = 0;
+
+    // Refill one hole below a free entry, then write the next entry
+    $display("test oldest_first: a refilled hole below the free entries 14, 15 and 24");
+    hole_case(14, 9);
+    hole_case(15, 8);
+    hole_case(24, 10);
+
+    // Tiles whose only free entries are 4 and 5
+    $display("test oldest_first: every tile full except entries 4 and 5");
+    clear_owners();
+    for (int e = 0; e < TILE_ENTRIES; e++) fill_owner[e] = e < 22 ? e / 6 : 4;
+    fill_owner[4] = -1;
+    fill_owner[5] = -1;
+    refill_owner[4] = 4;
+    refill_owner[5] = 4;
+    age_order_case(TILE_ENTRIES, 5);
+  endtask
+
+  task automatic clear_owners();
+    foreach (fill_owner[e]) fill_owner[e] = -1;
+    foreach (refill_owner[e]) refill_owner[e] = -1;
+  endtask
+
+  // Fill every entry below fill and free the hole, then refill the hole and entry fill. Both wake together behind
+  // the two youngest kept entries. An owner holds at most six entries of a tile so that each wake ends before the next.
+  task automatic hole_case(int fill, int hole);
+    int kept;
+    int owner;
+    clear_owners();
+    kept = 0;
+    owner = 0;
+    for (int e = fill - 1; e >= 0; e--) begin
+      if (e == hole) continue;
+      if (kept == 2 || (kept > 2 && (kept - 2) % 6 == 0)) owner++;
+      fill_owner[e] = owner;
+      kept++;
+    end
+
+    // Wake the oldest entries first
+    for (int e = 0; e < fill; e++) if (fill_owner[e] >= 0) fill_owner[e] = owner - fill_owner[e];
+    refill_owner[hole] = owner;
+    refill_owner[fill] = owner;
+    age_order_case(fill, owner + 1);
   endtask
 
   // R12: steering at and around the threshold
