@@ -66,3 +66,8 @@ the whole block had not shown: the second-oldest pick and the bit clear of
 the age matrix, the lowest-free select of the write, one bit of the flush
 age compare, the second source's valid at the write, and one bit of the free
 count adder. They need better tests at the pins.
+
+After the bench gained cases for the eleven survivors (each shown failing by
+hand), the tile's mutant draw was run again (``signoff run
+signoff/slow_tile.toml --only mutants -j 3``, 5 minutes): 30 of 30 and 20 of
+20 in control logic are caught.
