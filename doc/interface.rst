@@ -517,7 +517,10 @@ its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` come from top
 registers, and the tile registers every output. The wakeup buses are copies
-of the top's wakeup values, registered one cycle later for each tile.
+of the top's wakeup values, registered one cycle later. The tiles of one arm
+share one copy of the wakeup, flush and reset registers (T0 and T7 in the
+short arm, T1 to T6 in the long arm), so every tile sees the same values in
+the same cycle.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
   never writes a full tile, and each write is younger than every valid entry

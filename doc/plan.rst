@@ -561,11 +561,11 @@ A tile's budgets follow from the top's path to or from each port.
    * - Ports
      - Other end, in the top
      - Budget in func
-   * - ``wr_*``, ``fl_*``, ``gr_*``, ``rst_n``
+   * - ``wr_*``, ``gr_*``
      - per-tile registers
      - input at 40% (500 ps)
-   * - ``wk_*``
-     - per-tile copy registers
+   * - ``wk_*``, ``fl_*``, ``rst_n``
+     - one copy register for each arm, shared by the arm's tiles
      - input at 40% (500 ps)
    * - ``cd_*``
      - candidate stage
@@ -653,9 +653,9 @@ decision restructure       counted as its scan flop
 =========================  ====================================================
 
 The top's own count is more than twice its estimate of 17,000, because the
-issue multiplexer, the candidate registers, the per-tile copies of the
-wakeup, write and grant registers and the ready table are larger than a
-tile's equivalents. The synthesized area, not the estimate, sets *W*\ :sub:`0`.
+issue multiplexer, the candidate registers, the write and grant registers of
+each tile, the wakeup copies and the ready table are larger than a tile's
+equivalents. The synthesized area, not the estimate, sets *W*\ :sub:`0`.
 
 Channels
 ~~~~~~~~

@@ -14,6 +14,17 @@ package akita_pkg;
   localparam int FAST_ENTRIES = 8;
   localparam int REGS = 1 << TAG_W;
 
+  // Arms of the L
+  // The tiles of one arm share one copy of the wakeup, flush and reset
+  // registers, so that each of these buses runs once along the arm. The first
+  // and last tiles stand in the short arm beside the top, the others in the
+  // long arm.
+  localparam int ARMS = 2;
+
+  function automatic int tile_arm(input int tile);
+    tile_arm = (tile == 0 || tile == TILES - 1) ? 0 : 1;
+  endfunction
+
   // port classes
   localparam logic [CLASS_W-1:0] CLASS_ALU = 2'd0;
   localparam logic [CLASS_W-1:0] CLASS_BRANCH = 2'd1;

@@ -26,11 +26,14 @@ module flush_control
   logic       flush_take;
   logic       flush_new;
   logic       keep_age;
+  logic [ARMS-1:0]       arm_rst_n;
+  logic [ARMS-1:0]       arm_fl_valid;
+  logic [ARMS*AGE_W-1:0] arm_fl_age;
 
   // Reset registers
   always_ff @(posedge clk) begin
     rst <= !rst_n;
-    tile_rst_n <= {TILES{rst_n}};
+    arm_rst_n <= {ARMS{rst_n}};
   end
 
   // Settle window
@@ -88,14 +91,23 @@ module flush_control
   // Hold dispatch during the window
   assign flush_hold_next = flush_take | (flush_filter & (window_left != 2'd0));
 
-  // Tile flush copies
+  // Tile flush copies, one for each arm
   always_ff @(posedge clk) begin
-    fl_valid <= {TILES{flush_new & ~rst}};
+    arm_fl_valid <= {ARMS{flush_new & ~rst}};
   end
 
   always_ff @(posedge clk) begin
     if (flush_new) begin
-      fl_age <= {TILES{flush_filter_age}};
+      arm_fl_age <= {ARMS{flush_filter_age}};
+    end
+  end
+
+  // Share each arm's copies among its tiles
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_rst_n[t] = arm_rst_n[tile_arm(t)];
+      fl_valid[t] = arm_fl_valid[tile_arm(t)];
+      fl_age[AGE_W*t +: AGE_W] = arm_fl_age[AGE_W*tile_arm(t) +: AGE_W];
     end
   end
 

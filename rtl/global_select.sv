@@ -65,6 +65,10 @@ module global_select
   logic [PORTS-1:0] issue_wake_valid;
   logic [TAG_W-1:0] issue_wake_tag [PORTS];
 
+  // wakeup buses of the arms
+  logic [ARMS*WAKE_W-1:0] arm_wk_valid;
+  logic [ARMS*WAKE_W*TAG_W-1:0] arm_wk_tag;
+
   // candidate stage inputs
   logic [WORD_W-1:0] arrive_word [SLOW];
   logic [CLASS_W-1:0] arrive_class [SLOW];
@@ -241,15 +245,23 @@ module global_select
     end
   end
 
-  // copy the wakeup buses once per tile
+  // copy the wakeup buses once per arm
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
+    for (int a = 0; a < ARMS; a++) begin
       if (rst) begin
-        wk_valid[WAKE_W*t +: WAKE_W] <= '0;
+        arm_wk_valid[WAKE_W*a +: WAKE_W] <= '0;
       end else begin
-        wk_valid[WAKE_W*t +: WAKE_W] <= wake_valid;
+        arm_wk_valid[WAKE_W*a +: WAKE_W] <= wake_valid;
       end
-      wk_tag[WAKE_W*TAG_W*t +: WAKE_W*TAG_W] <= wake_tag;
+      arm_wk_tag[WAKE_W*TAG_W*a +: WAKE_W*TAG_W] <= wake_tag;
+    end
+  end
+
+  // share each copy among the tiles of its arm
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      wk_valid[WAKE_W*t +: WAKE_W] = arm_wk_valid[WAKE_W*tile_arm(t) +: WAKE_W];
+      wk_tag[WAKE_W*TAG_W*t +: WAKE_W*TAG_W] = arm_wk_tag[WAKE_W*TAG_W*tile_arm(t) +: WAKE_W*TAG_W];
     end
   end
 
