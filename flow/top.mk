@@ -113,7 +113,7 @@ $(TOP_BACKEND_SDC): $(TOP_FUNC_SDC)
 	  "set_input_delay {*}\$$outside -max \$$pin_budget [get_ports scan_clk]" \
 	  "set_input_delay {*}\$$outside -min 0 [get_ports scan_clk]" > $@
 
-TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) TILE_LIB_FAST=$(TILE_LIB_FAST) SDC=$(TOP_BACKEND_SDC) CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
+TOP_BACKEND_ENV = $(TOP_LAYOUT_ENV) LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl TILE_LIB_FAST=$(TILE_LIB_FAST) SDC=$(TOP_BACKEND_SDC) CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 TOP_BACKEND_COMMON := $(TOP_LAYOUT_COMMON) flow/common/corners.tcl flow/common/figures.tcl $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST)
 
 # Timing of a saved top stage in each mode at SS and FF, with the clock
@@ -162,7 +162,7 @@ $(TOP_BUILD)/timing_cts.done: $(TOP_BUILD)/cts.odb $(TOP_STAGE_TIMING)
 cts-top: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/timing_cts.done
 
 # Top routing, global and detailed, on M7 and below
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs
@@ -212,3 +212,19 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 .PHONY: route-top finish-top
 route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/timing_route.done
 finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/timing_final.done $(TOP_BUILD)/final.png
+
+# Bump feed points for the top's sign-off
+# The grid script writes them with the floorplan. The sign-off configuration
+# includes the committed copy, which this check holds to the floorplan's.
+BUMP_SOURCES := signoff/$(TOP)_bumps.toml
+BUMP_SOURCES_HEADER := \# Bump feed points of the top, written by flow/top/power.tcl with the floorplan: make bump-sources
+
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(TOP_BUILD)/floorplan.odb
+	@{ echo '$(BUMP_SOURCES_HEADER)'; cat $(TOP_BUILD)/bump_sources.toml; } > $(BUMP_SOURCES)
+	@echo "bump sources: wrote $(BUMP_SOURCES)"
+
+check-bump-sources: $(TOP_BUILD)/floorplan.odb
+	@{ echo '$(BUMP_SOURCES_HEADER)'; cat $(TOP_BUILD)/bump_sources.toml; } | cmp -s - $(BUMP_SOURCES) \
+	  || { echo "bump sources: $(BUMP_SOURCES) differs from the floorplan's feed points (make bump-sources)"; false; }
+	@echo "bump sources: $(BUMP_SOURCES) matches the floorplan"

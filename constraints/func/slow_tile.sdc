@@ -16,7 +16,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port loads
-set_load 5 [all_outputs]
+# An output of a far tile drives about 320 um of M6 back to the top, near
+# 60 fF, so the tile's output buffers are sized for that load.
+set_load 60 [all_outputs]
 
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view

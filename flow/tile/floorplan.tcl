@@ -64,6 +64,17 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Centre the stripes on the core
+# The rails beyond the outer stripes then have the same length at both
+# edges. With the first stripe 0.3 um from the left edge, the last stood
+# 4.4 um from the right, and the output buffers there dropped 0.417% of the
+# supply against the tile's 0.4%. The stripes keep their place on the M5 tracks.
+set stripe_pair [expr {2 * $stripe_width + $stripe_spacing}]
+set stripe_count [expr {int(($core_width - $stripe_pair) / $stripe_pitch) + 1}]
+set centred [expr {($core_width - ($stripe_count - 1) * $stripe_pitch - $stripe_pair) / 2.0}]
+set stripe_offset [expr {$stripe_offset + round(($centred - $stripe_offset) / 0.048) * 0.048}]
+puts [format "power: %d stripe pairs from %.3f um" $stripe_count $stripe_offset]
+
 # Power grid
 # Rails on M1 and M2 follow the rows. The M5 stripes are the tile's power
 # pins, which the top's M6 straps land on from above.

@@ -23,6 +23,7 @@ set stripe_layer M5
 set stripe_width 0.12
 set stripe_spacing 0.072
 set stripe_pitch 5.4
+# The floorplan centres the stripes on the core from this place on the tracks
 set stripe_offset 0.3
 
 # Scan

@@ -39,16 +39,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$t
 report_cts
 unset_dont_touch $clock_mux
 
-# Widen the clock wires into the tiles
-# Each tile's clk pin hangs on one wire from the edge of the top's slot, up
-# to 200 um long, because the channels hold no cells. At the tree's own rule
-# that wire gives the far tiles over 300 ps of slew, above the tile pin's
-# limit, and a delay that does not scale with corner. Twice the width and
-# spacing halve its resistance.
-create_ndr -name tile_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the clock wires into the tiles at the default rule
+# Each tile's clk pin hangs on one wire of up to 200 um from the edge of the
+# top's slot, because the channels hold no cells. At wider width or spacing
+# the router takes those wires round the crowded mouth of the middle channel,
+# and the far tiles' pins saw 400 to 560 ps of slew against about 210 to 260
+# ps at the default rule.
 foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
   set pin [get_pins -of_objects $tile -filter "direction == input && is_clock"]
-  assign_ndr -ndr tile_clock -net [get_full_name [get_nets -of_objects $pin]]
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  $net setNonDefaultRule NULL
 }
 
 # Time against the tree

@@ -110,6 +110,18 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
 }
 
+# Keep the top's wires in the long arm off M2 and M3
+# Every cell of the long arm stands in a tile, whose abstract closes M1 to
+# M5, so M2 and M3 are open there only in the channels. A net that runs along
+# a channel on them misses its cycle (a tile's clock wire of 200 um on M2 had
+# 500 ps of slew), while M6 over the tiles runs the same way at a quarter of
+# the resistance. M4 stays open in the channels, and M2 and M3 stay open in
+# the channel along column 0, where the cells at the top's edge reach their pins.
+set long_arm [list [expr {$column0 + $margin_x}] 0 $die_width [expr {2 * $slot_height}]]
+foreach layer {M2 M3} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$long_arm
+}
+
 # Keep cells out of the channels around every tile
 foreach box $slot_boxes {
   create_blockage -region [lmap value $box {um $value}]

@@ -21,6 +21,13 @@ set pin_min_distance 0.144
 
 # Drivers of the long nets to the tiles
 set tile_driver BUFx12f_ASAP7_75t_L
+set tile_driver_padding 4
+set tile_receiver BUFx4f_ASAP7_75t_L
+set fence_density 0.3
+
+# Tiles of the short arm, beside the top, and of the long arm's lower row
+set short_arm_tiles {0 7}
+set lower_row_tiles {1 2 3}
 
 # Scan
 set scan_chains 4
