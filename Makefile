@@ -227,10 +227,10 @@ ci:
 ci-jobs: ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
 
 ci-function-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
 
 # Both equivalence targets work in one folder, so they run in turn
 equiv-tile-fault: | equiv-tile
@@ -262,7 +262,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) finish-tile views-tile || failed=1; \
 	$(SIGNOFF) run signoff/$(TILE).toml -j 4 || failed=1; \
-	$(MAKE) finish-top || failed=1; \
+	$(MAKE) finish-top check-bump-sources || failed=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 || failed=1; \
 	$(MAKE) -k checks || failed=1; \
 	exit $$failed

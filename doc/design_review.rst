@@ -198,7 +198,8 @@ Plan review
      - Strong drivers in the top, routing on M6 and M7 (M4 where short), and
        M6 straps in pairs about every 20 µm.
      - M6 and M7 use and slew at the top's first global route
-     - open: the top fails setup by 320 ps at global route (run 011)
+     - open: the nets fit on M6 and M7 only after the changes of C4, and
+       the far tiles' nets still miss the slew limit (run 014)
    * - R16
      - Tile pin window at FF
      - Wire delay to the far tiles does not scale with corner, so a 30 ps
@@ -258,3 +259,18 @@ Later cases
        the reset arrives once ``disp_ready`` rises.
      - The bench's reset run with loads and divides outstanding
      - passed, reset run with loads and divides outstanding
+   * - C4
+     - The long arm has too few horizontal tracks for the tile nets
+     - All 2,418 nets of T1 to T6 leave column 0 to the east. Over a tile
+       only M6 runs along the arm, and at the line east of column 0 it was
+       86% full, so 612 nets ran along the channels on M2 and M3 and setup
+       missed by 320 ps at global route.
+     - serious
+     - One copy of the wakeup, flush and reset registers for each arm,
+       driven once for each row of the long arm, which leaves about 2,100
+       nets at the line. M2 and M3 closed over the long arm. Drivers and
+       receivers of the tile nets fenced along the top's east and south
+       edges, so that the nets leave the top at every height. Tile outputs
+       sized for 60 fF.
+     - The top's global and detailed route
+     - open: routed with violations left (run 014)

@@ -751,9 +751,19 @@ that holds the placed design to the floorplan and scan targets.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. At freeze, ``ENTRIES``, the tile outline and
-the width of column 0 are entered here from the first synthesis, the outline
-joins the locked limits, and coverage joins the checks of every landing.
+The RTL is frozen from commit 6ce6f46, the last change of ``rtl/``, which
+shares the wakeup, flush and reset copies among the tiles of each arm. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, and coverage is among the checks of every landing.
+
+===========================  ==============================================
+Item                         Frozen value
+===========================  ==============================================
+``ENTRIES``                  25
+tile outline                 71.982 × 72.360 µm, pins on the south edge
+column 0                     112.176 µm
+die                          352.224 × 241.380 µm, slots 80.016 × 80.460 µm
+===========================  ==============================================
 
 Integration
 -----------

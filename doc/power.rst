@@ -107,7 +107,7 @@ The requirements ask for the switching activity simulated in the virus burst,
 as part 05 (Activity 与翻转率) of *EDA 功耗分析入门教程* describes, over the
 burst as the peak window of part 06 (功耗分析方法学). The sign-off command
 writes that power per instance (``power/instances.tsv``) in a full run of the
-tile. The check uses it when ``build/signoff/tile_full/power/instances.tsv``
+tile. The check uses it when ``build/signoff/slow_tile/power/instances.tsv``
 exists.
 
 Until then both levels use an estimate from ``flow/checks/ir_power.tcl``.

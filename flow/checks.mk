@@ -113,24 +113,27 @@ check-faults:
 	exit $$failed
 
 # Static IR drop of every tile placement, from the bumps to the cells
-# The top is read from its latest layout. The tile's power is the virus
-# activity's from a full sign-off run of the tile where one exists, and
-# otherwise an estimate at a uniform toggle rate. The top's power is always
-# such an estimate, scaled by the tile's measured to estimated ratio once the
-# tile's measured power exists.
+# The top is read from its latest layout. Each level's power is the virus
+# activity's from its last whole sign-off run where one exists, and
+# otherwise an estimate at a uniform toggle rate. An estimate of the top is
+# scaled by the tile's measured to estimated ratio once the tile's measured
+# power exists.
 IR_BUILD := $(CHECKS_BUILD)/ir
 IR_TOP_DEF ?= $(firstword $(wildcard $(TOP_BUILD)/final.def $(TOP_BUILD)/route.def $(TOP_BUILD)/cts.def) $(TOP_BUILD)/place.def)
 IR_TILE_DEF ?= $(TILE_BUILD)/final.def
 IR_SOURCES ?= $(TOP_BUILD)/bump_sources.toml
 IR_ACTIVITY ?= 0.5
-IR_TILE_MEASURED ?= $(SIGNOFF_OUT)/tile_full/power/instances.tsv
+IR_TILE_MEASURED ?= $(SIGNOFF_OUT)/$(TILE)/power/instances.tsv
 IR_TILE_ESTIMATE := $(IR_BUILD)/tile_estimate.tsv
 IR_TOP_ESTIMATE := $(IR_BUILD)/top_estimate.tsv
+IR_TOP_MEASURED ?= $(SIGNOFF_OUT)/$(TOP)/power/instances.tsv
 IR_TILE_POWER = $(if $(wildcard $(IR_TILE_MEASURED)),$(IR_TILE_MEASURED),$(IR_TILE_ESTIMATE))
-IR_POWER_OPTIONS = $(if $(wildcard $(IR_TILE_MEASURED)),--top-power-scale $(IR_TILE_MEASURED) $(IR_TILE_ESTIMATE),--estimate tile_power) \
-  --estimate top_power
+IR_TOP_POWER = $(if $(wildcard $(IR_TOP_MEASURED)),$(IR_TOP_MEASURED),$(IR_TOP_ESTIMATE))
+IR_TILE_OPTIONS = $(if $(wildcard $(IR_TILE_MEASURED)),,--estimate tile_power)
+IR_TOP_OPTIONS = $(if $(wildcard $(IR_TOP_MEASURED)),,$(if $(wildcard $(IR_TILE_MEASURED)),--top-power-scale $(IR_TILE_MEASURED) $(IR_TILE_ESTIMATE)) --estimate top_power)
+IR_POWER_OPTIONS = $(IR_TILE_OPTIONS) $(IR_TOP_OPTIONS)
 IR_DROP = IR_THREADS=$(THREADS) $(PYTHON) flow/checks/ir_drop.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
-  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_ESTIMATE) $(IR_POWER_OPTIONS) \
+  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) $(IR_POWER_OPTIONS) \
   --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(TILE_BUILD)/$(TILE).lef --rc $(PLATFORM_DIR)/setRC.tcl
 
 # Estimate the power of each instance at the typical corner
@@ -150,7 +153,7 @@ check-ir:
 	@$(call ir_estimate,$(IR_TILE_ESTIMATE),$(IR_TILE_DEF),$(TILE),POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC))
 	@$(call ir_estimate,$(IR_TOP_ESTIMATE),$(IR_TOP_DEF),$(TOP),POWER_SDC=$(TOP_BACKEND_SDC) POWER_SKIP_MASTER=$(TILE) \
 	  POWER_EXTRA_LEF=$(TILE_BUILD)/$(TILE).lef POWER_EXTRA_LIB=$(TILE_BUILD)/$(TILE)_tt.lib)
-	@echo "ir drop: $(IR_TOP_DEF) with $(IR_TILE_DEF), power from $(IR_TILE_POWER) and $(IR_TOP_ESTIMATE)"
+	@echo "ir drop: $(IR_TOP_DEF) with $(IR_TILE_DEF), power from $(IR_TILE_POWER) and $(IR_TOP_POWER)"
 	@$(IR_DROP) --sources $(IR_SOURCES) --out $(IR_BUILD)
 
 # Flat timing of the top with the tile's netlist in each copy

@@ -36,3 +36,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 011-top-global-route,akita_iq,global route func after repair at SS and FF,-319.7,-38252.3,-25.6,0,,8740.9,uncommitted
 007-top-place-routed-tile,akita_iq,placement func on the routed tile views,101.0,0.0,-4.5,,,,uncommitted
 007-top-place-routed-tile,akita_iq,placement shift on the routed tile views,5379.8,0.0,-4.5,,,,uncommitted
+014-top-route,akita_iq,global route func SS before repair with shared copies,-41.4,,,0,,,a2314fc
+014-top-route,akita_iq,global route func SS with drivers fenced,-8.3,,,0,3380,,a2314fc
+014-top-route,akita_iq,global route func SS with drivers and receivers fenced,-62.9,-650.1,8.2,0,974,,a2314fc
+014-top-route,akita_iq,global route func SS with column 0 channel open,-98.7,-955.0,7.8,0,,,a2314fc
+015-tile-signoff,slow_tile,sign-off func SS,48.5,0.0,5.9,0,1,2843.7,a2314fc

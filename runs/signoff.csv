@@ -12,15 +12,15 @@ slow_tile,bench_occupancy_pct,76
 slow_tile,bench_uops_per_cycle,4
 slow_tile,bench_virus_end_ns,4470
 slow_tile,bench_virus_start_ns,4444
-slow_tile,cell_area_um2,2873.19
-slow_tile,core_area_um2,4893.92
-slow_tile,die_area_um2,5200.8
+slow_tile,cell_area_um2,2843.67
+slow_tile,core_area_um2,4901.5
+slow_tile,die_area_um2,5208.62
 slow_tile,excepted_endpoints,0
 slow_tile,exceptions,2
-slow_tile,hold_slack_ns,0.006052
+slow_tile,hold_slack_ns,0.005887
 slow_tile,period_ns,1.25
-slow_tile,power_mw,2.70585
-slow_tile,setup_slack_ns,0.050821
-slow_tile,synth_cells,14164
+slow_tile,power_mw,5.03169
+slow_tile,setup_slack_ns,0.048479
+slow_tile,synth_cells,14179
 slow_tile,timed_endpoints,14704
-slow_tile,wire_length_um,123131
+slow_tile,wire_length_um,127164

@@ -1,5 +1,6 @@
 # Akita-IQ top-level sign-off
-include = "signoff/akita_iq.limits.toml"
+# The bump feed points are written with the floorplan (make bump-sources)
+include = ["signoff/akita_iq.limits.toml", "signoff/akita_iq_bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -658,6 +658,9 @@ def main():
     # Power of each instance at the scaled virus power
     tile_power = read_power(args.tile_power)
     top_power = read_power(args.top_power)
+    placement_names = {component[0].replace("\\", "") for component in top.components
+                       if component[1] == args.tile_master}
+    top_power = {name: watts for name, watts in top_power.items() if name.replace("\\", "") not in placement_names}
     top_factor = 1.0
     if args.top_power_scale:
         measured, estimate = (sum(read_power(path).values()) for path in args.top_power_scale)
