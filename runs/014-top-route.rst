@@ -46,7 +46,7 @@ then one driver per row                        −240.2        13,961         7,
 then routability-driven placement, padding     −194.4        9,880          5,856
 then drivers fenced                            −8.3          8,048          3,380
 then receivers fenced                          −62.9         6,096          974
-then column 0 channel open, fences at 30%      −98.7         5,735          see below
+then column 0 channel open, fences at 30%      −98.7         5,735          36
 =============================================  ============  =============  ==========
 
 Setup at GR is the worst slack on the global routes before any repair. The
@@ -71,8 +71,15 @@ column 0, where the fenced cells reached their pins over the closed M2 and
 M3, and the router reported an obstruction taking the tracks. That channel
 is now open on M2 and M3.
 
+The last trial's first detailed route took 23 minutes on eight threads and
+left 36 violations (metal spacing and shorts on M6, most over T4). The
+repair on routed wires that follows it was still in its rounds, routing
+again after each, when this record was written, so the stage has written
+no routed database yet and the top has no extracted timing.
+
 Not run
 -------
 
-A trial with M4 closed as well over the long arm stopped the global router
+Fill, the final database, GDS, extracted timing and the whole sign-off run
+of the top wait for the routing stage to end. A trial with M4 closed as well over the long arm stopped the global router
 (GRT-0116), so M4 stays open in the channels.

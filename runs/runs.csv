@@ -39,5 +39,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014-top-route,akita_iq,global route func SS before repair with shared copies,-41.4,,,0,,,a2314fc
 014-top-route,akita_iq,global route func SS with drivers fenced,-8.3,,,0,3380,,a2314fc
 014-top-route,akita_iq,global route func SS with drivers and receivers fenced,-62.9,-650.1,8.2,0,974,,a2314fc
-014-top-route,akita_iq,global route func SS with column 0 channel open,-98.7,-955.0,7.8,0,,,a2314fc
+014-top-route,akita_iq,global route func SS with column 0 channel open,-98.7,-955.0,7.8,0,36,,a2314fc
 015-tile-signoff,slow_tile,sign-off func SS,48.5,0.0,5.9,0,1,2843.7,a2314fc
