@@ -170,12 +170,21 @@ $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs
 	@$(TOP_BACKEND_ENV) $(call layout_step,flow/top/route.tcl,$(TOP_BUILD)/route.log)
 	@grep -E "^route:|^cells:" $(TOP_BUILD)/route.log
 
-$(TOP_BUILD)/timing_route.done: $(TOP_BUILD)/route.odb $(TOP_STAGE_TIMING)
-	@$(call top_stage_timing,route,extracted)
+# Route the nets of the violations left again, by ECO on the routed database
+$(TOP_BUILD)/route_fix.inputs: $(TOP_BUILD)/route.odb flow/top/route_fix.tcl $(TOP_LAYOUT_COMMON) FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/route_fix.odb $(TOP_BUILD)/route_fix.def &: $(TOP_BUILD)/route_fix.inputs
+	@echo "route repair: $(TOP)"
+	@$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/route_fix.tcl,$(TOP_BUILD)/route_fix.log)
+	@grep -E "^route repair:" $(TOP_BUILD)/route_fix.log
+
+$(TOP_BUILD)/timing_route_fix.done: $(TOP_BUILD)/route_fix.odb $(TOP_STAGE_TIMING)
+	@$(call top_stage_timing,route_fix,extracted)
 	@touch $@
 
 # Top finish: fill, final database, DEF, netlist and parasitics
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) tools/tools.mk FORCE
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route_fix.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.inputs
@@ -210,7 +219,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	  || { tail -n 20 $(TOP_BUILD)/final_picture.log; false; }
 
 .PHONY: route-top finish-top
-route-top: $(TOP_BUILD)/route.odb $(TOP_BUILD)/timing_route.done
+route-top: $(TOP_BUILD)/route_fix.odb $(TOP_BUILD)/timing_route_fix.done
 finish-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/timing_final.done $(TOP_BUILD)/final.png
 
 # Bump feed points for the top's sign-off

@@ -7,7 +7,7 @@ set build_dir $::env(BUILD_DIR)
 read_kit
 read_lef $::env(TILE_LEF)
 read_liberty $::env(TILE_LIB)
-read_db $build_dir/route.odb
+read_db $build_dir/route_fix.odb
 
 # Fill the top's rows
 # Decap cells come first and plain fillers close the narrow gaps. Every

@@ -227,7 +227,21 @@ foreach name $short_edge_bits {
     -location [list [um [expr {$column0 - $notch_clearance - $pin_size / 2}]] [um $y]]
   incr index
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_min_distance
+# Keep pins off the top's M5 stripes
+# The stripes run to the die's bottom and top edges in the outer strips,
+# where the top has rows, and a pin on one of them shorts to the supply.
+set stripe_width 0.12
+set stripe_spacing 0.072
+set stripe_pitch 5.4
+set stripe_offset 0.3
+set stripe_pair [expr {2 * $stripe_width + $stripe_spacing}]
+set exclusions {}
+for {set x $stripe_offset} {$x < [um $column0]} {set x [expr {$x + $stripe_pitch}]} {
+  foreach edge {bottom top} {
+    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - 0.1}] [expr {$x + $stripe_pair + 0.1}]]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_min_distance {*}$exclusions
 
 source flow/top/power.tcl
 

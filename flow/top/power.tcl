@@ -8,26 +8,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
 # Bump centres lie on a 50 um grid offset by 25 um, VDD where the column and row
-# indices add up to an even number. Each rail's strap of a pair sits under its bump.
+# indices add up to an even number. Each bump lands on the straps of its rail under its pad.
 set bump_pitch 50.0
 set bump_offset 25.0
 set pad_size 16.0
-set strap_width 1.6
-set strap_spacing 2.4
-set strap_offset [expr {$bump_offset - $strap_spacing / 2 - $strap_width / 2}]
+
+# Mesh on M8 and M9
+# These layers carry only the supply, so each is a mesh of straps of the
+# widest that the rules allow (2 um), a VDD and a VSS strap in every 6 um,
+# and every pad covers at least two straps of its rail. A single pair of
+# 1.6 um straps under each bump column and row ran 50 um between bumps at
+# 0.25 ohm/um.
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
+set mesh_offset 1.0
 
 # Build the core grid
 # M1 and M2 rails exist only over the top's rows, and M5 stripes stop at the tiles.
 # M6 pairs stand every 20 um and leave the tracks between them to the nets to the tiles.
+# They stand 4 to 6 um inside each tile's edges, because a tile's M5 stripes
+# are fed only where they land: at an offset of 2 um the nearest landing lay
+# 14 to 17 um from the cells at the pin edge, which took most of the tile's drop.
 # M9 runs to the die's edges, so that the pads of the bumps next to them lie over it.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 10.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M9 -extend_to_boundary -width $strap_width -spacing $strap_spacing -pitch $bump_pitch -offset $strap_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -extend_to_boundary -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
