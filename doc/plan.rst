@@ -396,8 +396,8 @@ than a tile. T0 and T7 sit against column 1, and the strips that they leave
 along the outer edge belong to the top. The return-tag and flush registers
 sit in the upper strip, next to their pins.
 
-Channels are 8 µm wide and hold no cells, and every tile keeps 8 µm from its
-neighbours, the top's cells included. The nets between the top and the tiles
+Channels are 9.9 µm wide and hold no cells, and every tile keeps 9.9 µm from
+its neighbours, the top's cells included. The nets between the top and the tiles
 are driven by strong buffers in the top and routed on M6 and M7 over the tiles
 (M4 where short), because an unbuffered 300 µm net on M2 misses the slew
 limit. They drop to the tile pins in the channels. The farthest tile pin is
@@ -429,11 +429,13 @@ at one point.
 ======  =======================================================================
 Layer   Straps
 ======  =======================================================================
-M9      a VDD and VSS pair under each bump column, with each bump on its rail's
-        strap
-M8      a pair under each bump row
-M7, M6  straps carrying the supply down, with M6 in pairs about every 20 µm
-        over the tiles to leave tracks for the top's nets
+M9      a mesh of 2 µm straps, a VDD and a VSS strap in every 6 µm (2 µm is
+        the widest that the rules allow), with each bump on the straps of
+        its rail under its pad
+M8      the same mesh across
+M7      pairs of 0.544 µm straps every 25 µm carrying the supply down
+M6      pairs every 20 µm, 4 to 6 µm inside each tile's edges, to leave
+        tracks for the top's nets and feed the tile's stripes near its pins
 M5      tile stripes, which are the tile's power pins and take the top's M6
         drops (the top's own area has the same stripes)
 M2, M1  cell rails
@@ -664,8 +666,12 @@ A channel holds no cells, only the drops from M6 and M7 to the pins of the
 tiles on either side and the routing halo at each tile's edge. A tile has about
 408 pins on its 80 µm pin edge, one every 0.2 µm, so its drops fit in one
 staggered row, estimated at 2 µm deep with the halo. The middle channel serves
-two facing pin edges and so needs about 4 µm. The channel is 8 µm, double that,
-to leave room for drops moved aside by straps, and 2 µm under the 10 µm limit.
+two facing pin edges and so needs about 4 µm. The channel was first 8 µm,
+double that, to leave room for drops moved aside by straps. At the mouth of
+the middle channel, where the nets of the long arm turn towards the pins,
+the detailed route of the top left its last violations at 8 µm, and at
+9.9 µm, just under the 10 µm limit, the global route had 4,219 tracks over
+115% of what detailed routing fills, against 7,154 at 8 µm (run 016).
 
 Bounding box
 ~~~~~~~~~~~~
@@ -676,8 +682,8 @@ With an edge margin *e* for the pins and the boundary cells, the box is
 
     height = 2 *e* + 3 *h* + 2 *c*
 
-With the tile of 25 entries (*w* = 71.9 µm, *h* = 72.4 µm), *c* = 8 µm and
-*W*\ :sub:`0` = 114.0 µm, the placed top's die is 353.8 × 241.4 µm. The
+With the tile of 25 entries (*w* = 72.0 µm, *h* = 72.4 µm), *c* = 9.9 µm and
+*W*\ :sub:`0` = 112.1 µm, the placed top's die is 357.7 × 247.1 µm. The
 notch is the upper right three slots, about 22% of the box. Seven bump
 columns and five bump rows cross the die, and 25 bumps lie over the L.
 
@@ -761,8 +767,8 @@ Item                         Frozen value
 ===========================  ==============================================
 ``ENTRIES``                  25
 tile outline                 71.982 × 72.360 µm, pins on the south edge
-column 0                     112.176 µm
-die                          352.224 × 241.380 µm, slots 80.016 × 80.460 µm
+column 0                     112.080 µm
+die                          357.744 × 247.050 µm, slots 81.888 × 82.350 µm
 ===========================  ==============================================
 
 Integration

@@ -2,7 +2,7 @@
 
 # Outline
 set top_utilization 0.45
-set channel 8.0
+set channel 9.9
 set site asap7sc7p5t
 
 # Layers
