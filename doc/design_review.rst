@@ -134,11 +134,14 @@ Plan review
        puts the top near or over its share, while the tile's share is mostly
        unused.
      - serious
-     - Checkerboard bump map with strap pairs under every bump column and
-       row, each bump fed over its pad footprint, and the split moved to 0.4%
-       in the tile and 2.1% in the top at the virus power.
+     - Checkerboard bump map with a mesh on M8 and M9 (strap pairs under
+       every bump column and row were far too weak, run 016), each bump fed
+       over its pad footprint, and the split moved to 0.4% in the tile and
+       2.1% in the top at the virus power.
      - IR drop of the top at each of the eight placements, and of the tile
-     - open: own per-placement check reads 14 to 19% on an estimated power (doc/power.rst)
+     - open: the per-placement check passes with the top's power
+       estimated, but the tile's share at its M6 landings misses (run 016,
+       doc/power.rst)
    * - R10
      - The virus leaves tag buses idle
      - Sustained issue is four a cycle, so two of the six issue buses repeat
@@ -198,8 +201,8 @@ Plan review
      - Strong drivers in the top, routing on M6 and M7 (M4 where short), and
        M6 straps in pairs about every 20 µm.
      - M6 and M7 use and slew at the top's first global route
-     - open: the nets fit on M6 and M7 only after the changes of C4, and
-       the far tiles' nets still miss the slew limit (run 014)
+     - open: the nets fit after the changes of C4, but 1,072 pins of the far
+       tiles' nets still miss their slew or load limit (run 016)
    * - R16
      - Tile pin window at FF
      - Wire delay to the far tiles does not scale with corner, so a 30 ps
@@ -209,7 +212,9 @@ Plan review
      - The window is 30 ps at SS and 50 ps at FF, and the hold buffers are
        counted in the top's area.
      - Flat skew and insertion script at SS and FF
-     - open: 20 ps at SS, 55 ps at FF after the top tree (run 010)
+     - open: on the routed top the window is 61.7 ps at SS and 10.8 ps at
+       FF, because the far tiles' pins see 200 ps of slew and their own
+       trees take longer (run 016); skew over all registers is 67.9 ps
 
 Later cases
 -----------
@@ -271,6 +276,7 @@ Later cases
        nets at the line. M2 and M3 closed over the long arm. Drivers and
        receivers of the tile nets fenced along the top's east and south
        edges, so that the nets leave the top at every height. Tile outputs
-       sized for 60 fF.
+       sized for 60 fF. Channels widened from 8 to 9.9 µm.
      - The top's global and detailed route
-     - open: routed with violations left (run 014)
+     - passed: routed with no router violation on 9.9 µm channels (runs
+       014, 016)

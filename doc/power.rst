@@ -106,92 +106,91 @@ Power
 The requirements ask for the switching activity simulated in the virus burst,
 as part 05 (Activity 与翻转率) of *EDA 功耗分析入门教程* describes, over the
 burst as the peak window of part 06 (功耗分析方法学). The sign-off command
-writes that power per instance (``power/instances.tsv``) in a full run of the
-tile. The check uses it when ``build/signoff/slow_tile/power/instances.tsv``
+writes that power per instance (``power/instances.tsv``) in a whole run of
+each level, and the check reads it from ``build/signoff/NAME/`` where it
 exists.
 
-Until then both levels use an estimate from ``flow/checks/ir_power.tcl``.
-OpenROAD computes each instance's power at the typical corner with the func
-SDC's clock and a toggle rate of 0.5 per clock cycle and a duty of 0.5 on
-every net that is not a clock (``IR_ACTIVITY``). The tile is read with its
-extracted parasitics, and the top with wires estimated from its placement. A
-uniform rate of 0.5 is a vectorless guess. It lies above the likely rate of
-the stored payload and below that of the tag buses under the virus, so the
-figures below are estimates. The top has no measured power yet in any case.
-Once the tile's measured table exists, the top's estimate is scaled by the
-ratio of the tile's measured to estimated power.
+The tile's table is measured (run 015). The top's table is read only when its
+instance names match the layout that the check reads, so for a layout built
+after the top's last whole run the top's power is an estimate from
+``flow/checks/ir_power.tcl``: OpenROAD's power at the typical corner with a
+toggle rate of 0.5 per cycle and a duty of 0.5 on every net that is not a
+clock (``IR_ACTIVITY``), scaled by the tile's measured to estimated ratio
+(0.285). Such figures are marked as estimates.
 
-======================  ================  ======================
-Level                   Power (estimate)  At 1.2 times, per rail
-======================  ================  ======================
-``slow_tile``, each     16.58 mW          28.4 mA
-``akita_iq`` own cells  55.98 mW          96.0 mA
-block                   188.6 mW          323 mA
-======================  ================  ======================
+======================  ==================  ======================
+Level                   Power               At 1.2 times, per rail
+======================  ==================  ======================
+``slow_tile``, each     5.03 mW, measured   8.6 mA
+``akita_iq`` own cells  16.15 mW, estimate  27.7 mA
+block                   56.4 mW             96.7 mA
+======================  ==================  ======================
 
 Results
 -------
 
-These figures come from ``make check-ir`` on the top's clock-tree layout
-(``build/akita_iq/cts.def``, whose grid is final), the routed tile and the
-estimated power above. They are estimates. Drops are in mV at 1.2 times the
-power, and each location is the worst powered cell's centre in die
-coordinates.
+These figures come from ``make check-ir`` on the routed top of run 016
+(9.9 µm channels, the mesh on M8 and M9, M6 pairs every 20 µm from 10 µm),
+the routed tile of run 015 and the power above. Drops are in mV at 1.2
+times the power, and each location is the worst powered cell's centre in
+die coordinates.
 
-=========  ======  ==========  =====  ============  ==========  =====  ============
-Placement  Orient  VDD (mV)    VDD %  Where (µm)    VSS (mV)    VSS %  Where (µm)
-=========  ======  ==========  =====  ============  ==========  =====  ============
-T0         FS      98.8        14.11  (90.0, 74.7)  104.4       14.91  (79.7, 74.1)
-T1         FS      94.0        13.43  (160.5, 74.4) 95.7        13.67  (164.4, 74.4)
-T2         FS      94.1        13.45  (240.4, 74.4) 97.1        13.86  (249.8, 74.7)
-T3         FS      106.2       15.17  (343.1, 74.4) 108.0       15.43  (346.7, 74.1)
-T4         N       112.5       16.07  (164.4, 86.5) 112.9       16.13  (159.6, 86.8)
-T5         N       108.7       15.53  (251.3, 86.3) 115.7       16.53  (249.8, 86.3)
-T6         N       113.0       16.15  (341.0, 86.3) 131.5       18.79  (346.7, 86.8)
-T7         N       113.4       16.20  (91.5, 166.7) 111.2       15.89  (96.3, 167.3)
-top cells  N       115.1       16.45  (51.9, 160.0) 126.6       18.08  (113.8, 160.5)
-=========  ======  ==========  =====  ============  ==========  =====  ============
+=========  ======  ========  =====  ==============  ========  =====  ==============
+Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
+=========  ======  ========  =====  ==============  ========  =====  ==============
+T0         FS      13.37     1.91   (48.5, 43.3)    14.19     2.03   (56.3, 40.1)
+T1         FS      13.13     1.88   (139.8, 76.3)   13.53     1.93   (138.2, 40.1)
+T2         FS      13.16     1.88   (220.7, 76.3)   13.72     1.96   (220.1, 40.1)
+T3         FS      13.50     1.93   (294.2, 43.3)   13.74     1.96   (301.9, 40.1)
+T4         N       13.64     1.95   (134.3, 119.5)  14.47     2.07   (134.8, 120.0)
+T5         N       13.43     1.92   (216.2, 119.5)  14.31     2.04   (216.7, 120.0)
+T6         N       14.09     2.01   (298.1, 119.5)  14.48     2.07   (298.6, 120.0)
+T7         N       25.18     3.60   (56.9, 171.0)   24.55     3.51   (57.7, 171.3)
+top cells  N       15.92     2.27   (110.9, 163.5)  15.97     2.28   (111.2, 162.9)
+=========  ======  ========  =====  ==============  ========  =====  ==============
 
-Every placement misses the 21 mV limit on both rails, by five to six times at
-this estimated power. Drop is linear in current, so with this grid the limit
-is met only if the block's virus power is at most about 188.6 × 21 / 131.5 =
-30 mW.
+Every placement but T7 meets the 21 mV limit. Before the mesh, with a pair
+of 1.6 µm straps under each bump column and row, the same power gave 34 to
+41 mV in every placement, 85% of it in the top's grid (run 016).
+
+T7 misses because of where its M6 landings fall. The M6 pairs stand every
+20 µm from 10 µm, which puts them 4 to 6 µm inside the tiles of rows 0 and
+1, but with 82.35 µm slots the lowest pair over T7 falls just below the ends
+of its stripes, so the cells at T7's pin edge are fed from a landing about
+20 µm away. Fed at its landings the tile alone drops 14.7 mV at T7 against
+5.8 to 6.2 mV at the other placements. A pitch of a quarter slot (20.608
+µm) puts the pairs at the same heights in every tile, 3.9 µm inside the
+stripes' ends. Built and routed as a trial (run 016), it brought every
+placement under the limit (T7 14.06 and 14.31 mV, the worst 14.57 mV at T4),
+but it was not taken, because its routed setup came out at −19.5 ps against
+−1.2 ps.
 
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         86.0     16.7      98.8      92.0     15.2      104.4
-T3         96.3     16.7      106.2     100.3    15.2      108.0
-T4         94.2     22.4      112.5     92.8     23.1      112.9
-T6         96.2     22.4      113.0     115.4    23.1      131.5
-T7         100.5    21.5      113.4     93.4     22.0      111.2
+T0         9.14     5.75      13.37     9.65     6.35      14.19
+T4         8.37     6.18      13.64     8.55     6.72      14.47
+T7         12.30    14.73     25.18     12.02    14.38     24.55
 =========  =======  ========  ========  =======  ========  ========
 
-The summary lists all eight. Two findings hold whatever the power turns out
-to be, because they are ratios.
+The split between the levels misses even where the sum passes. Fed at its
+landings the tile drops 5.8 to 6.7 mV, against its 3.36 mV share at 1.2
+times the power, while fed along its whole stripes, as sign-off feeds it,
+it drops 2.9 mV.
 
-* The top's grid takes about 85% of the drop. Its M7 straps (0.544 µm every
-  25 µm) and the M8 and M9 pairs carry the current over 25 to 50 µm, while
-  the tile's own share is about 15%.
-* Fed at its M6 landings the tile drops 22.4 mV (VDD) and 23.1 mV (VSS) at T4,
-  against 2.9 mV and 2.3 mV fed along its whole stripes. Each M5 stripe is fed
-  at only three landings, 20 µm apart. Its ends beyond the outer landings are
-  fed from one side, so their drop grows as *j r L*\ :sup:`2` / 2 rather than
-  / 8. The worst cells of every placement lie at the tile's south (pin) edge,
-  14.4 µm beyond the last landing in T0 to T3 and 17 to 17.5 µm in T4 to T7. The tile's 0.48% budget is met only when the stripes are fed
-  along their length, as sign-off feeds them.
+The top's own whole sign-off run (run 017), which has its measured power,
+reads 4.44% (VDD) and 4.32% (VSS) at the virus power against the top's 2.1%,
+at the fenced drivers of the upper row by the notch corner, at (111.24,
+160.65) µm. Those drivers switch every cycle under the virus and stand
+together in a band 7.6 µm wide, and the project's check, whose top power is
+an estimate at a uniform rate, does not show that hot spot.
 
 What is not covered
 -------------------
 
-* Power is estimated on both levels, and the top's always is. The tile's
-  full sign-off run wrote no virus power for these figures, because its
-  workload test failed (``BENCH FAIL`` at cycle 2000) on the RTL and on the
-  final netlist, so its power and IR checks could not run.
+* The top's power in these figures is an estimate, and the top's measured
+  power (run 017) is higher at the fenced drivers.
 * Each tile copy gets the same power per instance, from one tile's run.
 * The top's own cells are judged with the placements. A cell that lies on no
   rail fails the check, so no cell is left out.
 * Current density is not checked. The kit has no current limits.
-* The top was read at its clock-tree stage. Routing adds no supply wire, so the
-  grid is the same, but the top's power table is made again once a later
-  layout exists, because its instance names change.

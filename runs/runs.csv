@@ -41,3 +41,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 014-top-route,akita_iq,global route func SS with drivers and receivers fenced,-62.9,-650.1,8.2,0,974,,a2314fc
 014-top-route,akita_iq,global route func SS with column 0 channel open,-98.7,-955.0,7.8,0,36,,a2314fc
 015-tile-signoff,slow_tile,sign-off func SS,48.5,0.0,5.9,0,1,2843.7,a2314fc
+016-top-grid-channels,akita_iq,global route func SS before repair with 8 um channels and the mesh,-101.0,-1231.0,8.0,0,331,,998118b
+016-top-grid-channels,akita_iq,global route func SS before repair with 9.9 um channels,-37.0,,8.0,0,0,,4ae46bd
+016-top-grid-channels,akita_iq,routed func SS after the repair on routed wires,-1.15,-1.15,7.1,0,0,,4ae46bd
+016-top-grid-channels,akita_iq,final func SS extracted,-1.2,-1.2,25.4,0,1,8393.5,4ae46bd
+016-top-grid-channels,akita_iq,final func FF extracted,242.8,0.0,7.1,0,1,8393.5,4ae46bd
+016-top-grid-channels,akita_iq,final shift SS extracted,5306.5,0.0,25.4,0,1,8393.5,4ae46bd
+016-top-grid-channels,akita_iq,final shift FF extracted,5492.8,0.0,7.4,0,1,8393.5,4ae46bd
+016-top-quarter-slot-m6,akita_iq,routed func SS with M6 pairs at a quarter slot (trial),-19.5,-29.8,25.5,0,0,,uncommitted

@@ -15,7 +15,12 @@ set block [ord::get_db_block]
 # wires of the nets in the violations out and routing them anew (32 nets)
 # raised 25 violations to 777, so the wires stay, and each further start
 # draws other choices until no violation is left or the draws run out.
-set seeds {11 23 37}
+set report [open $build_dir/route_drc.rpt]
+set left [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "route repair: $left violations left by the route"
+set seeds [expr {$left > 0 ? {11 23 37} : {}}]
+file copy -force $build_dir/route_drc.rpt $build_dir/route_fix_drc.rpt
 foreach seed $seeds {
   detailed_route -or_seed $seed -output_drc $build_dir/route_fix_drc.rpt -verbose 1
   set report [open $build_dir/route_fix_drc.rpt]
