@@ -139,8 +139,9 @@ Plan review
        over its pad footprint, and the split moved to 0.4% in the tile and
        2.1% in the top at the virus power.
      - IR drop of the top at each of the eight placements, and of the tile
-     - open: the per-placement check passes with the top's power
-       estimated, but the tile's share at its M6 landings misses (run 016,
+     - open: with the measured power of both levels T0 to T6 pass, T7
+       misses at 3.69% and the top's cells at 6.55% at 1.2 times the power,
+       and the top's sign-off reads 4.44% against 2.1% (runs 016, 017,
        doc/power.rst)
    * - R10
      - The virus leaves tag buses idle

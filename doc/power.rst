@@ -108,69 +108,76 @@ as part 05 (Activity 与翻转率) of *EDA 功耗分析入门教程* describes, 
 burst as the peak window of part 06 (功耗分析方法学). The sign-off command
 writes that power per instance (``power/instances.tsv``) in a whole run of
 each level, and the check reads it from ``build/signoff/NAME/`` where it
-exists.
+exists and names the instances of the layout that it reads. Otherwise it
+takes an estimate from ``flow/checks/ir_power.tcl``: OpenROAD's power at the
+typical corner with a toggle rate of 0.5 per cycle and a duty of 0.5 on every
+net that is not a clock (``IR_ACTIVITY``), for the top scaled by the tile's
+measured to estimated ratio. Such figures are marked as estimates.
 
-The tile's table is measured (run 015). The top's table is read only when its
-instance names match the layout that the check reads, so for a layout built
-after the top's last whole run the top's power is an estimate from
-``flow/checks/ir_power.tcl``: OpenROAD's power at the typical corner with a
-toggle rate of 0.5 per cycle and a duty of 0.5 on every net that is not a
-clock (``IR_ACTIVITY``), scaled by the tile's measured to estimated ratio
-(0.285). Such figures are marked as estimates.
+======================  ==============================  ======================
+Level                   Power in the virus burst        At 1.2 times, per rail
+======================  ==============================  ======================
+``slow_tile``, each     5.03 mW, measured (run 015)     8.6 mA
+``akita_iq`` own cells  22.58 mW, measured (run 017)    38.7 mA
+block                   62.83 mW                        107.7 mA
+======================  ==============================  ======================
 
-======================  ==================  ======================
-Level                   Power               At 1.2 times, per rail
-======================  ==================  ======================
-``slow_tile``, each     5.03 mW, measured   8.6 mA
-``akita_iq`` own cells  16.15 mW, estimate  27.7 mA
-block                   56.4 mW             96.7 mA
-======================  ==================  ======================
+The uniform rate of 0.5 had put the tile at 17.67 mW, 3.5 times its measured
+power, and the top's own cells, scaled by that ratio, at 16.15 mW.
 
 Results
 -------
 
 These figures come from ``make check-ir`` on the routed top of run 016
 (9.9 µm channels, the mesh on M8 and M9, M6 pairs every 20 µm from 10 µm),
-the routed tile of run 015 and the power above. Drops are in mV at 1.2
-times the power, and each location is the worst powered cell's centre in
-die coordinates.
+the routed tile of run 015, and the measured power of both levels. Drops
+are in mV at 1.2 times the power, and each location is the worst powered
+cell's centre in die coordinates.
 
 =========  ======  ========  =====  ==============  ========  =====  ==============
 Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
 =========  ======  ========  =====  ==============  ========  =====  ==============
-T0         FS      13.37     1.91   (48.5, 43.3)    14.19     2.03   (56.3, 40.1)
-T1         FS      13.13     1.88   (139.8, 76.3)   13.53     1.93   (138.2, 40.1)
-T2         FS      13.16     1.88   (220.7, 76.3)   13.72     1.96   (220.1, 40.1)
+T0         FS      13.49     1.93   (48.5, 43.3)    14.38     2.05   (56.3, 40.1)
+T1         FS      13.21     1.89   (139.8, 76.3)   13.56     1.94   (138.2, 40.1)
+T2         FS      13.17     1.88   (220.7, 76.3)   13.72     1.96   (220.1, 40.1)
 T3         FS      13.50     1.93   (294.2, 43.3)   13.74     1.96   (301.9, 40.1)
-T4         N       13.64     1.95   (134.3, 119.5)  14.47     2.07   (134.8, 120.0)
-T5         N       13.43     1.92   (216.2, 119.5)  14.31     2.04   (216.7, 120.0)
+T4         N       13.89     1.98   (134.3, 119.5)  14.88     2.13   (134.8, 120.0)
+T5         N       13.44     1.92   (216.2, 119.5)  14.33     2.05   (216.7, 120.0)
 T6         N       14.09     2.01   (298.1, 119.5)  14.48     2.07   (298.6, 120.0)
-T7         N       25.18     3.60   (56.9, 171.0)   24.55     3.51   (57.7, 171.3)
-top cells  N       15.92     2.27   (110.9, 163.5)  15.97     2.28   (111.2, 162.9)
+T7         N       25.85     3.69   (56.9, 171.0)   25.21     3.60   (57.7, 171.3)
+top cells  N       45.88     6.55   (111.2, 160.8)  44.49     6.36   (111.2, 161.6)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-Every placement but T7 meets the 21 mV limit. Before the mesh, with a pair
-of 1.6 µm straps under each bump column and row, the same power gave 34 to
-41 mV in every placement, 85% of it in the top's grid (run 016).
+T0 to T6 meet the 21 mV limit. Before the mesh, with a pair of 1.6 µm straps
+under each bump column and row, the tile's measured power and the top's
+estimate gave 34 to 41 mV in every placement, 85% of it in the top's grid
+(run 016).
+
+The top's cells miss at the drivers of the tile nets of the upper row,
+which are fenced in a band 7.6 µm wide along the top's east edge and switch
+every cycle under the virus. The worst stand at the band's upper end, next
+to the notch corner, where no bump lies and the mesh stops. The top's whole
+sign-off run reads the same place at the virus power itself (4.44% on VDD,
+run 017).
 
 T7 misses because of where its M6 landings fall. The M6 pairs stand every
 20 µm from 10 µm, which puts them 4 to 6 µm inside the tiles of rows 0 and
 1, but with 82.35 µm slots the lowest pair over T7 falls just below the ends
 of its stripes, so the cells at T7's pin edge are fed from a landing about
 20 µm away. Fed at its landings the tile alone drops 14.7 mV at T7 against
-5.8 to 6.2 mV at the other placements. A pitch of a quarter slot (20.608
+5.8 to 6.7 mV at the other placements. A pitch of a quarter slot (20.608
 µm) puts the pairs at the same heights in every tile, 3.9 µm inside the
-stripes' ends. Built and routed as a trial (run 016), it brought every
-placement under the limit (T7 14.06 and 14.31 mV, the worst 14.57 mV at T4),
-but it was not taken, because its routed setup came out at −19.5 ps against
-−1.2 ps.
+stripes' ends. Built and routed as a trial (run 016), with the top's power
+estimated, it brought every placement under the limit (T7 14.06 and 14.31
+mV), but it was not taken, because its routed setup came out at −19.5 ps
+against −1.2 ps.
 
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         9.14     5.75      13.37     9.65     6.35      14.19
-T4         8.37     6.18      13.64     8.55     6.72      14.47
-T7         12.30    14.73     25.18     12.02    14.38     24.55
+T0         9.26     5.75      13.49     9.86     6.35      14.38
+T4         8.58     6.18      13.89     8.98     6.72      14.88
+T7         13.37    14.73     25.85     12.97    14.38     25.21
 =========  =======  ========  ========  =======  ========  ========
 
 The split between the levels misses even where the sum passes. Fed at its
@@ -178,18 +185,9 @@ landings the tile drops 5.8 to 6.7 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
 it drops 2.9 mV.
 
-The top's own whole sign-off run (run 017), which has its measured power,
-reads 4.44% (VDD) and 4.32% (VSS) at the virus power against the top's 2.1%,
-at the fenced drivers of the upper row by the notch corner, at (111.24,
-160.65) µm. Those drivers switch every cycle under the virus and stand
-together in a band 7.6 µm wide, and the project's check, whose top power is
-an estimate at a uniform rate, does not show that hot spot.
-
 What is not covered
 -------------------
 
-* The top's power in these figures is an estimate, and the top's measured
-  power (run 017) is higher at the fenced drivers.
 * Each tile copy gets the same power per instance, from one tile's run.
 * The top's own cells are judged with the placements. A cell that lies on no
   rail fails the check, so no cell is left out.
