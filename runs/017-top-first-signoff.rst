@@ -5,8 +5,8 @@ The routed top of run 016 (commit 4ae46bd, 9.9 µm channels) was judged by
 a whole run of the sign-off command in both modes at every corner
 (``signoff run signoff/akita_iq.toml -j 4 --record``, patience 4), on its
 final DEF, GDS and netlist, with the tile's views of run 015 and the bump
-feed points of the floorplan as power sources. It took about 90 minutes, the
-SDC audit of the timing group and DRC most of it.
+feed points of the floorplan as power sources. It took 82 minutes, the SDC
+audit of the timing group and DRC most of it.
 
 Checks
 ------
@@ -26,7 +26,8 @@ grid           pass      VDD and VSS fed at 351 and 369 bump points
 routing        pass      no router marker, no open or short
 parasitics     pass
 corners        pass      one set of RC rules serves both corners (note)
-slack          pass      every mode and corner, timed with the tile's views
+slack          pass      +27.1 ps setup, +4.4 ps hold, every mode and corner, timed
+                         with the tile's views
 clocks         pass
 sdc            pass
 constrained    pass
@@ -36,13 +37,16 @@ lvs            pass      traced to the cells' pins, no device extraction in ASAP
 electrical     open      1,100 pins over the slew limit at SS (969 at TT, 924 at
                          FF), the worst T3's ``rst_n`` at 0.940 ns against 0.320
 ir             open      4.44% on VDD, 4.32% on VSS, against 2.1%
-drc            see below
+drc            pass      180 of the die's 900 windows drawn; 149,958 markers in 16
+                         rules that stock blocks break too are not judged
 goals          open      virus occupancy 76% against 80%
 =============  ========  ===========================================================
 
-Every check that failed only on a pending row written before the top was
-routed (lvs, parasitics, slack, corners, power, routing, gatesim, clocks,
-sdc, constrained, exceptions) passes, and those rows are removed.
+The verdict was SIGNOFF FAIL, with 13 checks passed outright. Every other
+check but electrical, IR and the occupancy goal failed only on a pending
+row written before the top was routed (drc, lvs, parasitics, slack, corners,
+power, routing, gatesim, clocks, sdc, constrained, exceptions): each of them
+passes, and those rows are removed. The figures are in runs/signoff.csv.
 
 Electrical
 ----------
