@@ -264,5 +264,5 @@ signoff:
 	$(SIGNOFF) run signoff/$(TILE).toml -j 4 || failed=1; \
 	$(MAKE) finish-top check-bump-sources || failed=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 || failed=1; \
-	$(MAKE) -k checks || failed=1; \
+	$(MAKE) -k checks check-ir || failed=1; \
 	exit $$failed
