@@ -458,9 +458,9 @@ write, gave a mean of 171 (76%) in the simulator, so neither basis reaches
 
 The simulator runs below were made before the test-mode, wakeup-bus,
 age-order and bit 3 flush cases were added and have not been repeated since. The same runs
-passed in the simulator with ``poppy sim -f build/tb/poppy/files.f
---top akita_iq_tb --seed 1 +test=NAME +seed=N +period_ns=1.25``, with the
-same verdicts, the workload run failing with the same figures, and exit code
+passed in the four-state simulator that tools/README.rst names, with the
+bench's file list, seed 1 and the plusargs ``+test=NAME +seed=N
++period_ns=1.25``, with the same verdicts, the workload run failing with the same figures, and exit code
 0 for the eleven passing runs. The design's assertions are quiet before the
 first reset. The cycle counts of some runs, such as the reset and full-tile
 runs, differ by a few percent between the two simulators. The testbench skips the issue ports in
