@@ -244,14 +244,18 @@ ci-early-top: synth-top tile-views-placed
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early
 
 # Pictures for the documents
-# The committed pictures are scaled copies of the flow's own, so that the
-# repository keeps them small.
+# The committed pictures are scaled copies of the flow's own and of the IR
+# check's maps, so that the repository keeps them small.
 TOP_PICTURE := $(firstword $(wildcard $(TOP_BUILD)/final.png) $(TOP_BUILD)/top_placed.png)
 .PHONY: doc-pictures
 doc-pictures: $(TILE_BUILD)/final.png
 	@mkdir -p doc/images
 	convert $(TOP_PICTURE) -resize 800x800 -colors 64 doc/images/akita_iq.png
 	convert $(TILE_BUILD)/final.png -resize 480x480 -colors 64 doc/images/slow_tile.png
+	@mkdir -p doc/images/ir
+	for map in $(wildcard $(CHECKS_BUILD)/ir/*.png); do \
+	  convert $$map -resize 640x640 -colors 64 doc/images/ir/$$(basename $$map) || exit 1; \
+	done
 
 # Sign-off of every level
 # Each level is rebuilt to GDS and judged by the sign-off command, and the

@@ -148,7 +148,9 @@ T7         N       25.85     3.69   (56.9, 171.0)   25.21     3.60   (57.7, 171.
 top cells  N       45.88     6.55   (111.2, 160.8)  44.49     6.36   (111.2, 161.6)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-T0 to T6 meet the 21 mV limit. Before the mesh, with a pair of 1.6 µm straps
+The maps of this result, one for each placement and one of the whole
+block, are committed in doc/images/ir/ (``make doc-pictures`` copies them
+from the check's output). T0 to T6 meet the 21 mV limit. Before the mesh, with a pair of 1.6 µm straps
 under each bump column and row, the tile's measured power and the top's
 estimate gave 34 to 41 mV in every placement, 85% of it in the top's grid
 (run 016).
