@@ -62,3 +62,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_uops_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 52% starting utilization in the tiles, 9.9 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 88381.0

@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5209.0
