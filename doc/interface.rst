@@ -443,7 +443,9 @@ Where requests meet
 Tile ports
 ----------
 
-Each slow tile (``slow_tile``) holds ``ENTRIES`` entries. Its ports are all on
+Each slow tile (``slow_tile``) holds ``ENTRIES`` entries. The shared inputs
+(``rst_n``, ``scan_en``, ``wk_*``, ``fl_*``) enter on its west edge, their
+forwarded copies (``*_out``) leave on its east edge, and every other port is on
 its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
 ``[W*c +: W]``.
 
@@ -514,13 +516,29 @@ its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
      - 5
      - out
      - free entries
+   * - ``rst_n_out``, ``scan_en_out``
+     - 1, 1
+     - out
+     - ``rst_n`` and ``scan_en`` passed through, driven anew
+   * - ``wk_valid_out``, ``wk_tag_out``
+     - 8, 64
+     - out
+     - ``wk_valid`` and ``wk_tag`` passed through, driven anew
+   * - ``fl_valid_out``, ``fl_age_out``
+     - 1, 9
+     - out
+     - ``fl_valid`` and ``fl_age`` passed through, driven anew
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` come from top
-registers, and the tile registers every output. The wakeup buses are copies
-of the top's wakeup values, registered one cycle later. The tiles of one arm
-share one copy of the wakeup, flush and reset registers (T0 and T7 in the
-short arm, T1 to T6 in the long arm), so every tile sees the same values in
-the same cycle.
+registers, and the tile registers every output but the forwarded copies. The
+wakeup buses are copies of the top's wakeup values, registered one cycle later.
+The tiles of one arm share one copy of the wakeup, flush and reset registers
+(T0 and T7 in the short arm, T1 to T6 in the long arm), so every tile sees the
+same values in the same cycle. In the long arm the top drives these inputs of
+the first tile of each row (T1 and T4), and each tile's forwarded copies drive
+the next tile of its row (T1 to T2 to T3, T4 to T5 to T6). A forwarded copy
+is the input itself through buffers, with no register, so it changes in the
+same cycle. The forwarded copies of T0, T3, T6 and T7 are not connected.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
   never writes a full tile, and each write is younger than every valid entry

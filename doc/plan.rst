@@ -387,8 +387,9 @@ blockage on every layer, kept for the register file.
      - none
      - every tile, through the channels
 
-The tile's pins are all on its south edge in R0, on M5, so a mirrored tile has
-them on its north edge. Every tile's pins thus face the top slot or the middle
+The tile's pins are on its south edge in R0, on M5, so a mirrored tile has
+them on its north edge. The shared inputs enter on its west edge and leave
+again, driven anew, on its east edge, on M4. Every tile's pins thus face the top slot or the middle
 channel, which runs between rows 0 and 1 from the top slot to the far end of
 the long arm. The top fills the slot at the elbow, which touches the notch
 corner, so the issue registers sit next to the issue pins. Column 0 is wider
@@ -400,8 +401,9 @@ Channels are 9.9 µm wide and hold no cells, and every tile keeps 9.9 µm from
 its neighbours, the top's cells included. The nets between the top and the tiles
 are driven by strong buffers in the top and routed on M6 and M7 over the tiles
 (M4 where short), because an unbuffered 300 µm net on M2 misses the slew
-limit. They drop to the tile pins in the channels. The farthest tile pin is
-about 320 µm from the top slot.
+limit. They drop to the tile pins in the channels. The shared inputs of a row
+pass from tile to tile across the channels between them, as Tile nets along
+the long arm derives.
 
 ==================  ===================================================
 Interface           Pin side
@@ -686,6 +688,98 @@ With the tile of 25 entries (*w* = 72.0 µm, *h* = 72.4 µm), *c* = 9.9 µm and
 *W*\ :sub:`0` = 112.1 µm, the placed top's die is 357.7 × 247.1 µm. The
 notch is the upper right three slots, about 22% of the box. Seven bump
 columns and five bump rows cross the die, and 25 bumps lie over the L.
+
+Tile nets along the long arm
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell can stand in a channel, so a net between the top and a tile of the
+long arm is one wire from a driver in column 0 to the tile pin. This section
+derives how long such a wire can be within the slew limit of 320 ps at SS, and
+sets the structure of the nets from it.
+
+The far end of a wire of length *L* from a driver of resistance *R*\ :sub:`d`
+to a pin load *C*\ :sub:`L` sees a 10 to 90% transition of about
+
+    *t* = 2.2 *R*\ :sub:`d` (*cL* + *C*\ :sub:`L`) + 0.9 *rc* *L*\ :sup:`2` + 2.2 *rL* *C*\ :sub:`L`
+
+with *r* and *c* the wire's resistance and capacitance per µm. The figures are
+these:
+
+====================================  ======================================
+Figure                                Value
+====================================  ======================================
+*r*, M6 (kit's RC for OpenROAD)       11.9 Ω/µm (M7 12.5 Ω/µm)
+*c*, routed tile nets, extracted      0.27 fF/µm, coupling included (run 017,
+                                      81 fF on 300 µm to T3)
+*R*\ :sub:`d`, BUFx12f at SS          0.65 kΩ (0.446 ps/fF of delay / 0.69)
+*R*\ :sub:`d`, BUFx4f at SS           1.85 kΩ
+*C*\ :sub:`L`, tile pin and its       2 fF
+buffer
+====================================  ======================================
+
+For a BUFx12f the formula gives 206 ps at 200 µm, 293 ps at 250 µm and 332 ps
+at 270 µm. It reads about 20% below the routed and extracted result of run 017
+(650 ps predicted against 786 ps measured on the same 7.1 kΩ and 81 fF), so
+the limit is taken at 267 ps of the formula. **The longest run within the slew
+limit is about 235 µm from a BUFx12f and about 160 µm from a BUFx4f**, counted
+as routed length, detours included.
+
+Run 017 shows why the far tiles missed. The routed length of a net to T2 or T3
+was 290 to 350 µm, against 92 to 246 µm from the top's east edge to the pins.
+The drivers stood up to 100 µm inside column 0, the upper row's along the whole
+east edge, and the nets detoured on M7 around one another. Its 1,101 pins over
+the limit sort into these classes:
+
+===========================  =====  =========================================
+Class                        Pins   Fix
+===========================  =====  =========================================
+shared row inputs (``wk_``,  395    forwarded through the tiles of the row,
+``fl_``, ``rst_n``,                 one channel per hop
+``scan_en``)
+per-tile inputs (``wr_``,    161    pins at the near end of the south edge,
+``gr_``, ``scan_in``)               drivers of the far tiles first at the
+                                    top's east edge
+tile outputs at the top's    506    the same, with output buffers sized for
+receivers                           the wire
+scan enable inside the top   33     a buffer tree on the top's ``scan_en``
+other                        6      the repair of the next run
+===========================  =====  =========================================
+
+Forwarding. Each tile passes its shared inputs through and drives them again
+on its far side. The inputs ``wk_*``, ``fl_*``, ``rst_n`` and ``scan_en`` have
+their pins on the tile's west edge, and the copies ``wk_valid_out``,
+``wk_tag_out``, ``fl_valid_out``, ``fl_age_out``, ``rst_n_out`` and
+``scan_en_out`` leave from the east edge, each at the same height as its
+input, on M4. Mirroring about the x axis keeps west and east, so in each row
+the copy of T1 feeds T2 and that of T2 feeds T3 (T4, T5 and T6 alike) across
+one 9.9 µm channel in a straight wire. The top drives only T1, T4, T0 and T7.
+T4's west edge faces the top slot, and T1's faces the channel beside T0. The
+forwarded copies of T0, T3, T6 and T7 are left open.
+
+Per-tile nets. The 328 pins left on the south edge are packed into its west
+half, nearest the top, so that T3's and T6's pins lie 174 to 210 µm from the
+top's east edge instead of up to 246 µm. The drivers and receivers of the far
+tiles take the places at the top's east edge next to the middle channel, and
+those of the near tiles the places behind them. The tile's output buffers are
+sized for the wire back (set_load of 70 fF in the tile's constraints).
+
+A forwarding hop of every per-tile net through the nearer tiles was counted and
+set aside. Each tile would need 322 more nets through it (111 inputs and 211
+outputs of the tile beyond), so 406 pins on each of its west and east edges,
+406 of its about 1,500 M4 tracks (27%) and about 650 more buffers (5% of the
+tile's cell area). Forwarding the shared inputs alone takes 84 pins on each of
+the two edges, 84 M4 tracks (6%) and 84 output buffers (about 1% of the area),
+and it takes 168 of the about 2,100 nets off the top's M6 and M7 over the long
+arm.
+
+Timing of the forwarded inputs. A tile passes its input to its output within
+150 ps at SS (its output delay on the copies is 565 ps after an input delay of
+500 ps, less the 35 ps of setup uncertainty). The wakeup then reaches T3
+after two hops, about 60 ps from the issue register's clock to its output, 40
+ps in the top's driver, 30 ps of wire to T1 and two hops of at most 165 ps,
+460 ps in all, which is within the tile's own input budget of 500 ps. The wakeup in I+1 of
+the slow path keeps its cycle. The top's timing through the tiles' timing
+models and the flat timing across both levels check the chain as a whole.
 
 Routing across the corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,12 +328,47 @@ module akita_iq
   // Top scan chains are stitched in layout
   assign scan_out[3:0] = 4'd0;
 
+  // Shared tile inputs, from the top or from the tile before in the row
+  // verilator lint_off UNUSEDSIGNAL
+  logic [TILES-1:0]                     row_rst_n;
+  logic [TILES-1:0]                     row_scan_en;
+  logic [TILES*WAKE_W-1:0]              row_wk_valid;
+  logic [TILES*WAKE_W*TAG_W-1:0]        row_wk_tag;
+  logic [TILES-1:0]                     row_fl_valid;
+  logic [TILES*AGE_W-1:0]               row_fl_age;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [TILES-1:0]                     feed_rst_n;
+  logic [TILES-1:0]                     feed_scan_en;
+  logic [TILES*WAKE_W-1:0]              feed_wk_valid;
+  logic [TILES*WAKE_W*TAG_W-1:0]        feed_wk_tag;
+  logic [TILES-1:0]                     feed_fl_valid;
+  logic [TILES*AGE_W-1:0]               feed_fl_age;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_feed
+    if (tile_feed(tile) < 0) begin : gen_from_top
+      assign feed_rst_n[tile] = tile_rst_n[tile];
+      assign feed_scan_en[tile] = scan_en;
+      assign feed_wk_valid[WAKE_W*tile +: WAKE_W] = wk_valid[WAKE_W*tile +: WAKE_W];
+      assign feed_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W] = wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W];
+      assign feed_fl_valid[tile] = fl_valid[tile];
+      assign feed_fl_age[AGE_W*tile +: AGE_W] = fl_age[AGE_W*tile +: AGE_W];
+    end else begin : gen_from_tile
+      localparam int FEED = tile_feed(tile);
+      assign feed_rst_n[tile] = row_rst_n[FEED];
+      assign feed_scan_en[tile] = row_scan_en[FEED];
+      assign feed_wk_valid[WAKE_W*tile +: WAKE_W] = row_wk_valid[WAKE_W*FEED +: WAKE_W];
+      assign feed_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W] = row_wk_tag[WAKE_W*TAG_W*FEED +: WAKE_W*TAG_W];
+      assign feed_fl_valid[tile] = row_fl_valid[FEED];
+      assign feed_fl_age[AGE_W*tile +: AGE_W] = row_fl_age[AGE_W*FEED +: AGE_W];
+    end
+  end
+
   // Slow tiles
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
     slow_tile u_slow_tile (
       .clk           (clk_root),
-      .rst_n         (tile_rst_n[tile]),
-      .scan_en       (scan_en),
+      .rst_n         (feed_rst_n[tile]),
+      .scan_en       (feed_scan_en[tile]),
       .scan_in       (scan_in[4*tile+4 +: 4]),
       .scan_out      (scan_out[4*tile+4 +: 4]),
       .wr_valid      (wr_valid[tile]),
@@ -348,12 +383,18 @@ module akita_iq
       .wr_class      (wr_class[CLASS_W*tile +: CLASS_W]),
       .wr_age        (wr_age[AGE_W*tile +: AGE_W]),
       .wr_payload    (wr_payload[PAYLOAD_W*tile +: PAYLOAD_W]),
-      .wk_valid      (wk_valid[WAKE_W*tile +: WAKE_W]),
-      .wk_tag        (wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
-      .fl_valid      (fl_valid[tile]),
-      .fl_age        (fl_age[AGE_W*tile +: AGE_W]),
+      .wk_valid      (feed_wk_valid[WAKE_W*tile +: WAKE_W]),
+      .wk_tag        (feed_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
+      .fl_valid      (feed_fl_valid[tile]),
+      .fl_age        (feed_fl_age[AGE_W*tile +: AGE_W]),
       .gr_valid      (gr_valid[tile]),
       .gr_accept     (gr_accept[2*tile +: 2]),
+      .rst_n_out     (row_rst_n[tile]),
+      .scan_en_out   (row_scan_en[tile]),
+      .wk_valid_out  (row_wk_valid[WAKE_W*tile +: WAKE_W]),
+      .wk_tag_out    (row_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
+      .fl_valid_out  (row_fl_valid[tile]),
+      .fl_age_out    (row_fl_age[AGE_W*tile +: AGE_W]),
       .cd_valid      (cd_valid[2*tile +: 2]),
       .cd_src1_tag   (cd_src1_tag[2*TAG_W*tile +: 2*TAG_W]),
       .cd_src2_tag   (cd_src2_tag[2*TAG_W*tile +: 2*TAG_W]),

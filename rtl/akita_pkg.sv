@@ -25,6 +25,20 @@ package akita_pkg;
     tile_arm = (tile == 0 || tile == TILES - 1) ? 0 : 1;
   endfunction
 
+  // Rows of the long arm
+  // The shared inputs reach the first tile of each row from the top and pass
+  // from tile to tile along the row through each tile's forwarded copies.
+  // The function gives the tile that feeds a tile, or -1 for the top.
+  localparam int ROW_TILES = 3;
+
+  function automatic int tile_feed(input int tile);
+    if (tile_arm(tile) == 0 || (tile - 1) % ROW_TILES == 0) begin
+      tile_feed = -1;
+    end else begin
+      tile_feed = tile - 1;
+    end
+  endfunction
+
   // port classes
   localparam logic [CLASS_W-1:0] CLASS_ALU = 2'd0;
   localparam logic [CLASS_W-1:0] CLASS_BRANCH = 2'd1;

@@ -31,6 +31,12 @@ module slow_tile
   input  logic [AGE_W-1:0]             fl_age,
   input  logic                         gr_valid,
   input  logic [1:0]                   gr_accept,
+  output logic                         rst_n_out,
+  output logic                         scan_en_out,
+  output logic [WAKE_W-1:0]            wk_valid_out,
+  output logic [WAKE_W*TAG_W-1:0]      wk_tag_out,
+  output logic                         fl_valid_out,
+  output logic [AGE_W-1:0]             fl_age_out,
   output logic [1:0]                   cd_valid,
   output logic [2*TAG_W-1:0]           cd_src1_tag,
   output logic [2*TAG_W-1:0]           cd_src2_tag,
@@ -84,6 +90,14 @@ module slow_tile
   logic [4:0]             free_count;
 
   assign scan_out = '0;
+
+  // Forward the shared inputs to the next tile of the row
+  assign rst_n_out = rst_n;
+  assign scan_en_out = scan_en;
+  assign wk_valid_out = wk_valid;
+  assign wk_tag_out = wk_tag;
+  assign fl_valid_out = fl_valid;
+  assign fl_age_out = fl_age;
 
   // Reset, registered once more inside the tile
   always_ff @(posedge clk) begin
