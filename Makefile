@@ -191,11 +191,13 @@ synth-top: $(TOP_BUILD)/synth.v
 check-tile-floorplan: $(TILE_BUILD)/place.odb
 	$(PYTHON) flow/check_floorplan.py $(TILE_BUILD)/place.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
 
-# Show the check passing on a good case and failing on a pin moved north
+# Show the check passing on a good case and failing on misplaced pins
 check-floorplan-cases:
 	$(PYTHON) flow/check_floorplan.py tests/cases/floorplan_good.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
 	@echo "expecting a failure: a signal pin on the north edge"
 	! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_pin_north.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+	@echo "expecting a failure: a forwarded copy not level with its input"
+	! $(PYTHON) flow/check_floorplan.py tests/cases/floorplan_forward_uneven.def --settings flow/tile/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
 
 ci-tile: synth-tile place-tile check-tile-floorplan check-floorplan-cases
 

@@ -2,6 +2,7 @@
 # Floorplan and scan check of a placed block
 import argparse
 import collections
+import fnmatch
 import re
 import sys
 
@@ -201,15 +202,51 @@ def main():
     check.report(not outside, "inside the core", f"{len(outside)} cells outside {outside[:3]}")
 
     # Signal pins on their edge and layer
+    # Forwarded inputs lie on the west edge and their copies on the east edge,
+    # each copy at the height of its input; every other pin on the pin edge.
     die = design["die"]
     edge_coordinate = {"bottom": (1, die[1]), "top": (3, die[3]), "left": (0, die[0]), "right": (2, die[2])}
-    index, coordinate = edge_coordinate[settings["pin_edge"]]
+    patterns = settings.get("forward_inputs", [])
+    patterns = [patterns] if isinstance(patterns, str) else patterns
+    suffix = settings.get("forward_suffix", "_out")
+
+    def base_name(name):
+        return re.sub(r"\[\d+\]$", "", name)
+
+    def forwarded(name):
+        if base_name(name).endswith(suffix):
+            return False
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+    def placement(name):
+        core_name = base_name(name)
+        if patterns and forwarded(name):
+            return "left", settings["forward_layer"]
+        if patterns and core_name.endswith(suffix) and forwarded(core_name[:-len(suffix)] + name[len(core_name):]):
+            return "right", settings["forward_layer"]
+        return settings["pin_edge"], settings["pin_layer"]
+
     signal_pins = [pin for pin in design["pins"] if pin[1] not in ("POWER", "GROUND")]
-    off_edge = [name for name, use, shapes in signal_pins
-                if not shapes or any(abs(shape[1 + index] - coordinate) > 1e-6 for shape in shapes)]
-    check.report(not off_edge, "pin edge", f"{len(signal_pins)} signal pins, {len(off_edge)} off the {settings['pin_edge']} edge {off_edge[:3]}")
-    off_layer = [name for name, use, shapes in signal_pins if any(shape[0] != settings["pin_layer"] for shape in shapes)]
-    check.report(not off_layer, "pin layer", f"{len(off_layer)} signal pins off {settings['pin_layer']} {off_layer[:3]}")
+    off_edge = []
+    off_layer = []
+    for name, use, shapes in signal_pins:
+        edge, layer = placement(name)
+        index, coordinate = edge_coordinate[edge]
+        if not shapes or any(abs(shape[1 + index] - coordinate) > 1e-6 for shape in shapes):
+            off_edge.append(f"{name} ({edge})")
+        if any(shape[0] != layer for shape in shapes):
+            off_layer.append(f"{name} ({layer})")
+    sides = collections.Counter(placement(name)[0] for name, use, shapes in signal_pins)
+    check.report(not off_edge, "pin edge", f"{len(signal_pins)} signal pins ({', '.join(f'{count} {edge}' for edge, count in sorted(sides.items()))}), {len(off_edge)} off their edge {off_edge[:3]}")
+    check.report(not off_layer, "pin layer", f"{len(off_layer)} signal pins off their layer {off_layer[:3]}")
+
+    # Forwarded copies at the height of their inputs
+    heights = {name: (shapes[0][2] + shapes[0][4]) / 2 for name, use, shapes in signal_pins if shapes}
+    pairs = [(name, name.replace(base_name(name), base_name(name) + suffix, 1)) for name in heights if patterns and forwarded(name)]
+    missing = [copy for name, copy in pairs if copy not in heights]
+    uneven = [name for name, copy in pairs if copy in heights and abs(heights[name] - heights[copy]) > 1e-6]
+    check.report(not missing and not uneven, "forwarded copies",
+                 f"{len(pairs)} forwarded inputs, {len(missing)} without a copy {missing[:3]}, {len(uneven)} not level with their copy {uneven[:3]}")
 
     # Routing layers
     limit = layers.index(args.layer_limit)

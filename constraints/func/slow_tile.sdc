@@ -16,9 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port loads
-# An output of a far tile drives about 320 um of M6 back to the top, near
-# 60 fF, so the tile's output buffers are sized for that load.
-set_load 60 [all_outputs]
+# An output of a far tile drives about 200 um of M6 and M7 back to the top,
+# some 55 fF, behind which the top's receiver needs a sharp edge. The output
+# buffers are sized for 70 fF. A forwarded copy drives one channel's width to
+# the next tile.
+set forward_outputs [get_ports {rst_n_out scan_en_out wk_valid_out* wk_tag_out* fl_valid_out fl_age_out*}]
+set_load 70 [all_outputs]
+set_load 10 $forward_outputs
 
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view
@@ -44,12 +48,12 @@ set_input_delay {*}$outside -max $input_budget $write_inputs
 set_input_delay {*}$outside -min 0 $write_inputs
 
 # Wakeup, compared in the cycle it arrives
-set wakeup_inputs [get_ports wk_*]
+set wakeup_inputs [get_ports -filter "direction == input" wk_*]
 set_input_delay {*}$outside -max $input_budget $wakeup_inputs
 set_input_delay {*}$outside -min 0 $wakeup_inputs
 
 # Flush
-set flush_inputs [get_ports fl_*]
+set flush_inputs [get_ports -filter "direction == input" fl_*]
 set_input_delay {*}$outside -max $input_budget $flush_inputs
 set_input_delay {*}$outside -min 0 $flush_inputs
 
@@ -77,3 +81,10 @@ set_output_delay {*}$outside -min 0 $free_outputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max $input_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Forwarded copies
+# A copy leaves within 150 ps of its input, so that the third tile of a row
+# still sees it inside the input budget after two hops.
+set forward_budget [expr {$period - $input_budget - 150 - 35}]
+set_output_delay {*}$outside -max $forward_budget $forward_outputs
+set_output_delay {*}$outside -min 0 $forward_outputs

@@ -16,9 +16,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port loads
-# An output of a far tile drives about 320 um of M6 back to the top, near
-# 60 fF, so the tile's output buffers are sized for that load.
-set_load 60 [all_outputs]
+# An output of a far tile drives about 200 um of M6 and M7 back to the top,
+# some 55 fF, behind which the top's receiver needs a sharp edge. The output
+# buffers are sized for 70 fF. A forwarded copy drives one channel's width to
+# the next tile.
+set forward_outputs [get_ports {rst_n_out scan_en_out wk_valid_out* wk_tag_out* fl_valid_out fl_age_out*}]
+set_load 70 [all_outputs]
+set_load 10 $forward_outputs
 
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view
@@ -32,11 +36,11 @@ set outside [at_mean_arrival scan_clk]
 set port_budget [expr {0.4 * $period}]
 
 # Every input
-set shift_inputs [get_ports {rst_n scan_en scan_in* wr_* wk_* fl_* gr_*}]
+set shift_inputs [get_ports -filter "direction == input" {rst_n scan_en scan_in* wr_* wk_* fl_* gr_*}]
 set_input_delay {*}$outside -max $port_budget $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 
 # Every output
-set shift_outputs [get_ports {scan_out* cd_* cr_free*}]
+set shift_outputs [concat [get_ports {scan_out* cd_* cr_free*}] $forward_outputs]
 set_output_delay {*}$outside -max $port_budget $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs

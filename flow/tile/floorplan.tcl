@@ -87,9 +87,7 @@ add_pdn_connect -grid tile -layers [list M1 M2]
 add_pdn_connect -grid tile -layers [list M2 $stripe_layer]
 pdngen
 
-# Pin groups along the south edge, from left to right
-# Inputs come first and outputs last, with the clock in the middle so that
-# the tree starts near the centre of the edge.
+# Port names in the order of their patterns
 proc ports_in_order {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -98,44 +96,55 @@ proc ports_in_order {patterns} {
   }
   return $names
 }
+
+# Forwarded inputs on the west edge, their copies level on the east edge
+# The copies feed the next tile of the row straight across one channel, so
+# each pair shares one M4 track height. The pairs spread evenly over the core.
+set forward_pins [lsearch -all -inline -not -glob [ports_in_order $forward_inputs] "*${forward_suffix}*"]
+set forward_step [expr {int(floor($core_height / [llength $forward_pins] / 0.048)) * 0.048}]
+set forward_y [expr {$core_margin + ($core_height - ([llength $forward_pins] - 1) * $forward_step) / 2.0}]
+set forward_y [expr {0.012 + round(($forward_y - 0.012) / 0.048) * 0.048}]
+foreach name $forward_pins {
+  set copy [regsub {^([a-z_]+)} $name "\\1$forward_suffix"]
+  place_pin -pin_name $name -layer $forward_layer -location [list 0.042 $forward_y] -pin_size {0.084 0.024} -force_to_die_boundary
+  place_pin -pin_name $copy -layer $forward_layer -location [list [expr {$die_width - 0.042}] $forward_y] -pin_size {0.084 0.024} -force_to_die_boundary
+  set forward_y [expr {$forward_y + $forward_step}]
+}
+puts [format "pins: %d forwarded pairs on %s, %.3f um apart" [llength $forward_pins] $forward_layer $forward_step]
+
+# Pin groups along the south edge, from the west end
+# The per-tile nets of the far tiles run about 200 um from the top, so the
+# groups are packed at the west end, nearest the top, with no spare room
+# between them. The clock follows them, near the middle of the edge, so that
+# the tree starts near the centre.
 set pin_groups [list \
+  candidates [ports_in_order {cd_valid* cd_src1_tag* cd_src2_tag* cd_dst_valid* cd_dst_tag* cd_class* cd_age* cd_payload*}] \
+  free_count [ports_in_order {cr_free*}] \
+  grant [ports_in_order {gr_valid gr_accept*}] \
   write [ports_in_order {wr_valid wr_src1_valid wr_src1_tag* wr_src1_ready wr_src2_valid wr_src2_tag* wr_src2_ready \
     wr_dst_valid wr_dst_tag* wr_class* wr_age* wr_payload*}] \
-  wakeup [ports_in_order {wk_valid* wk_tag*}] \
-  flush [ports_in_order {fl_valid fl_age*}] \
-  clock_reset_scan [ports_in_order {scan_in* scan_en rst_n clk scan_out*}] \
-  grant [ports_in_order {gr_valid gr_accept*}] \
-  free_count [ports_in_order {cr_free*}] \
-  candidates [ports_in_order {cd_valid* cd_src1_tag* cd_src2_tag* cd_dst_valid* cd_dst_tag* cd_class* cd_age* cd_payload*}]]
+  scan [ports_in_order {scan_in* scan_out*}]]
 
 # Give each group a stretch of the edge with room for its pins between the
-# stripes, and share out the rest by pin count. A group wider than the gap
-# between two stripes cannot stay in one run of pins, so the pins take their
-# places inside the stretch by wire length. Pins take every second M5 track.
+# stripes. A group wider than the gap between two stripes cannot stay in one
+# run of pins, so the pins take their places inside the stretch by wire
+# length. Pins take every second M5 track.
 set pin_pitch [expr {2 * 0.048}]
 set stripe_pair [expr {2 * $stripe_width + $stripe_spacing}]
 set stripe_gap [expr {$stripe_pair + 0.2}]
 set stripe_share [expr {$stripe_pitch / ($stripe_pitch - $stripe_gap)}]
-set pin_total 0
-set needed 0.0
-foreach {group names} $pin_groups {
-  incr pin_total [llength $names]
-  set needed [expr {$needed + [llength $names] * $pin_pitch * $stripe_share + $stripe_gap}]
-}
 set edge_start [expr {$core_margin + 1.0}]
-set edge_length [expr {$core_width - 2.0}]
-set spare [expr {$edge_length - $needed}]
-if {$spare < 0} {
-  error "the south edge is $edge_length um long and the pins need $needed um"
-}
+set edge_middle [expr {$core_margin + $core_width / 2.0}]
 set start $edge_start
 foreach {group names} $pin_groups {
   set count [llength $names]
-  set end [expr {$start + $count * $pin_pitch * $stripe_share + $stripe_gap + $spare * $count / $pin_total}]
+  set end [expr {$start + $count * $pin_pitch * $stripe_share + $stripe_gap}]
   set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $start $end] -pin_names $names
   puts [format "pins: %-16s %3d pins from %.2f to %.2f um" $group $count $start $end]
   set start $end
 }
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $start [expr {$start + 1.2}]] -pin_names clk
+puts [format "pins: %-16s %3d pin  at %.2f um, the edge's middle at %.2f um" clock 1 $start $edge_middle]
 
 # Keep pins clear of the power stripes, which end at the core edge above them
 set exclusions {}

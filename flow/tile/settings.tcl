@@ -13,6 +13,11 @@ set min_clock_layer M4
 set pin_layer M5
 set pin_edge bottom
 
+# Shared inputs enter on the west edge and leave, driven anew, on the east
+set forward_layer M4
+set forward_inputs {rst_n scan_en wk_valid* wk_tag* fl_valid fl_age*}
+set forward_suffix _out
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

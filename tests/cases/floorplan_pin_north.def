@@ -23,7 +23,7 @@ COMPONENTS 12 ;
     - chain3_first SDFHx1_ASAP7_75t_L + PLACED ( 1188 1890 ) FS ;
     - chain3_second SDFHx1_ASAP7_75t_L + PLACED ( 2538 1890 ) FS ;
 END COMPONENTS
-PINS 12 ;
+PINS 13 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -42,8 +42,12 @@ PINS 12 ;
         + PLACED ( 1788 42 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 1884 42 ) N ;
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 1644 ) N ;
+    - scan_en_out + NET scan_en_out + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 7248 1644 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
