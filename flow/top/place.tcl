@@ -24,12 +24,23 @@ set block [ord::get_db_block]
 # BUFx12f. Repair must neither remove the drivers nor add repeaters behind
 # them, which could only stand in the top's own area. The clock is left to
 # the tree.
+# The shared inputs of the long arm's second and third tiles come from the
+# tile before them in the row, across one channel, and get no driver here.
+set tiles [get_cells -filter "ref_name == $::env(DESIGN_TILE)"]
+proc driven_by_tile {net tiles} {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_cells -of_objects $driver] in $tiles} {
+      return 1
+    }
+  }
+  return 0
+}
 set tile_nets [open $build_dir/tile_nets.txt w]
 set tile_inputs [dict create]
-foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
+foreach tile $tiles {
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_property $pin lib_pin_name] eq "clk"} {
+    if {$net eq "" || [get_property $pin lib_pin_name] eq "clk" || [driven_by_tile $net $tiles]} {
       continue
     }
     if {![regexp {gen_tile\W*(\d+)\W} [get_full_name $tile] -> index]} {
@@ -66,11 +77,22 @@ dict for {group pins} $tile_inputs {
 # the middle channel, some 500 in 100 um2, where the detailed route found
 # more nets than tracks. Each output gets one receiver, fenced below with the
 # drivers of its row, and repair adds nothing on the wire from the tile.
+# The forwarded copies drive the next tile or nothing, and get no receiver.
 set received 0
-foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
+foreach tile $tiles {
   foreach pin [get_pins -of_objects $tile -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set top_loads {}
+    foreach load $loads {
+      if {[get_cells -of_objects $load] ni $tiles} {
+        lappend top_loads $load
+      }
+    }
+    if {[llength $top_loads] == 0} {
       continue
     }
     set name "tile_receive_$received"
@@ -88,10 +110,11 @@ puts "place: $driven tile input nets driven by $tile_driver, $shared of them sha
 # Fence the drivers and receivers of the long arm along the top's edges
 # Left to the placer, they gather at the mouth of the middle channel, and
 # every net to the long arm then leaves the top there. Those of the upper
-# row stand along the top's east edge, so that their nets cross over T4 to
-# T6 on M6 at every height. Those of the lower row stand along the top's
-# south edge above T0, so that their nets go down over T0 and along the
-# lower row.
+# row stand along the top's east edge, and those of the lower row along its
+# south edge above T0. In each band the far tiles' cells stand nearest the
+# mouth of the middle channel, at the top's south-east corner, and the near
+# tiles' behind them, so that the longest nets are no longer than the path
+# from that corner to the far tile's pins.
 set elbow_right 0
 set strip_right ""
 set elbow_bottom ""
@@ -109,8 +132,9 @@ foreach row [$block getRows] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-set fenced [dict create upper {} lower {}]
+set fenced [dict create]
 set fenced_area [dict create upper 0.0 lower 0.0]
+set tile_area [dict create]
 foreach line [split [string trim [read [open $build_dir/tile_nets.txt]]] \n] {
   if {[llength $line] != 3} {
     continue
@@ -121,28 +145,47 @@ foreach line [split [string trim [read [open $build_dir/tile_nets.txt]]] \n] {
     continue
   }
   set side [expr {$index in $lower_row_tiles ? "lower" : "upper"}]
-  if {$driver ni [dict get $fenced $side]} {
-    dict lappend fenced $side $driver
+  if {![dict exists $fenced $index] || $driver ni [dict get $fenced $index]} {
+    dict lappend fenced $index $driver
     set master [[$block findInst $driver] getMaster]
-    dict set fenced_area $side [expr {[dict get $fenced_area $side] + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    dict set fenced_area $side [expr {[dict get $fenced_area $side] + $area}]
+    dict set tile_area $index [expr {([dict exists $tile_area $index] ? [dict get $tile_area $index] : 0.0) + $area}]
   }
 }
 set upper_width [expr {int(ceil([dict get $fenced_area upper] / $fence_density / ($elbow_top - $elbow_bottom)))}]
 set lower_height [expr {int(ceil([dict get $fenced_area lower] / $fence_density / ($elbow_right - $upper_width - $strip_right)))}]
-set fence_boxes [dict create \
-  upper [list [expr {$elbow_right - $upper_width}] $elbow_bottom $elbow_right $elbow_top] \
-  lower [list $strip_right $elbow_bottom [expr {$elbow_right - $upper_width}] [expr {$elbow_bottom + $lower_height}]]]
-dict for {side drivers} $fenced {
-  set region [odb::dbRegion_create $block "tile_drivers_$side"]
+
+# Cut each band into one fence a tile, far tiles first from the corner
+set fence_boxes [dict create]
+set y $elbow_bottom
+foreach index [lsort -integer -decreasing [lsearch -all -inline -not -regexp [dict keys $fenced] "^([join $lower_row_tiles |])\$"]] {
+  set height [expr {($elbow_top - $elbow_bottom) * [dict get $tile_area $index] / [dict get $fenced_area upper]}]
+  set top_edge [expr {min($elbow_top, int(ceil($y + $height)))}]
+  dict set fence_boxes $index [list [expr {$elbow_right - $upper_width}] $y $elbow_right $top_edge]
+  set y $top_edge
+}
+set x [expr {$elbow_right - $upper_width}]
+foreach index [lsort -integer -decreasing $lower_row_tiles] {
+  if {![dict exists $fenced $index]} {
+    continue
+  }
+  set width [expr {($elbow_right - $upper_width - $strip_right) * [dict get $tile_area $index] / [dict get $fenced_area lower]}]
+  set left_edge [expr {max($strip_right, int(floor($x - $width)))}]
+  dict set fence_boxes $index [list $left_edge $elbow_bottom $x [expr {$elbow_bottom + $lower_height}]]
+  set x $left_edge
+}
+dict for {index drivers} $fenced {
+  set region [odb::dbRegion_create $block "tile_drivers_$index"]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[dict get $fence_boxes $side]
-  set group [odb::dbGroup_create $region "tile_drivers_$side"]
+  odb::dbBox_create $region {*}[dict get $fence_boxes $index]
+  set group [odb::dbGroup_create $region "tile_drivers_$index"]
   foreach driver $drivers {
     $group addInst [$block findInst $driver]
   }
-  lassign [dict get $fence_boxes $side] x0 y0 x1 y1
-  puts [format "place: %d drivers and receivers of the %s row fenced in (%.2f, %.2f) to (%.2f, %.2f) um" \
-    [llength $drivers] $side [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  lassign [dict get $fence_boxes $index] x0 y0 x1 y1
+  puts [format "place: %d drivers and receivers of T%d fenced in (%.2f, %.2f) to (%.2f, %.2f) um" \
+    [llength $drivers] $index [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
 # Buffer the ports
@@ -168,8 +211,13 @@ stitch_scan_chains $scan_chains $build_dir/scan_chains.txt
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Mend slew, capacitance and fanout
+# Case analysis holds the test inputs, and repair would leave their nets
+# unbuffered, so the scan enable would reach some 1,500 flops through one
+# buffer. They are freed while repair runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal placement
 detailed_placement

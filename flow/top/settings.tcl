@@ -25,6 +25,9 @@ set tile_driver_padding 4
 set tile_receiver BUFx4f_ASAP7_75t_L
 set fence_density 0.3
 
+# Tile clock pins farther than this from the top's east edge, in um
+set far_clock_distance 80
+
 # Tiles of the short arm, beside the top, and of the long arm's lower row
 set short_arm_tiles {0 7}
 set lower_row_tiles {1 2 3}
