@@ -55,7 +55,10 @@ report_tns
 report_worst_slack -min
 
 # Detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $max_routing_layer -verbose 1
+# Start at M2, as the global route does, and use M1 only inside the pins.
+# A wire or patch on M1 beside a pin can widen the cell's M1 over its V0,
+# which must keep exactly the width of the V0.
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # Count the violations left
 set violations [count_violations $build_dir/route_drc.rpt]
