@@ -50,3 +50,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 016-top-grid-channels,akita_iq,final shift FF extracted,5492.8,0.0,7.4,0,1,8393.5,4ae46bd
 016-top-quarter-slot-m6,akita_iq,routed func SS with M6 pairs at a quarter slot (trial),-19.5,-29.8,25.5,0,0,,uncommitted
 017-top-signoff,akita_iq,sign-off on the routed top with 9.9 um channels,27.1,,4.4,0,0,8393.5,4ae46bd
+018-tile-drc,slow_tile,sign-off func SS with the detailed route from M2,46.7,0.0,4.8,0,0,2843.7,b495f4e
