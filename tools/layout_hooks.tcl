@@ -17,3 +17,8 @@ proc repair_on_routed_wires {setup_margin hold_margin extraction_rules drc_repor
     -extract_args "-ext_model_file $extraction_rules" \
     -route_args "-output_drc $drc_report"
 }
+
+# Hold nets to a greatest length, so that they route first and give way last
+proc keep_net_length {length nets} {
+  set_net_routing -max_length $length $nets
+}
