@@ -22,9 +22,12 @@ sdc = ["constraints/shift/akita_iq.sdc"]
 tile_views = "build/slow_tile"
 top_layout = "build/akita_iq/final.def"
 
+# With its GDS the tile is a hardened block: the top's power and IR count each
+# copy with the tile's own run, and that run must pass for the top to pass.
 [[macro]]
 name = "slow_tile"
 lef = "$tile_views/slow_tile.lef"
+gds = "$tile_views/final.gds"
 lib = { slow = "$tile_views/slow_tile_ss.lib", typical = "$tile_views/slow_tile_tt.lib", fast = "$tile_views/slow_tile_ff.lib" }
 
 # Scan flops are swapped in and stitched after synthesis.

@@ -64,9 +64,37 @@ set row_height [$site_object getHeight]
 set tile_width [$tile_master getWidth]
 set tile_height [$tile_master getHeight]
 set slot_width [expr {int(ceil(($tile_width + $channel * $dbu) / double($track_pitch))) * $track_pitch}]
-set slot_height [expr {int(ceil(($tile_height + $channel * $dbu) / double($row_height))) * $row_height}]
 set margin_x [expr {int(($slot_width - $tile_width) / 2 / $track_pitch) * $track_pitch}]
-set margin_y [expr {int(round(($slot_height - $tile_height) / 2.0 / $row_height)) * $row_height}]
+
+# Snap slots upward to both the row height and the M4 track pitch
+# The forwarded tile pins on the west and east edges are on M4, so every
+# tile must stand on the M4 grid, mirrored or not. The slot is then the
+# longest multiple of both that keeps the channel within its width, 9.72 um
+# for the tile of 72.36 um.
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set y_grid [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
+set slot_height [expr {int(floor(($tile_height + $channel * $dbu) / double($y_grid))) * $y_grid}]
+
+# Place each orientation so that the tile's M4 tracks fall on the top's
+# A tile puts its M4 pins on its own tracks, which start half a track
+# (0.012 um) above its origin. Mirrored about the x axis, a pin at y lies
+# at the tile's height less y.
+set m4_offset [expr {$m4_pitch / 4}]
+set margin_nominal [expr {($slot_height - $tile_height) / 2}]
+proc margin_on_grid {nominal residue pitch} {
+  set low [expr {$nominal - (($nominal - $residue) % $pitch + $pitch) % $pitch}]
+  return [expr {$nominal - $low <= $pitch / 2 ? $low : $low + $pitch}]
+}
+set margin_y [margin_on_grid $margin_nominal 0 $m4_pitch]
+set margin_y_mirrored [margin_on_grid $margin_nominal [expr {((2 * $m4_offset - $tile_height) % $m4_pitch + $m4_pitch) % $m4_pitch}] $m4_pitch]
+puts [format "floorplan: channels %.3f um across, tiles %.3f um (R0) and %.3f um (MX) above their slots' floor, %.3f um rows" \
+  [expr {($slot_height - $tile_height) / double($dbu)}] [expr {$margin_y / double($dbu)}] [expr {$margin_y_mirrored / double($dbu)}] [expr {$slot_height / double($dbu)}]]
 
 # Widen column 0 to hold the top's cells beside T0 and T7
 set top_area [expr {$cell_area / $top_utilization}]
@@ -98,8 +126,9 @@ dict for {index slot} $tile_slots {
   set slot_x [expr {$column == 0 ? $strip : $column0 + ($column - 1) * $slot_width}]
   set slot_y [expr {$row * $slot_height}]
   set inst [dict get $tiles $index]
+  set tile_margin_y [expr {$orientation eq "MX" ? $margin_y_mirrored : $margin_y}]
   place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-    -location [list [um [expr {$slot_x + $margin_x}]] [um [expr {$slot_y + $margin_y}]]]
+    -location [list [um [expr {$slot_x + $margin_x}]] [um [expr {$slot_y + $tile_margin_y}]]]
   lappend slot_boxes [list $slot_x $slot_y [expr {$slot_x + $slot_width}] [expr {$slot_y + $slot_height}]]
 }
 

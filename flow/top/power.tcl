@@ -26,16 +26,21 @@ set mesh_offset 1.0
 
 # Build the core grid
 # M1 and M2 rails exist only over the top's rows, and M5 stripes stop at the tiles.
-# M6 pairs stand every 20 um and leave the tracks between them to the nets to the tiles.
-# They stand 4 to 6 um inside each tile's edges, because a tile's M5 stripes
-# are fed only where they land: at an offset of 2 um the nearest landing lay
-# 14 to 17 um from the cells at the pin edge, which took most of the tile's drop.
+# M6 pairs stand four to a slot and leave the tracks between them to the nets to the tiles.
+# A tile's M5 stripes are fed only where the pairs land: at an offset of 2 um
+# the nearest landing lay 14 to 17 um from the cells at the pin edge, which
+# took most of the tile's drop, and at a pitch of 20 um the lowest pair over
+# T7 fell below its stripes' ends (3.69% at T7, run 017). At a quarter of the
+# slot height from an eighth, every tile has the same four landings, the outer
+# ones about 4.3 um inside its stripes' ends.
 # M9 runs to the die's edges, so that the pads of the bumps next to them lie over it.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 10.0
+set m6_pitch [expr {floor([um $slot_height] / 4.0 / 0.064) * 0.064}]
+set m6_offset [expr {floor([um $slot_height] / 8.0 / 0.064) * 0.064}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -extend_to_boundary -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset

@@ -48,6 +48,38 @@ keep_net_layers $tile_net_layers [get_nets $tile_signal_nets]
 keep_net_layers $tile_clock_layers [get_nets $tile_clock_nets]
 puts "route: [llength $tile_signal_nets] tile nets kept to $tile_net_layers, [llength $tile_clock_nets] tile clock nets to $tile_clock_layers"
 
+# Hold the long tile nets to their span
+# With some 960 nets to the lower row crossing the top's east edge on about
+# 1,080 M6 tracks, the router took nets to T2 and T3 350 to 395 um, down over
+# the row on M7 and up again, against a span of about 220 um, and their pins
+# missed the slew limit. A net that spans more than a slot gets a greatest
+# length of its span plus a small allowance, so that it routes first and
+# gives way last.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set long_nets 0
+foreach net_name [concat $tile_signal_nets $tile_clock_nets] {
+  set net [$block findNet $net_name]
+  set box ""
+  foreach iterm [$net getITerms] {
+    set pin_box [$iterm getBBox]
+    if {$box eq ""} {
+      set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin_box xMin])}] [expr {min($y0, [$pin_box yMin])}] \
+        [expr {max($x1, [$pin_box xMax])}] [expr {max($y1, [$pin_box yMax])}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+  if {$span > $long_net_span} {
+    keep_net_length [expr {$span + $long_net_allowance}] [get_nets $net_name]
+    incr long_nets
+  }
+}
+puts [format "route: %d tile nets longer than %.0f um held to their span plus %.0f um" $long_nets $long_net_span $long_net_allowance]
+
 # Global route
 utl::redirectStringBegin
 set failed [catch {global_route -congestion_report_file $build_dir/congestion.rpt -verbose} message]

@@ -28,6 +28,10 @@ set fence_density 0.3
 # Tile clock pins farther than this from the top's east edge, in um
 set far_clock_distance 80
 
+# Tile nets that span more than a slot are held to their span plus this, in um
+set long_net_span 82.0
+set long_net_allowance 20.0
+
 # Tiles of the short arm, beside the top, and of the long arm's lower row
 set short_arm_tiles {0 7}
 set lower_row_tiles {1 2 3}
