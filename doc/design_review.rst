@@ -281,3 +281,121 @@ Later cases
      - The top's global and detailed route
      - passed: routed with no router violation on 9.9 µm channels (runs
        014, 016)
+
+Review of the forwarded tile inputs
+-----------------------------------
+
+The change that passes the shared tile inputs from tile to tile along each
+row of the long arm (plan, Tile nets along the long arm) was reviewed by a
+reader who had no part in it and was given only the requirements, the plan
+and the interface specification. Its faults are listed below with the fixes
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - The budgets of the chained inputs do not add up
+     - One constraint set serves every tile, with its shared inputs at 500 ps
+       and the copies allowed to leave at 650 ps. The top may deliver
+       ``fl_`` to T1 at 500 ps, so T3 sees it at 830 ps, and its flush
+       compare to ``cd_`` ends at 1,545 ps against 1,215 ps, while each
+       level passes on its own.
+     - serious
+     - A copy leaves within 75 ps of its input (output delay 640 ps). The
+       top delivers the shared inputs to the first tile of a row within
+       320 ps, so that the third sees them within 500 ps. Both budgets are
+       in the plan's tile port budgets.
+     - The tile's timing of every input to its copy at SS. The top's timing
+       through the tiles' timing views, and the flat timing across both
+       levels, from the arm registers to T3's and T6's registers
+     - open
+   * - F2
+     - The reach of a wire is derived with half the measured resistance
+     - The calibration net of run 017 has 7.1 kΩ and 81 fF, 23.7 Ω/µm
+       over its 300 µm, against the 11.9 Ω/µm of M6 used. At 23.7 Ω/µm a
+       BUFx12f reaches 176 µm, and T3's and T6's per-tile pins lie 174 to
+       210 µm from the top.
+     - serious
+     - The derivation takes the routed resistance per µm, vias and jogs on
+       M4 and M5 included. The long tile nets are held to M6 and M7 and to
+       their span, so that the routed resistance nears M6's.
+     - The top's routed and extracted slew at every pin of T2, T3, T5 and T6
+     - open
+   * - F3
+     - A lumped 70 fF lets a weak driver stand at a tile output
+     - A BUFx4f gives 293 ps into 70 fF, under the limit, but drives only
+       160 µm of wire within it, and T3's nearest per-tile pin is 174 µm
+       from the top.
+     - serious
+     - The tile's outputs to the top take 70 fF at a transition of at most
+       110 ps, which only a BUFx12f-class driver gives.
+     - The tile's output drivers, and the top's routed slew at T3's and
+       T6's receivers
+     - open
+   * - F4
+     - The forwarded copies add current at the tile's edges
+     - 64 tag copies toggling every cycle of the virus, about 24 fF each,
+       add about 0.43 mA along the west and east edges, estimated to take
+       the tile's drop from 2.7 to 3.2 to 3.5 mV against its 2.8 mV share.
+     - serious
+     - A load of 5 fF on the copies, and the tile's IR run on the virus
+       activity with the copies in.
+     - The tile's sign-off IR check and the per-placement IR check
+     - open
+   * - F5
+     - The count of nets across the corner was left at the old figures
+     - The plan still counts 6 × 408 nets and 2,750 M6 tracks. Below the
+       notch there are 2 × 82.35 µm of height, 2,511 tracks before straps,
+       and after the change about 1,940 nets take M6.
+     - minor
+     - The figures of Routing across the corner are taken from the change
+       and the top's global route.
+     - The top's global route
+     - open
+   * - F6
+     - The tiles' scan enable reaches the second tile of a row as a timed
+       signal in functional mode
+     - The tile's timing view passes ``scan_en`` to ``scan_en_out`` with no
+       logic function, so the functional constant stops at T1 and T4, and
+       T2, T3, T5 and T6 time their scan enable as an input that arrives at
+       about 900 ps.
+     - minor
+     - The top's constraints set the scan enable's constant on every tile's
+       ``scan_en`` pin where the tiles are timing views. The plan states
+       that ``scan_en`` is held constant in each mode and not budgeted.
+     - The top's timing of each mode, with every tile's ``scan_en`` constant
+     - open
+   * - F7
+     - The documents contradicted the change
+     - The RTL freeze table, the interface's sentence on where tile inputs
+       come from, the budget table's other end for four of the six long-arm
+       tiles, and the sides that tile pins face.
+     - minor
+     - The passages are corrected.
+     - Reading of the plan and the interface specification
+     - open
+   * - F8
+     - The copies of T0, T3, T6 and T7 drive nothing
+     - 4 × 84 buffers have no load, against the rule that every cell serves
+       the function.
+     - minor
+     - The plan states that they follow from hardening one identical tile.
+     - None
+     - open
+   * - F9
+     - Counting slips
+     - The south edge keeps 324 pins, not 328, and a tile has 112 per-tile
+       inputs, not 111.
+     - minor
+     - The figures are corrected.
+     - None
+     - open

@@ -530,7 +530,8 @@ its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
      - ``fl_valid`` and ``fl_age`` passed through, driven anew
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` come from top
-registers, and the tile registers every output but the forwarded copies. The
+registers, directly or through the forwarded copies of the tiles before it in
+its row, and the tile registers every output but the forwarded copies. The
 wakeup buses are copies of the top's wakeup values, registered one cycle later.
 The tiles of one arm share one copy of the wakeup, flush and reset registers
 (T0 and T7 in the short arm, T1 to T6 in the long arm), so every tile sees the

@@ -389,9 +389,9 @@ blockage on every layer, kept for the register file.
 
 The tile's pins are on its south edge in R0, on M5, so a mirrored tile has
 them on its north edge. The shared inputs enter on its west edge and leave
-again, driven anew, on its east edge, on M4. Every tile's pins thus face the top slot or the middle
-channel, which runs between rows 0 and 1 from the top slot to the far end of
-the long arm. The top fills the slot at the elbow, which touches the notch
+again, driven anew, on its east edge, on M4. The south or north pins of every
+tile thus face the top slot or the middle channel, which runs between rows 0
+and 1 from the top slot to the far end of the long arm. The top fills the slot at the elbow, which touches the notch
 corner, so the issue registers sit next to the issue pins. Column 0 is wider
 than a tile. T0 and T7 sit against column 1, and the strips that they leave
 along the outer edge belong to the top. The return-tag and flush registers
@@ -569,17 +569,24 @@ A tile's budgets follow from the top's path to or from each port.
      - per-tile registers
      - input at 40% (500 ps)
    * - ``wk_*``, ``fl_*``, ``rst_n``
-     - one copy register for each arm, shared by the arm's tiles
-     - input at 40% (500 ps)
+     - one copy register for each arm, through the tiles before it in the
+       row
+     - input at 40% (500 ps), and within 320 ps at T1 and T4
+   * - ``*_out``
+     - the shared inputs of the next tile in the row
+     - within 75 ps of the input (output delay 640 ps)
    * - ``cd_*``
      - candidate stage
      - output within 40% (output delay 60%)
    * - ``cr_free``
      - dispatch's free-count registers
      - output within 40% (output delay 60%)
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``
      - top pins
      - 40%, and 40% of 10 ns in shift
+   * - ``scan_en``
+     - top pin, through the tiles before it in the row
+     - constant in each mode, not budgeted
 
 Every tile input leaves a top register and crosses up to about 320 µm of M6 and
 M7 from a strong driver. The ASAP7 platform of OpenROAD's flow gives M6 about
@@ -756,28 +763,36 @@ one 9.9 µm channel in a straight wire. The top drives only T1, T4, T0 and T7.
 T4's west edge faces the top slot, and T1's faces the channel beside T0. The
 forwarded copies of T0, T3, T6 and T7 are left open.
 
-Per-tile nets. The 328 pins left on the south edge are packed into its west
+Per-tile nets. The 324 pins left on the south edge are packed into its west
 half, nearest the top, so that T3's and T6's pins lie 174 to 210 µm from the
 top's east edge instead of up to 246 µm. The drivers and receivers of the far
 tiles take the places at the top's east edge next to the middle channel, and
 those of the near tiles the places behind them. The tile's output buffers are
-sized for the wire back (set_load of 70 fF in the tile's constraints).
+sized for the wire back, a load of 70 fF at a transition of at most 110 ps,
+which only a BUFx12f-class driver meets. A lumped load alone would pass a
+BUFx4f, which reaches only about 160 µm.
 
 A forwarding hop of every per-tile net through the nearer tiles was counted and
-set aside. Each tile would need 322 more nets through it (111 inputs and 211
-outputs of the tile beyond), so 406 pins on each of its west and east edges,
-406 of its about 1,500 M4 tracks (27%) and about 650 more buffers (5% of the
+set aside. Each tile would need 323 more nets through it (112 inputs and 211
+outputs of the tile beyond), so 407 pins on each of its west and east edges,
+407 of its about 1,500 M4 tracks (27%) and about 650 more buffers (5% of the
 tile's cell area). Forwarding the shared inputs alone takes 84 pins on each of
 the two edges, 84 M4 tracks (6%) and 84 output buffers (about 1% of the area),
 and it takes 168 of the about 2,100 nets off the top's M6 and M7 over the long
 arm.
 
-Timing of the forwarded inputs. A tile passes its input to its output within
-150 ps at SS (its output delay on the copies is 565 ps after an input delay of
-500 ps, less the 35 ps of setup uncertainty). The wakeup then reaches T3
-after two hops, about 60 ps from the issue register's clock to its output, 40
-ps in the top's driver, 30 ps of wire to T1 and two hops of at most 165 ps,
-460 ps in all, which is within the tile's own input budget of 500 ps. The wakeup in I+1 of
+Timing of the forwarded inputs. A tile passes its input to its copy within
+75 ps at SS (its output delay on the copies is 640 ps after an input delay of
+500 ps, less the 35 ps of setup uncertainty). With about 15 ps in each
+channel, the third tile of a row sees a shared input 180 ps after the first,
+so the top delivers the shared inputs to T1 and T4 within 320 ps and every
+tile then sees them within its own budget of 500 ps. From the issue register
+the wakeup takes about 60 ps to the register's output, 40 ps in the top's
+driver and 30 ps of wire to T1, 130 ps in all. The scan enable is held
+constant in each mode (0 in func, 1 in shift) and has no budget.
+
+Every tile carries the 84 buffers of its copies, because the tile is hardened
+once and placed eight times. Those of T0, T3, T6 and T7 drive no wire. The wakeup in I+1 of
 the slow path keeps its cycle. The top's timing through the tiles' timing
 models and the flat timing across both levels check the chain as a whole.
 

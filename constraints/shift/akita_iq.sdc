@@ -12,6 +12,15 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold scan shift on
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the scan enable at every tile too
+# A tile's timing view passes scan_en to scan_en_out with no logic function,
+# so the constant would stop at the first tile of each row. Where the tiles
+# are netlists, their buffers carry it and the pins are hierarchical.
+set tile_scan_enables [get_pins -quiet -filter "is_hierarchical == 0" */scan_en]
+if {[llength $tile_scan_enables] > 0} {
+  set_case_analysis 1 $tile_scan_enables
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -17,12 +17,16 @@ set_timing_derate -late 1.05 -net_delay
 
 # Port loads
 # An output of a far tile drives about 200 um of M6 and M7 back to the top,
-# some 55 fF, behind which the top's receiver needs a sharp edge. The output
-# buffers are sized for 70 fF. A forwarded copy drives one channel's width to
+# some 55 fF behind up to 4 kohm, so a lumped load would pass a BUFx4f that the
+# wire's resistance then slows past the slew limit at the top's receiver. The
+# outputs take 70 fF at a transition of at most 110 ps, which only a
+# BUFx12f-class driver gives. A forwarded copy drives one channel's width to
 # the next tile.
 set forward_outputs [get_ports {rst_n_out scan_en_out wk_valid_out* wk_tag_out* fl_valid_out fl_age_out*}]
-set_load 70 [all_outputs]
-set_load 10 $forward_outputs
+set tile_outputs [get_ports {cd_* cr_free* scan_out*}]
+set_load 70 $tile_outputs
+set_load 5 $forward_outputs
+set_max_transition 110 $tile_outputs
 
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view
