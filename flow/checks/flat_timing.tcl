@@ -104,6 +104,24 @@ if {$unannotated + $partial > $nets / 1000} {
   exit 1
 }
 
+# Hide the tiles' registers from the constraints while they are read
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's timing and in sign-off, where the tiles are
+# blocks. The tiles' registers would move that mean about 20 ps earlier.
+set tile_names {}
+foreach tile $tiles {
+  dict set tile_names [get_full_name $tile] 1
+}
+rename ::all_registers ::flat_all_registers
+proc ::all_registers {args} {
+  lmap register [::flat_all_registers {*}$args] {
+    if {[dict exists $::tile_names [lindex [split [get_full_name $register] /] 0]]} {
+      continue
+    }
+    set register
+  }
+}
+
 # Constraints, behind the built tree or with ideal clocks
 # The wires come first, because the port budgets count from the clock
 # arrivals that the constraints measure as they are read. A placed top has
@@ -115,8 +133,11 @@ if {$clocks eq "propagated"} {
   puts "flat timing: IDEAL CLOCKS, the tile's tree and the top's clock wires are not timed"
 }
 foreach clock [all_clocks] {
-  puts [format "flat timing: clock %s, period %.0f ps" [get_name $clock] [get_property $clock period]]
+  puts [format "flat timing: clock %s, period %.0f ps, port budgets from the mean arrival %.1f ps at the top's own registers" \
+    [get_name $clock] [get_property $clock period] [mean_clock_arrival [get_name $clock]]]
 }
+rename ::all_registers {}
+rename ::flat_all_registers ::all_registers
 
 # Pins of the tile boundary by direction
 set into_tiles {}
