@@ -12,17 +12,29 @@ read_kit_corner $::env(CORNER_LIBS)
 read_db $build_dir/$stage.odb
 set_tile_wires
 
-# Wires from the placement before routing, extracted after it
+# Wires from the placement before routing, extracted after it, or read from
+# the SPEF files that PARASITICS names in turn
 # The wires come before the constraints, because the port budgets count from
 # the clock arrivals that the constraints measure as they are read.
-if {$::env(PARASITICS) eq "extracted"} {
-  set spef $build_dir/timing_${stage}_${mode}_$corner.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-} else {
-  estimate_parasitics -placement
+switch -- $::env(PARASITICS) {
+  extracted {
+    set spef $build_dir/timing_${stage}_${mode}_$corner.spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  }
+  placement {
+    estimate_parasitics -placement
+  }
+  default {
+    foreach spef $::env(PARASITICS) {
+      if {![file exists $spef]} {
+        error "parasitics: $spef is neither placement, extracted nor a file"
+      }
+      read_spef $spef
+    }
+  }
 }
 read_constraints_after_tree $::env(SDC)
 check_constraints
