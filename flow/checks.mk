@@ -94,11 +94,23 @@ expect_miss = echo "expecting a miss: $(1)"; \
 
 CLOCK_CASE := tests/cases/clock_skew
 
+# Netlist cases, kept as the one edit that each makes
+# The tile's netlists are too large to keep, so a case is a patch of the
+# current netlist. The patch fails to apply once the tile is rebuilt, and
+# make fault-cases then writes it again from the new netlist.
+SCAN_FAULT_PATCH := tests/cases/$(TILE)_broken_chain.patch
+# $(call apply_patch,NETLIST,PATCH,OUTPUT)
+apply_patch = { patch --fuzz=0 --silent --reject-file=- -o - $(1) $(2) > $(3) \
+  || { echo "$(2) does not apply to $(1): make fault-cases writes it again"; false; }; }
+
+.PHONY: fault-cases
+fault-cases:
+	$(PYTHON) tests/break_scan_chain.py $(CHECK_TILE_NETLIST) --chains $(TILE_CHAINS) --chain 2 --position 400 --patch $(SCAN_FAULT_PATCH)
+
 check-faults:
 	@mkdir -p $(FAULTS_BUILD)
 	@failed=0; \
-	$(call expect_miss,scan_broken_chain,$(PYTHON) tests/break_scan_chain.py $(CHECK_TILE_NETLIST) --chains $(TILE_CHAINS) \
-	  --chain 2 --position 400 -o $(FAULTS_BUILD)/$(TILE)_broken_chain.v && \
+	$(call expect_miss,scan_broken_chain,$(call apply_patch,$(CHECK_TILE_NETLIST),$(SCAN_FAULT_PATCH),$(FAULTS_BUILD)/$(TILE)_broken_chain.v) && \
 	  $(PYTHON) flow/checks/scan_shift.py --design $(TILE) --netlist $(FAULTS_BUILD)/$(TILE)_broken_chain.v --chains $(TILE_CHAINS) \
 	  --clock clk --set scan_en=1 rst_n=1 --out $(FAULTS_BUILD)/scan_tile); \
 	$(call expect_miss,xprop_no_reset,$(PYTHON) flow/checks/xprop.py --out $(FAULTS_BUILD)/xprop --seed 1 $$(cat tests/cases/xprop_no_reset.args)); \

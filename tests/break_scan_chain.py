@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from netlist_patch import write_patch
+
 
 def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one flop of a scan chain bypassed.")
@@ -12,8 +14,11 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file of the netlist")
     parser.add_argument("--chain", type=int, required=True)
     parser.add_argument("--position", type=int, required=True, help="flop that takes the scan input of the flop before it")
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("-o", "--output", help="the copy")
+    parser.add_argument("--patch", help="the edit alone, as a patch of the netlist")
     args = parser.parse_args()
+    if not args.output and not args.patch:
+        parser.error("give -o, --patch or both")
 
     # Find the flop and its predecessor in the chain file
     members = []
@@ -42,9 +47,15 @@ def main():
     target, target_pin = scan_input(members[args.position])
     start = target.start(1) + target_pin.start(1)
     end = target.start(1) + target_pin.end(1)
-    text = text[:start] + before_pin.group(1) + text[end:]
-    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
-    open(args.output, "w").write(text)
+    broken = text[:start] + before_pin.group(1) + text[end:]
+
+    # Write the copy, the patch or both
+    if args.output:
+        os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
+        open(args.output, "w").write(broken)
+    if args.patch:
+        write_patch(text, broken, args.netlist, args.patch,
+                    f"tests/break_scan_chain.py --chain {args.chain} --position {args.position} from {args.netlist}")
     print(f"break_scan_chain: {members[args.position]} at position {args.position} of chain {args.chain} "
           f"now takes {before_pin.group(1).strip()}, the scan input of the flop before it")
 
