@@ -7,8 +7,11 @@ TILE_SCAN_ENABLE := scan_en
 TILE_SCAN_OUTPUTS := scan_out
 
 # The gate that the fault case swaps, and what takes its place
+# The case is kept as a patch of the placed netlist, which make fault-cases
+# writes again after the tile is rebuilt.
 FAULT_CELL := AND2x2_ASAP7_75t_R
 FAULT_SWAP := OR2x2_ASAP7_75t_R
+FAULT_PATCH := tests/cases/$(TILE)_swapped_gate.patch
 
 # Reference in word cells from the RTL
 # The RTL ties the scan outputs to 0 and the netlist drives them from the
@@ -32,8 +35,10 @@ $(EQUIVALENCE_INPUTS)/stages/hints.lec: $(TILE_BUILD)/synth.v
 	@cp -r $(TILE_BUILD)/stages $(EQUIVALENCE_INPUTS)/stages
 
 # Netlist with one gate swapped, which the check has to reject
-$(EQUIVALENCE_INPUTS)/net_fault.v: $(EQUIVALENCE_INPUTS)/net.v tests/swap_gate.py tools/equivalence.mk
-	@$(PYTHON) tests/swap_gate.py $< --cell $(FAULT_CELL) --to $(FAULT_SWAP) -o $@
+$(EQUIVALENCE_INPUTS)/net_fault.v: $(EQUIVALENCE_INPUTS)/net.v $(FAULT_PATCH) tools/equivalence.mk
+	@patch --fuzz=0 --silent --reject-file=- -o - $< $(FAULT_PATCH) > $@ \
+	  || { echo "$(FAULT_PATCH) does not apply to $<: make fault-cases writes it again"; false; }
+	@echo "swapped gate: $(FAULT_PATCH) applied to $<"
 
 # Job files
 # Paths in a job count from the folder of the run, and every input lies one
