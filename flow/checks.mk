@@ -104,8 +104,9 @@ apply_patch = { patch --fuzz=0 --silent --reject-file=- -o - $(1) $(2) > $(3) \
   || { echo "$(2) does not apply to $(1): make fault-cases writes it again"; false; }; }
 
 .PHONY: fault-cases
-fault-cases:
+fault-cases: $(EQUIVALENCE_INPUTS)/net.v
 	$(PYTHON) tests/break_scan_chain.py $(CHECK_TILE_NETLIST) --chains $(TILE_CHAINS) --chain 2 --position 400 --patch $(SCAN_FAULT_PATCH)
+	$(PYTHON) tests/swap_gate.py $< --cell $(FAULT_CELL) --to $(FAULT_SWAP) --patch $(FAULT_PATCH)
 
 check-faults:
 	@mkdir -p $(FAULTS_BUILD)
