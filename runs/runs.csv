@@ -50,3 +50,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 016-top-grid-channels,akita_iq,final shift FF extracted,5492.8,0.0,7.4,0,1,8393.5,4ae46bd
 016-top-quarter-slot-m6,akita_iq,routed func SS with M6 pairs at a quarter slot (trial),-19.5,-29.8,25.5,0,0,,uncommitted
 017-top-signoff,akita_iq,sign-off on the routed top with 9.9 um channels,27.1,,4.4,0,0,8393.5,4ae46bd
+018-timing-correlation,akita_iq,final func SS flow's timing on sign-off's SPEF,26.1,0.0,27.0,,,,013b629
+018-timing-correlation,akita_iq,final func SS flow's timing on sign-off's SPEF with the flow's T2 and T3 clock wires,3.8,0.0,27.0,,,,013b629
+018-timing-correlation,akita_iq,final func SS plain timer on the flow's SPEF,-1.2,-1.2,25.5,,,,44d4af2
+018-timing-correlation,akita_iq,final func SS plain timer on sign-off's SPEF,27.1,0.0,27.1,,,,44d4af2
+018-timing-correlation,akita_iq,flat func SS with port budgets from the top's own registers,-0.6,-0.6,20.1,,,,cb0227c
+018-timing-correlation,akita_iq,flat func FF with port budgets from the top's own registers,237.8,0.0,6.4,,,,cb0227c
