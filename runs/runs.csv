@@ -1,41 +1,41 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
-001-tile-synth,slow_tile,synthesis estimate,12,,,,,2110.6,uncommitted
-002-top-synth,akita_iq,synthesis estimate,-163,,,,,5204.4,uncommitted
-003-tile-place,slow_tile,placement func without port buffers,68.8,0.0,-12.7,,,2481,uncommitted
-003-tile-place,slow_tile,placement func with port buffers,77.3,0.0,12.0,,,2523,uncommitted
-003-tile-place,slow_tile,placement shift with port buffers,5333.4,0.0,12.0,,,2523,uncommitted
-004-tile-entries-20,slow_tile,placement func at ENTRIES 20,62.6,0.0,,,,2060,uncommitted
-004-tile-entries-28,slow_tile,placement func at ENTRIES 28,67.5,0.0,,,,3036,uncommitted
-005-top-place,akita_iq,placement func on the provisional 80 um tile,15.9,0.0,-10.9,,,7009,uncommitted
-005-top-place,akita_iq,placement func on views of the placed tile,31.9,0.0,-7.9,,,7037,uncommitted
-005-top-place,akita_iq,placement shift on views of the placed tile,5350.0,0.0,-7.9,,,7037,uncommitted
-006-entries-25,slow_tile,placement func at ENTRIES 25,68.7,0.0,,,,,uncommitted
-007-top-place,akita_iq,placement func after the decision restructure,77.7,0.0,-13.0,,,8035,uncommitted
-007-top-place,akita_iq,placement shift after the decision restructure,5382.9,0.0,-13.0,,,8035,uncommitted
-008-tile-cts-hold0,slow_tile,clock tree func both corners at a hold margin of 0 ps,42.2,0.0,0.4,,,2712.4,uncommitted
-008-tile-cts-hold10,slow_tile,clock tree func both corners at a hold margin of 10 ps,42.2,0.0,10.0,,,2848.2,uncommitted
-008-tile-cts,slow_tile,clock tree func SS,47.2,0.0,20.5,,,2834.2,uncommitted
-008-tile-cts,slow_tile,clock tree func FF,338.6,0.0,5.4,,,2834.2,uncommitted
-008-tile-cts,slow_tile,clock tree shift SS,5297.2,0.0,20.5,,,2834.2,uncommitted
-008-tile-cts,slow_tile,clock tree shift FF,5588.6,0.0,5.4,,,2834.2,uncommitted
-009-tile-route-first,slow_tile,routed func SS without a setup margin,26.0,0.0,23.3,0,0,2860.6,uncommitted
-009-tile-route-first,slow_tile,routed func FF without a setup margin,331.8,0.0,6.0,0,0,2860.6,uncommitted
-009-tile-route,slow_tile,global route func both corners,39.9,0.0,7.0,0,,2873.2,uncommitted
-009-tile-route,slow_tile,routed func SS,46.6,0.0,22.5,0,0,2873.2,uncommitted
-009-tile-route,slow_tile,routed func FF,335.3,0.0,6.3,0,0,2873.2,uncommitted
-009-tile-route,slow_tile,routed shift SS,5296.6,0.0,22.5,0,0,2873.2,uncommitted
-009-tile-route,slow_tile,routed shift FF,5588.8,0.0,6.3,0,0,2873.2,uncommitted
-009-tile-route,slow_tile,sign-off func SS,50.8,0.0,21.0,0,0,2873.2,uncommitted
-009-tile-route,slow_tile,sign-off func FF,340.7,0.0,6.1,0,0,2873.2,uncommitted
-010-top-clock-tree,akita_iq,clock tree func SS without a skew bound,11.5,0.0,15.2,,,8227.9,uncommitted
-010-top-clock-tree,akita_iq,clock tree func SS,37.4,0.0,18.5,,,8310.6,uncommitted
-010-top-clock-tree,akita_iq,clock tree func FF,264.1,0.0,7.0,,,8310.6,uncommitted
-010-top-clock-tree,akita_iq,clock tree shift SS,5287.4,0.0,18.5,,,8310.6,uncommitted
-010-top-clock-tree,akita_iq,clock tree shift FF,5514.1,0.0,7.0,,,8310.6,uncommitted
-011-top-global-route,akita_iq,global route func SS before repair,-347.0,-47354.6,,0,,8310.6,uncommitted
-011-top-global-route,akita_iq,global route func after repair at SS and FF,-319.7,-38252.3,-25.6,0,,8740.9,uncommitted
-007-top-place-routed-tile,akita_iq,placement func on the routed tile views,101.0,0.0,-4.5,,,,uncommitted
-007-top-place-routed-tile,akita_iq,placement shift on the routed tile views,5379.8,0.0,-4.5,,,,uncommitted
+001-tile-synth,slow_tile,synthesis estimate,12,,,,,2110.6,not recorded
+002-top-synth,akita_iq,synthesis estimate,-163,,,,,5204.4,a435471
+003-tile-place,slow_tile,placement func without port buffers,68.8,0.0,-12.7,,,2481,not recorded
+003-tile-place,slow_tile,placement func with port buffers,77.3,0.0,12.0,,,2523,not recorded
+003-tile-place,slow_tile,placement shift with port buffers,5333.4,0.0,12.0,,,2523,not recorded
+004-tile-entries-20,slow_tile,placement func at ENTRIES 20,62.6,0.0,,,,2060,not recorded
+004-tile-entries-28,slow_tile,placement func at ENTRIES 28,67.5,0.0,,,,3036,not recorded
+005-top-place,akita_iq,placement func on the provisional 80 um tile,15.9,0.0,-10.9,,,7009,not recorded
+005-top-place,akita_iq,placement func on views of the placed tile,31.9,0.0,-7.9,,,7037,d0d9fc7
+005-top-place,akita_iq,placement shift on views of the placed tile,5350.0,0.0,-7.9,,,7037,d0d9fc7
+006-entries-25,slow_tile,placement func at ENTRIES 25,68.7,0.0,,,,,a1fbc69
+007-top-place,akita_iq,placement func after the decision restructure,77.7,0.0,-13.0,,,8035,dafc9cb
+007-top-place,akita_iq,placement shift after the decision restructure,5382.9,0.0,-13.0,,,8035,dafc9cb
+008-tile-cts-hold0,slow_tile,clock tree func both corners at a hold margin of 0 ps,42.2,0.0,0.4,,,2712.4,not recorded
+008-tile-cts-hold10,slow_tile,clock tree func both corners at a hold margin of 10 ps,42.2,0.0,10.0,,,2848.2,not recorded
+008-tile-cts,slow_tile,clock tree func SS,47.2,0.0,20.5,,,2834.2,96bd853
+008-tile-cts,slow_tile,clock tree func FF,338.6,0.0,5.4,,,2834.2,96bd853
+008-tile-cts,slow_tile,clock tree shift SS,5297.2,0.0,20.5,,,2834.2,96bd853
+008-tile-cts,slow_tile,clock tree shift FF,5588.6,0.0,5.4,,,2834.2,96bd853
+009-tile-route-first,slow_tile,routed func SS without a setup margin,26.0,0.0,23.3,0,0,2860.6,not recorded
+009-tile-route-first,slow_tile,routed func FF without a setup margin,331.8,0.0,6.0,0,0,2860.6,not recorded
+009-tile-route,slow_tile,global route func both corners,39.9,0.0,7.0,0,,2873.2,96bd853
+009-tile-route,slow_tile,routed func SS,46.6,0.0,22.5,0,0,2873.2,96bd853
+009-tile-route,slow_tile,routed func FF,335.3,0.0,6.3,0,0,2873.2,96bd853
+009-tile-route,slow_tile,routed shift SS,5296.6,0.0,22.5,0,0,2873.2,96bd853
+009-tile-route,slow_tile,routed shift FF,5588.8,0.0,6.3,0,0,2873.2,96bd853
+009-tile-route,slow_tile,sign-off func SS,50.8,0.0,21.0,0,0,2873.2,96bd853
+009-tile-route,slow_tile,sign-off func FF,340.7,0.0,6.1,0,0,2873.2,96bd853
+010-top-clock-tree,akita_iq,clock tree func SS without a skew bound,11.5,0.0,15.2,,,8227.9,not recorded
+010-top-clock-tree,akita_iq,clock tree func SS,37.4,0.0,18.5,,,8310.6,not recorded
+010-top-clock-tree,akita_iq,clock tree func FF,264.1,0.0,7.0,,,8310.6,not recorded
+010-top-clock-tree,akita_iq,clock tree shift SS,5287.4,0.0,18.5,,,8310.6,not recorded
+010-top-clock-tree,akita_iq,clock tree shift FF,5514.1,0.0,7.0,,,8310.6,not recorded
+011-top-global-route,akita_iq,global route func SS before repair,-347.0,-47354.6,,0,,8310.6,not recorded
+011-top-global-route,akita_iq,global route func after repair at SS and FF,-319.7,-38252.3,-25.6,0,,8740.9,not recorded
+007-top-place-routed-tile,akita_iq,placement func on the routed tile views,101.0,0.0,-4.5,,,,ad2840d
+007-top-place-routed-tile,akita_iq,placement shift on the routed tile views,5379.8,0.0,-4.5,,,,ad2840d
 014-top-route,akita_iq,global route func SS before repair with shared copies,-41.4,,,0,,,a2314fc
 014-top-route,akita_iq,global route func SS with drivers fenced,-8.3,,,0,3380,,a2314fc
 014-top-route,akita_iq,global route func SS with drivers and receivers fenced,-62.9,-650.1,8.2,0,974,,a2314fc
