@@ -44,41 +44,14 @@ unset_dont_touch $clock_mux
 # top's slot, because the channels hold no cells. At wider width or spacing
 # the router takes those wires round the crowded mouth of the middle channel,
 # and the far tiles' pins saw 400 to 560 ps of slew against about 210 to 260
-# ps at the default rule.
+# ps at the default rule. Double width alone from a BUFx24 (run 019) gave 190
+# and 233 ps at T3 and T6, and since the tree estimates these wires on M5,
+# their pins came 50 to 60 ps early and the skew over both levels rose to
+# 92 and 111 ps.
 foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
   set pin [get_pins -of_objects $tile -filter "direction == input && is_clock"]
   set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
   $net setNonDefaultRule NULL
-}
-
-# Widen the far tiles' clock wires and drive them hard
-# Run 017 saw 201 and 211 ps of slew at the clock pins of T3 and T6, against
-# about 25 ps at the near tiles, which spread the tile pins over 61.7 ps. A
-# clock net to a tile more than a slot's width past the top's edge gets double
-# width on M6 and M7 at the default spacing, so half the resistance, and a
-# BUFx24 where its driver feeds that pin alone.
-create_ndr -name tile_clock -width {M6:M7 0.064} -spacing {M6:M7 0.032}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set top_east 0
-foreach row [$block getRows] {
-  set top_east [expr {max($top_east, [[$row getBBox] xMax])}]
-}
-foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
-  set pin [get_pins -of_objects $tile -filter "direction == input && is_clock"]
-  set tile_west [[[$block findInst [get_full_name $tile]] getBBox] xMin]
-  if {$tile_west - $top_east < $far_clock_distance * $dbu} {
-    continue
-  }
-  set net_name [get_full_name [get_nets -of_objects $pin]]
-  assign_ndr -ndr tile_clock -net $net_name
-  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
-  if {[llength $loads] == 1 && [get_property $driver ref_name] ne $clock_root_buffer} {
-    replace_cell $driver $clock_root_buffer
-  }
-  puts [format "clock: %s in a tile %.1f um past the top's edge, double width, driven by %s" \
-    [get_full_name $pin] [expr {double($tile_west - $top_east) / $dbu}] [get_property [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]] ref_name]]
 }
 
 # Time against the tree

@@ -25,12 +25,10 @@ set tile_driver_padding 4
 set tile_receiver BUFx4f_ASAP7_75t_L
 set fence_density 0.3
 
-# Tile clock pins farther than this from the top's east edge, in um
-set far_clock_distance 80
-
 # Tile nets that span more than a slot are held to their span plus this, in um
 set long_net_span 82.0
 set long_net_allowance 20.0
+set long_net_layers M6-M7
 
 # Tiles of the short arm, beside the top, and of the long arm's lower row
 set short_arm_tiles {0 7}
