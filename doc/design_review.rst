@@ -310,10 +310,13 @@ taken.
        compare to ``cd_`` ends at 1,545 ps against 1,215 ps, while each
        level passes on its own.
      - serious
-     - A copy leaves within 75 ps of its input (output delay 640 ps). The
-       top delivers the shared inputs to the first tile of a row within
-       320 ps, so that the third sees them within 500 ps. Both budgets are
-       in the plan's tile port budgets.
+     - A copy leaves within 110 ps of its input (output delay 605 ps), of
+       which the early and late clocks of the budgets' reference register
+       take about 30 ps, through one buffer by the input pin. The top
+       delivers the shared inputs to the first tile of a row within 250 ps,
+       so that the third sees them within 500 ps. Both budgets are in the
+       plan's tile port budgets. A first try at 75 ps missed by 25.7 ps in
+       the tile with three buffers on the path.
      - The tile's timing of every input to its copy at SS. The top's timing
        through the tiles' timing views, and the flat timing across both
        levels, from the arm registers to T3's and T6's registers

@@ -571,10 +571,10 @@ A tile's budgets follow from the top's path to or from each port.
    * - ``wk_*``, ``fl_*``, ``rst_n``
      - one copy register for each arm, through the tiles before it in the
        row
-     - input at 40% (500 ps), and within 320 ps at T1 and T4
+     - input at 40% (500 ps), and within 250 ps at T1 and T4
    * - ``*_out``
      - the shared inputs of the next tile in the row
-     - within 75 ps of the input (output delay 640 ps)
+     - within 110 ps of the input (output delay 605 ps)
    * - ``cd_*``
      - candidate stage
      - output within 40% (output delay 60%)
@@ -782,11 +782,14 @@ and it takes 168 of the about 2,100 nets off the top's M6 and M7 over the long
 arm.
 
 Timing of the forwarded inputs. A tile passes its input to its copy within
-75 ps at SS (its output delay on the copies is 640 ps after an input delay of
-500 ps, less the 35 ps of setup uncertainty). With about 15 ps in each
-channel, the third tile of a row sees a shared input 180 ps after the first,
-so the top delivers the shared inputs to T1 and T4 within 320 ps and every
-tile then sees them within its own budget of 500 ps. From the issue register
+110 ps at SS (its output delay on the copies is 605 ps after an input delay
+of 500 ps, less the 35 ps of setup uncertainty). About 30 ps of that goes to
+the difference between the late and early clock of the register that the
+budgets count from. The copy is driven from the input pin by one RVT BUFx3,
+which is slow enough to hold at FF. With about 15 ps in each channel, the
+third tile of a row sees a shared input 250 ps after the first, so the top
+delivers the shared inputs to T1 and T4 within 250 ps and every tile then
+sees them within its own budget of 500 ps. From the issue register
 the wakeup takes about 60 ps to the register's output, 40 ps in the top's
 driver and 30 ps of wire to T1, 130 ps in all. The scan enable is held
 constant in each mode (0 in func, 1 in shift) and has no budget.

@@ -87,9 +87,11 @@ set_output_delay {*}$outside -max $input_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Forwarded copies
-# A copy leaves within 75 ps of its input. With 15 ps a channel, the third
-# tile of a row then sees its input 180 ps after the first, so the top
-# delivers to the first tile within 320 ps and every tile within its 500 ps.
-set forward_budget [expr {$period - $input_budget - 75 - 35}]
+# A copy leaves within 110 ps of its input, about 30 ps of which the early
+# and late clocks of the budgets' reference register take. With 15 ps a
+# channel, the third tile of a row then sees its input 250 ps after the
+# first, so the top delivers to the first tile within 250 ps and every tile
+# within its 500 ps.
+set forward_budget [expr {$period - $input_budget - 110 - 35}]
 set_output_delay {*}$outside -max $forward_budget $forward_outputs
 set_output_delay {*}$outside -min 0 $forward_outputs

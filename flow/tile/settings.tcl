@@ -38,3 +38,4 @@ set scan_enable scan_en
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
+set forward_buffer BUFx3_ASAP7_75t_R
