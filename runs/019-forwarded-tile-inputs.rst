@@ -1,0 +1,62 @@
+Shared tile inputs forwarded along the rows
+===========================================
+
+Run 017 left 1,101 pins over the slew limit on the top's nets to the far
+tiles. The plan (Tile nets along the long arm) sorts them by class and
+derives the fix of each: the shared inputs of a row pass from tile to tile,
+the per-tile pins are packed at the near end of each tile's pin edge, and
+the drivers and receivers of the far tiles stand nearest the middle
+channel. The tile and the top were rebuilt on that RTL and floorplan in
+three builds of the top (``make finish-tile views-tile``, ``make
+finish-top``, 6 threads), each from its floorplan.
+
+Builds
+------
+
+* a (commit 4ac3323 with the slots on the M4 grid): forwarded inputs, far
+  tiles first in the fences, the scan enable repaired as a net, and the
+  far tiles' clock nets at double width from a BUFx24. The first route of
+  this build stopped with DRT-0073: the forwarded pins on M4 lay off the
+  top's M4 tracks, because the slots stood on the row grid alone. The slots
+  are now a multiple of 2.16 µm, which gives 9.72 µm channels between rows.
+* b (commit e41499e): M6 pairs four to a slot, and every tile net longer
+  than a slot held to its span plus 20 µm.
+* c (commit ...): far tiles' clocks back at the default rule, long tile
+  signal nets held to M6 and M7, the review's fixes in the tile (copies
+  within 110 ps from one buffer by the pin, outputs at 110 ps into 70 fF).
+
+Results
+-------
+
+Figures are the flow's own, on the final databases with extracted wires
+(``build/akita_iq/timing_final_*``); the pins over the slew limit are those of
+its electrical report at SS in func.
+
+=====================================  =========  =========  =========
+Figure                                 Run 017    019 a      019 b
+=====================================  =========  =========  =========
+func setup, SS (ps)                    −1.2       +54.5      +12.6
+func hold, FF (ps)                     +7.1       +8.0       +8.9
+router violations after route          0          0          0
+pins over the slew limit               1,072      341        239
+worst pin slew (ps)                    940        638        864
+clock slew at T3 / T6 pins (ps)        201 / 211  190 / 233  184 / 375
+tile pin window, SS (ps)               61.7       72.7       96.3
+register arrivals, SS (ps)             411–479    411–504    427–539
+=====================================  =========  =========  =========
+
+The forwarded inputs removed the wakeup, flush and reset nets from the far
+tiles' misses (395 pins in run 017, none after). What is left are the
+per-tile nets of T2, T3 and T6. Their routes run 350 to 470 µm against a span
+of about 220 µm: they leave the fence on M7, go down over the row to a free
+M6 track, and come back up to the pin edge. About 970 per-tile nets of each
+row cross the top's east edge over some 1,080 M6 tracks, so the router finds
+free tracks only away from the pin edge. Holding the nets to their span
+(build b) took the misses from 341 to 239, with the far tiles of the upper
+row now the worst.
+
+Double width on the far tiles' clock wires lowered the slew at T3 only from
+201 to 190 ps, because a 220 µm wire from one driver cannot be much faster,
+and the tree, which estimates clock wires on M5, clocked those pins 50 to
+60 ps early. The skew over both levels rose to 92 ps (a) and 111 ps (b),
+over its limit, so build c goes back to the default rule.
