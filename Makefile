@@ -211,6 +211,7 @@ equiv-tile-fault: $(EQUIVALENCE_FAULT_INPUTS)
 	@$(equivalence_fault_check)
 
 -include flow/top.mk
+-include flow/handoff.mk
 -include flow/checks.mk
 
 # Continuous integration
