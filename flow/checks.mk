@@ -108,51 +108,67 @@ check-faults:
 	$(call expect_miss,top_channels_wide,$(PYTHON) flow/checks/floorplan_targets.py channels \
 	  --placed tests/cases/top_channels_wide.def --tile $(TILE) --lef tests/cases/tile_outline_70um.lef $(CELL_LEFS)); \
 	$(call expect_miss,clock_skew,$(call clock_check,ss,$(SLOW_LIBS),$(CLOCK_CASE)/$(TOP).v,$(CLOCK_CASE)/$(TOP).spef,$(CLOCK_CASE)/$(TILE).v,$(CLOCK_CASE)/$(TILE).spef,$(CLOCK_CASE)/$(TOP).sdc,$(FAULTS_BUILD)/clock_skew_run.log)); \
-	$(call expect_miss,ir_bumps_column0,$(IR_DROP) --sources tests/cases/ir_bumps_column0.toml --out $(FAULTS_BUILD)/ir); \
+	rm -rf $(FAULTS_BUILD)/no_activity; mkdir -p $(FAULTS_BUILD)/no_activity $(IR_BUILD); \
+	$(call expect_miss,ir_no_activity,$(call ir_power_from_activity,$(FAULTS_BUILD)/no_activity)); \
+	$(call expect_miss,ir_bumps_column0,$(call ir_power_from_activity,$(ACTIVITY_BUILD)) && \
+	  $(IR_DROP) --sources tests/cases/ir_bumps_column0.toml --out $(FAULTS_BUILD)/ir); \
 	if [ $$failed -eq 0 ]; then echo "check-faults: every case caught"; else echo "check-faults: FAIL"; fi; \
 	exit $$failed
 
 # Static IR drop of every tile placement, from the bumps to the cells
-# The top is read from its latest layout. Each level's power is the virus
-# activity's from its last whole sign-off run where one exists, and
-# otherwise an estimate at a uniform toggle rate. An estimate of the top is
-# scaled by the tile's measured to estimated ratio once the tile's measured
-# power exists.
+# The top is read from its latest layout. Each level's power per instance
+# comes from the virus activity on its final netlist and parasitics at the
+# typical corner, and the check fails without that activity. IR_POWER=estimate
+# takes a uniform toggle rate of IR_ACTIVITY on every net in its place, for
+# an early look before the final netlists exist, and marks every figure as
+# an estimate.
 IR_BUILD := $(CHECKS_BUILD)/ir
 IR_TOP_DEF ?= $(firstword $(wildcard $(TOP_BUILD)/final.def $(TOP_BUILD)/route.def $(TOP_BUILD)/cts.def) $(TOP_BUILD)/place.def)
 IR_TILE_DEF ?= $(TILE_BUILD)/final.def
 IR_SOURCES ?= $(TOP_BUILD)/bump_sources.toml
+IR_POWER ?= activity
 IR_ACTIVITY ?= 0.5
-IR_TILE_MEASURED ?= $(SIGNOFF_OUT)/$(TILE)/power/instances.tsv
-IR_TILE_ESTIMATE := $(IR_BUILD)/tile_estimate.tsv
-IR_TOP_ESTIMATE := $(IR_BUILD)/top_estimate.tsv
-IR_TOP_MEASURED ?= $(SIGNOFF_OUT)/$(TOP)/power/instances.tsv
-IR_TILE_POWER = $(if $(wildcard $(IR_TILE_MEASURED)),$(IR_TILE_MEASURED),$(IR_TILE_ESTIMATE))
-IR_TOP_POWER = $(if $(wildcard $(IR_TOP_MEASURED)),$(IR_TOP_MEASURED),$(IR_TOP_ESTIMATE))
-IR_TILE_OPTIONS = $(if $(wildcard $(IR_TILE_MEASURED)),,--estimate tile_power)
-IR_TOP_OPTIONS = $(if $(wildcard $(IR_TOP_MEASURED)),,$(if $(wildcard $(IR_TILE_MEASURED)),--top-power-scale $(IR_TILE_MEASURED) $(IR_TILE_ESTIMATE)) --estimate top_power)
-IR_POWER_OPTIONS = $(IR_TILE_OPTIONS) $(IR_TOP_OPTIONS)
+IR_MIN_ANNOTATED := 0.95
+IR_TILE_POWER := $(IR_BUILD)/tile_$(IR_POWER).tsv
+IR_TOP_POWER := $(IR_BUILD)/top_$(IR_POWER).tsv
+IR_ESTIMATE_OPTIONS := $(if $(filter estimate,$(IR_POWER)),--estimate tile_power --estimate top_power)
 IR_DROP = IR_THREADS=$(THREADS) $(PYTHON) flow/checks/ir_drop.py --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF) \
-  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) $(IR_POWER_OPTIONS) \
+  --tile-power $(IR_TILE_POWER) --top-power $(IR_TOP_POWER) $(IR_ESTIMATE_OPTIONS) \
   --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(TILE_BUILD)/$(TILE).lef --rc $(PLATFORM_DIR)/setRC.tcl
 
-# Estimate the power of each instance at the typical corner
-# A table is made again when its layout or the script is newer than it.
-# $(call ir_estimate,TABLE,DEF,NAME,VARIABLES)
-ir_estimate = if [ ! -s $(1) ] || [ $(2) -nt $(1) ] || [ flow/checks/ir_power.tcl -nt $(1) ]; then \
-	  echo "ir power: $(3) from $(2) at a toggle rate of $(IR_ACTIVITY), log in $(1:.tsv=.log)"; \
-	  POWER_DEF=$(2) POWER_TABLE=$(1) POWER_ACTIVITY=$(IR_ACTIVITY) $(4) \
-	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ir_power.tcl > $(1:.tsv=.log) 2>&1 \
-	    || { tail -n 20 $(1:.tsv=.log); rm -f $(1); exit 1; }; \
-	  tail -n 1 $(1:.tsv=.log); \
-	fi
+# Write the power of each instance at the typical corner
+# $(call ir_power,TABLE,NAME,VARIABLES)
+ir_power = ( echo "ir power: $(2), log in $(1:.tsv=.log)"; \
+  POWER_TABLE=$(1) $(3) $(call layout_step,flow/checks/ir_power.tcl,$(1:.tsv=.log)) || { rm -f $(1); exit 1; }; \
+  grep -E "^power:" $(1:.tsv=.log) )
+
+# Take both levels' power from the activity in FOLDER, which has to match the final netlists
+# The top is read with the tile's netlist and parasitics in every copy, so
+# that the nets driven from inside the tiles carry their activity.
+# $(call ir_power_from_activity,FOLDER)
+ir_power_from_activity = $(call activity,check,$(1)) && \
+  $(call ir_power,$(IR_BUILD)/tile_activity.tsv,$(TILE) from the activity in $(1), \
+    POWER_NETLIST=$(ACTIVITY_TILE_NETLIST) POWER_DESIGN=$(TILE) POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC) \
+    POWER_SAIF=$(1)/$(TILE).saif POWER_SAIF_SCOPE="$$(cat $(1)/$(TILE).scope)" POWER_MIN_ANNOTATED=$(IR_MIN_ANNOTATED)) && \
+  $(call ir_power,$(IR_BUILD)/top_activity.tsv,$(TOP) from the activity in $(1), \
+    POWER_NETLIST="$(ACTIVITY_TOP_NETLIST) $(ACTIVITY_TILE_NETLIST)" POWER_DESIGN=$(TOP) POWER_SPEF=$(TOP_BUILD)/final.spef \
+    POWER_TILE_MODULE=$(TILE) POWER_TILE_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TOP_FUNC_SDC) \
+    POWER_SAIF=$(1)/$(TOP).saif POWER_SAIF_SCOPE="$$(cat $(1)/$(TOP).scope)" POWER_MIN_ANNOTATED=$(IR_MIN_ANNOTATED))
+
+# Estimate both levels at a uniform toggle rate from their layouts
+ir_power_estimate = $(call ir_power,$(IR_BUILD)/tile_estimate.tsv,ESTIMATE of $(TILE) at a toggle rate of $(IR_ACTIVITY), \
+    POWER_DEF=$(IR_TILE_DEF) POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC) POWER_ACTIVITY=$(IR_ACTIVITY)) && \
+  $(call ir_power,$(IR_BUILD)/top_estimate.tsv,ESTIMATE of $(TOP) at a toggle rate of $(IR_ACTIVITY), \
+    POWER_DEF=$(IR_TOP_DEF) POWER_SDC=$(TOP_FUNC_SDC) POWER_ACTIVITY=$(IR_ACTIVITY) \
+    POWER_SKIP_MASTER=$(TILE) POWER_EXTRA_LEF=$(TILE_BUILD)/$(TILE).lef POWER_EXTRA_LIB=$(TILE_BUILD)/$(TILE)_tt.lib)
+
+IR_POWER_STEP = $(if $(filter estimate,$(IR_POWER)),$(ir_power_estimate),$(call ir_power_from_activity,$(ACTIVITY_BUILD)))
 
 .PHONY: check-ir
 check-ir:
+	@case "$(IR_POWER)" in activity|estimate) ;; *) echo "ir power: IR_POWER is activity or estimate, not $(IR_POWER)"; exit 1;; esac
 	@mkdir -p $(IR_BUILD)
-	@$(call ir_estimate,$(IR_TILE_ESTIMATE),$(IR_TILE_DEF),$(TILE),POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC))
-	@$(call ir_estimate,$(IR_TOP_ESTIMATE),$(IR_TOP_DEF),$(TOP),POWER_SDC=$(TOP_BACKEND_SDC) POWER_SKIP_MASTER=$(TILE) \
-	  POWER_EXTRA_LEF=$(TILE_BUILD)/$(TILE).lef POWER_EXTRA_LIB=$(TILE_BUILD)/$(TILE)_tt.lib)
+	@$(IR_POWER_STEP)
 	@echo "ir drop: $(IR_TOP_DEF) with $(IR_TILE_DEF), power from $(IR_TILE_POWER) and $(IR_TOP_POWER)"
 	@$(IR_DROP) --sources $(IR_SOURCES) --out $(IR_BUILD)
 

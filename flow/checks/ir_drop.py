@@ -614,8 +614,6 @@ def main():
     parser.add_argument("--sources", required=True, help="bump feed points, sources.VDD and sources.VSS")
     parser.add_argument("--tile-power", required=True, help="power per tile instance, instance and total_w columns")
     parser.add_argument("--top-power", required=True, help="power per top instance")
-    parser.add_argument("--top-power-scale", nargs=2, metavar=("MEASURED", "ESTIMATE"),
-                        help="scale the top's power by the ratio of two power tables of the tile")
     parser.add_argument("--estimate", action="append", default=[], help="name of a power input that is an estimate")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
@@ -629,8 +627,6 @@ def main():
     started = time.time()
 
     inputs = [args.top_def, args.tile_def, args.sources, args.tile_power, args.top_power, args.tech_lef, args.rc, *args.cell_lef]
-    if args.top_power_scale:
-        inputs += args.top_power_scale
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         raise CheckError(f"missing input {' '.join(missing)}")
@@ -661,26 +657,24 @@ def main():
     placement_names = {component[0].replace("\\", "") for component in top.components
                        if component[1] == args.tile_master}
     top_power = {name: watts for name, watts in top_power.items() if name.replace("\\", "") not in placement_names}
-    top_factor = 1.0
-    if args.top_power_scale:
-        measured, estimate = (sum(read_power(path).values()) for path in args.top_power_scale)
-        top_factor = measured / estimate
     tile_names = [component[0] for component in tile.components]
     tile_watts = np.array([tile_power.get(name, 0.0) for name in tile_names])
     top_cells = [component for component in top.components if component[1] != args.tile_master]
     top_names = [component[0] for component in top_cells]
-    top_watts = np.array([top_power.get(name, 0.0) for name in top_names]) * top_factor
+    top_watts = np.array([top_power.get(name, 0.0) for name in top_names])
     tile_missing = len(set(tile_power) - set(tile_names))
     top_missing = len(set(top_power) - set(top_names))
     if tile_missing or top_missing:
         raise CheckError(f"power tables name instances that the layouts lack: {tile_missing} in the tile, {top_missing} in the top")
-    progress(f"power at the virus: tile {tile_watts.sum() * 1e3:.3f} mW from {args.tile_power}, "
-             f"top {top_watts.sum() * 1e3:.3f} mW from {args.top_power} (scaled by {top_factor:.3f})")
+    marks = {name: " ESTIMATE" if name in args.estimate else "" for name in ("tile_power", "top_power")}
+    progress(f"power at the virus: tile {tile_watts.sum() * 1e3:.3f} mW{marks['tile_power']} from {args.tile_power}, "
+             f"top {top_watts.sum() * 1e3:.3f} mW{marks['top_power']} from {args.top_power}")
     total_watts = 8 * tile_watts.sum() + top_watts.sum()
-    progress(f"block {total_watts * 1e3:.2f} mW, at {args.scale} times {total_watts * args.scale * 1e3:.2f} mW, "
+    estimate = " ESTIMATE" if args.estimate else ""
+    progress(f"block {total_watts * 1e3:.2f} mW{estimate}, at {args.scale} times {total_watts * args.scale * 1e3:.2f} mW, "
              f"{total_watts * args.scale / args.supply * 1e3:.2f} mA per rail")
     for name in args.estimate:
-        progress(f"note: {name} is an estimate, so the figures below are estimates")
+        progress(f"note: {name} is an estimate, so every figure below is an estimate")
 
     tile_cell_names = [component[0] for component in tile.components]
     tile_places = cell_places(tile.components, sizes, units)
@@ -850,8 +844,10 @@ def finish(args, out, started, units, outline, die, placements, results, maps, t
 
     # Print the table and judge each rail of each placement
     report = []
+    # Mark every figure of an estimated power as an estimate
+    mark = " ESTIMATE" if args.estimate else ""
     report.append(f"Static IR drop at {args.scale} times the virus power, limit {limit_mv:.1f} mV ({args.limit_pct:g}% of {args.supply:g} V) per rail"
-                  + (", power estimated" if args.estimate else ""))
+                  + (", every figure an ESTIMATE from power at a uniform toggle rate" if args.estimate else ""))
     report.append("")
     header = f"{'placement':<10} {'orient':<6} {'VDD mV':>7} {'VDD %':>6}  {'where (um)':<16} {'VSS mV':>7} {'VSS %':>6}  {'where (um)':<16} result"
     report.append(header)
@@ -866,8 +862,8 @@ def finish(args, out, started, units, outline, die, placements, results, maps, t
             if row["worst"] > limit_mv:
                 verdict = "MISS"
                 misses.append(f"MISS T{index} {net} {row['worst']:.2f} mV ({row['worst'] / supply_mv * 100:.2f}%) over {limit_mv:.1f} mV "
-                              f"at ({row['x']:.1f}, {row['y']:.1f}) um, cell {row['cell']}")
-        report.append(f"T{index:<9} {orient:<6} {cells[0]} {cells[1]} {verdict}")
+                              f"at ({row['x']:.1f}, {row['y']:.1f}) um, cell {row['cell']}{mark}")
+        report.append(f"T{index:<9} {orient:<6} {cells[0]} {cells[1]} {verdict}{mark}")
     top_cells = []
     verdict = "pass"
     for net in RAILS:
@@ -875,12 +871,12 @@ def finish(args, out, started, units, outline, die, placements, results, maps, t
         top_cells.append(f"{worst:>7.2f} {worst / supply_mv * 100:>6.2f}  {'(%.1f, %.1f)' % (x, y):<16}")
         if worst > limit_mv:
             verdict = "MISS"
-            misses.append(f"MISS top {net} {worst:.2f} mV ({worst / supply_mv * 100:.2f}%) over {limit_mv:.1f} mV at ({x:.1f}, {y:.1f}) um, cell {cell}")
-    report.append(f"{'top cells':<10} {'N':<6} {top_cells[0]} {top_cells[1]} {verdict}")
+            misses.append(f"MISS top {net} {worst:.2f} mV ({worst / supply_mv * 100:.2f}%) over {limit_mv:.1f} mV at ({x:.1f}, {y:.1f}) um, cell {cell}{mark}")
+    report.append(f"{'top cells':<10} {'N':<6} {top_cells[0]} {top_cells[1]} {verdict}{mark}")
     report.append("")
 
     # Show the split between the levels beside the flat figure
-    report.append("Split by level: drop at the M6 landings on the tile's M5 (top), tile alone fed at those landings (tile)")
+    report.append("Split by level: drop at the M6 landings on the tile's M5 (top), tile alone fed at those landings (tile)" + mark)
     header = f"{'placement':<10} {'VDD top':>8} {'VDD tile':>9} {'VDD sum':>8} {'VDD flat':>9} {'VSS top':>8} {'VSS tile':>9} {'VSS sum':>8} {'VSS flat':>9}"
     report.append(header)
     report.append("-" * len(header))
@@ -890,7 +886,7 @@ def finish(args, out, started, units, outline, die, placements, results, maps, t
             row = results[net]["placements"][number]
             tile_share = alone[net]["fed"][number]
             cells.append(f"{row['pins']:>8.2f} {tile_share:>9.2f} {row['pins'] + tile_share:>8.2f} {row['worst']:>9.2f}")
-        report.append(f"T{index:<9} {cells[0]} {cells[1]}")
+        report.append(f"T{index:<9} {cells[0]} {cells[1]}{mark}")
     report.append("")
     for net in RAILS:
         fed = alone[net]["fed"]
@@ -898,11 +894,11 @@ def finish(args, out, started, units, outline, die, placements, results, maps, t
         report.append(f"tile alone {net}: M5 fed along whole stripes {alone[net]['whole']:.2f} mV "
                       f"({alone[net]['whole'] / supply_mv * 100:.2f}%), fed at the M6 landings {fed[worst]:.2f} mV "
                       f"({fed[worst] / supply_mv * 100:.2f}%) at T{placements[worst][0]}, "
-                      f"budget {args.tile_budget_pct:g}% ({args.tile_budget_pct * supply_mv / 100:.2f} mV)")
+                      f"budget {args.tile_budget_pct:g}% ({args.tile_budget_pct * supply_mv / 100:.2f} mV){mark}")
     report.append("")
     report.extend(misses)
     report.append(f"maps: {out}/placement_T0.png .. placement_T7.png, tile.png, die.png")
-    report.append(f"ir drop: {'FAIL' if misses else 'pass'}, {len(misses)} misses, {time.time() - started:.0f} s")
+    report.append(f"ir drop: {'FAIL' if misses else 'pass'}{mark}, {len(misses)} misses, {time.time() - started:.0f} s")
     (out / "summary.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report), flush=True)
     return 1 if misses else 0
