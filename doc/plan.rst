@@ -774,21 +774,4 @@ die                          357.744 × 247.050 µm, slots 81.888 × 82.350 µm
 Integration
 -----------
 
-The rules that the core must keep are given in the interface specification.
-In short:
-
-* Rename holds a waiting group unchanged and keeps ages and destination tags
-  as the Dispatch link section states.
-* Around a flush, rename withdraws a waiting group and offers corrected
-  micro-ops only after it has seen ``disp_ready`` low, and the return ports
-  stop carrying flushed tags, as the Flush section states.
-* Across a reset of the scheduler, the core cancels or drains its outstanding
-  loads and divides (Reset section).
-* ``test_mode`` changes only with both clocks stopped, followed by a reset, and
-  each scan chain's inversion is as the Test modes section states.
-
-The notch is kept free on every layer for the register file. The block takes
-its supply only from the bumps over the L, its pins lie on the sides given
-under Floorplan, and its clock insertion fits the budget under Timing and
-clock budgets. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC)
-are built by make.
+The integration guide (doc/integration.rst) gives what the core must do and how you place, feed, clock and test the block.

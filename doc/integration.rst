@@ -1,0 +1,260 @@
+Akita-IQ integration guide
+==========================
+
+Akita-IQ is a hard block of 357.744 × 247.050 µm that you place around the
+core's integer register file. Its cells stand in an L of eight slow tiles
+and the top partition at the elbow, and the three slots at the upper right
+of its bounding box, the notch, are left free for the register file. This
+guide gives what you need to place, feed, clock and test the block, and the
+rules that the core must keep at its ports. The hand-off views come from
+``make handoff``, described at the end.
+
+The figures below come from the routed top of run 016 (commit 4ae46bd) and
+the routed tile of run 015 (commit a2314fc), the layouts that the current
+views are built from, unless a figure names another run.
+
+Outline and notch
+-----------------
+
+The outline is cut into slots four wide and three high. Column 0 is wider
+than a tile, and the top owns its slot at the elbow and the strips beside
+T0 and T7.
+
+::
+
+    y=247.05 +--------+
+             |   T7   |        notch (register file)
+    y=164.70 +--------+--------+--------+--------+
+             |  TOP   |   T4   |   T5   |   T6   |
+     y=82.35 +--------+--------+--------+--------+
+             |   T0   |   T1   |   T2   |   T3   |
+       y=0   +--------+--------+--------+--------+
+            x=0    112.08   193.97   275.86   357.74
+
+=======================  ======================================================
+Item                     Value
+=======================  ======================================================
+die                      357.744 × 247.050 µm, 88,381 µm² of bounding box
+slots                    81.888 × 82.350 µm, a tile of 71.982 × 72.360 µm in
+                         each, with 9.9 µm channels
+column 0                 112.080 µm wide
+notch                    x from 112.080 to 357.744 µm, y from 164.700 to
+                         247.050 µm, 20,230 µm²
+=======================  ======================================================
+
+The notch is a placement blockage and an obstruction on every layer from M1
+to M9 in the block's layout, and the block draws nothing in it. The block's
+issue ports face the notch from its lower and left edges, and they keep
+three M5 or M4 tracks clear of its edge.
+
+The block's LEF does not show the notch yet. Its size is the bounding box,
+and its obstruction on each layer that the block uses covers the whole box,
+the notch included, because the abstract is written with the occupied
+layers closed over the outline. Until the abstract is cut to the L, take the
+notch out of the block's obstruction in your own flow before you place the
+register file there.
+
+Pins
+----
+
+The block's signal pins lie on the edges of the L. Pins on a horizontal
+edge use M5, and pins on a vertical edge M4.
+
+==================  ==================================================
+Interface           Edge
+==================  ==================================================
+clock, reset, test  west edge, beside the top's slot
+dispatch            south edge, below column 0
+return tags, flush  north edge, at the end of the short arm
+issue ports 0 to 2  the notch's lower edge
+issue ports 3 to 5  the notch's left edge
+==================  ==================================================
+
+The tables below are generated from the final DEF of each level
+(``make doc-pins``), and you regenerate them after every floorplan change.
+The tile's pins are internal to the block, but they show where the top's
+nets land in the channels.
+
+.. include:: integration_pins.rst
+
+The tile is getting new ports. Each tile will forward copies of its shared
+inputs, the wakeup, flush and reset copies that the tiles of one arm share,
+on its east edge, and those shared inputs will move to its west edge, so
+that the tiles of a row can pass them on. The tables above describe the
+tile of run 015, with every pin on its south edge, and change with the run
+that builds the new tile.
+
+Supply
+------
+
+Supply enters only from the package's bump array. The block has no supply
+pin on its edges.
+
+=======================  ======================================================
+Item                     Value
+=======================  ======================================================
+bump pitch               50 µm
+bump centres             (25 + 50 *i*, 25 + 50 *j*) µm from the die's lower
+                         left corner
+rails                    VDD where *i* + *j* is even, VSS where it is odd
+pad                      16 µm, landing on the M9 straps of its rail
+bumps over the L         25, feeding 351 VDD and 369 VSS points on M9
+bumps over the notch     none used by the block
+=======================  ======================================================
+
+M9 and M8 carry a mesh of 2 µm straps, a VDD and a VSS strap in every
+6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 20 µm that land
+on the tiles' M5 stripes, and the cell rails. In the block's LEF the supply
+wiring is listed as the shapes of its VDD and VSS pins.
+
+The supply is 0.7 V. In the virus burst the block draws 62.4 mW at TT
+(doc/power.rst), and the IR limit is 3% of the supply on each rail at 1.2
+times that power. The limit is not yet met at T7 and at the top's drivers
+next to the notch corner (doc/power.rst, signoff/pending).
+
+Clocks
+------
+
+==============  ==============  =========  ======
+Clock           Pin             Period     Mode
+==============  ==============  =========  ======
+``clk``         ``clk``         1.25 ns    func
+``scan_clk``    ``scan_clk``    10 ns      shift
+==============  ==============  =========  ======
+
+The two clocks are asynchronous. A multiplexer at the root selects
+``scan_clk`` while ``test_mode`` is 1, and it is not glitch-free. Every
+register of the block, the tiles' included, is clocked from that root.
+
+The insertion from the ``clk`` pin to the registers comes from the top's
+final stage timing on the extracted wires of both levels, and the skew from
+``make check-clock``, both of run 016:
+
+=================================  ==============  ==============
+Figure                             SS              FF
+=================================  ==============  ==============
+tile ``clk`` pins                  225.2–286.8 ps  162.9–173.7 ps
+tiles' registers                   411.2–477.6 ps  257.0–291.7 ps
+top's registers                    470.6–487.8 ps  276.3–291.3 ps
+latest register                    487.8 ps        291.7 ps
+skew over all registers            67.9 ps         31.2 ps
+=================================  ==============  ==============
+
+The budget of the insertion is 600 ps, to match the execution clusters. The
+``scan_clk`` insertion was not measured on its own. Shift timing passes with
++5,306.5 ps of setup slack at SS (run 016).
+
+Port budgets
+------------
+
+Input budgets give the arrival after the clock at the block's pin, and
+output budgets the time that the core needs after the pin. Both count from
+the mean clock arrival at the block's registers. The SDC of each mode in the
+hand-off states them.
+
+=================  =====  =======================  ============================
+Ports              Mode   Budget                   Note
+=================  =====  =======================  ============================
+``disp_*`` inputs  func   500 ps                   from rename
+``ld_*``           func   685 ps                   the load unit is distant
+``flush_*``        func   625 ps                   ``flush_valid`` also clears
+                                                   ``disp_ready``
+``iss_*`` outputs  func   440 ps                   10 fF load
+every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
+every port         shift  40% of 10 ns (4 ns)
+=================  =====  =======================  ============================
+
+The block's flow times setup at −1.2 ps at SS on its own extraction (run
+016), and the timing view at SS that ``make handoff`` wrote from that layout
+at commit d165f1a gives ``clk`` a minimum period of 1.2512 ns. The sign-off
+run passes with +27.1 ps of setup and +4.4 ps of hold slack (run 017).
+
+Scan and test modes
+-------------------
+
+Full scan uses ``SDFH`` flops, whose output is inverted, in 36 chains. Each
+chain runs from its own ``scan_in`` bit to its own ``scan_out`` bit.
+
+==================  ======================  ==========  =====================
+Chains              Where                   Flops       At ``scan_out``
+==================  ======================  ==========  =====================
+0, 2                the top                 1,420       true
+1, 3                the top                 1,421       inverted
+4 *t* + 4, + 6      tile *t* (0 to 7)       889         inverted
+4 *t* + 5, + 7      tile *t* (0 to 7)       890         true
+==================  ======================  ==========  =====================
+
+A full shift takes 1,421 cycles of ``scan_clk``. The project's scan check
+shifts a pattern through all 36 chains of the final netlists (run 017).
+
+=====  =============  ===========  =======================
+Mode   ``test_mode``  ``scan_en``  Clock on every register
+=====  =============  ===========  =======================
+func   0              0            ``clk``
+shift  1              1            ``scan_clk``
+=====  =============  ===========  =======================
+
+``test_mode`` changes only while both clocks are stopped, and a reset
+follows. ``scan_en`` is also the test enable of every clock gate. The scan
+clock domain has no reset.
+
+Rules the core must keep
+------------------------
+
+The interface specification (doc/interface.rst) states these rules in full.
+
+* Rename holds a waiting group unchanged while ``disp_ready`` is low, except
+  as the flush and reset rules allow, and keeps ages and destination tags as
+  the Dispatch link section states.
+* In the cycle after a flush is on the pins, rename withdraws any group that
+  was waiting with ``disp_valid`` high. It offers corrected micro-ops only
+  after it has seen ``disp_ready`` low, and the return ports stop carrying
+  flushed tags after *F* + 1 (Flush section).
+* Across a reset of the scheduler, the core cancels or drains its
+  outstanding loads and divides, so that no return tag of a micro-op issued
+  before the reset arrives once ``disp_ready`` rises (Reset section).
+* ``test_mode`` changes only with both clocks stopped, followed by a reset,
+  and each scan chain's inversion is as the Test modes section states.
+
+Views and how to rebuild them
+-----------------------------
+
+``make handoff`` builds every view from a checkout. It builds the tile
+through its flow targets to GDS and its views, then the top on the tile's
+views, then the virus activity, and copies the files into
+``build/handoff/``. ``build/handoff/MANIFEST.txt`` lists each file with its
+size, its sha256, the build file it came from, and the commit. The folder is
+not committed. A layout stage that is already built is redone only when its
+inputs change, and a whole build from nothing takes several hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File, for each level NAME
+     - Contents
+   * - ``NAME/NAME.gds``
+     - layout, the top's with the tile's layout in every slot
+   * - ``NAME/NAME.lef``
+     - abstract
+   * - ``NAME/NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing view at SS, TT and FF
+   * - ``NAME/NAME.v``
+     - final netlist
+   * - ``NAME/NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - parasitics of the final layout
+   * - ``NAME/NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode
+   * - ``activity/``
+     - SAIF of the virus burst for each level, the instance path of each,
+       and the report of the run
+
+The kit's extraction rules hold one corner, so the SPEF of every corner is
+the flow's one extraction. The sign-off run extracts the same layout again
+for itself. The SDC of each mode is written by the timer from
+``constraints/MODE/NAME.sdc`` behind the built tree at SS, so that it needs
+none of the helper files that the project's constraints read, and it refers
+each port budget to the clock pin of one register at the mean arrival. The
+activity of the tile is that of one tile copy, named in the report.
+
+``make doc-pins PIN_RUNS="..."`` writes the pin tables of this guide again
+from the final DEF of each level, with a sentence that names the runs.
