@@ -1,0 +1,237 @@
+Akita-IQ power grid and clock changes
+=====================================
+
+This note records every change to the power grid and to the clock structure
+of both levels from the first full pass of each level on: the tile's first
+pass to GDS (runs 008 and 009, commit 96bd853) and the top's first clock
+tree (run 010, commit 524447b). Each entry gives the change, the report that
+asked for it, the M6 tracks that it took from or gave back to the broadcast
+buses, and the figures of the runs before and after it. The run numbers are
+those of the records in runs/.
+
+The broadcast buses are the nets from the top to the tiles of the long arm.
+They run east on M6 over the tiles, the only horizontal layer left above a
+tile's abstract, and about 2,100 of them cross the east edge of column 0
+(run 014). The built top of run 016 has 2,574 M6 tracks across the long arm,
+of which the supply straps take 88, counted on its final DEF.
+
+Where a figure before a change was not measured, the tables say so. Several
+changes went into one build together, and their figures are then the
+build's and not the change's alone.
+
+Power grid
+----------
+
+Tile: M5 stripes centred on the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a2314fc, measured in run 015. The tile's first stripe stood 0.3 µm
+from the core's left edge and its last 4.4 µm from the right edge. The first
+sign-off run after the power window moved to the virus burst read 0.417% of
+drop on VSS against the tile's 0.4%, at an output buffer beyond the last
+stripe, at (68.96, 2.7) µm. The floorplan now centres the stripes on the
+core and keeps them on the M5 tracks, so that the outer stripes stand 2.4 µm
+inside both edges. The stripes' count, width and pitch did not change, and
+the change took no track from the top's buses, which pass above M5.
+
+The tile's outputs were sized for 60 fF in the same build, so the timing
+figures below belong to both changes.
+
+==================================  =====================  ==============
+Figure                              Before                 After (run 015)
+==================================  =====================  ==============
+setup WNS, func SS (ps)             +50.8 (run 012)        +48.5
+setup WNS, func FF (ps)             +340.7 (run 009)       not measured
+hold WNS (ps), SS and FF            +6.1 (run 012)         +5.9
+tile skew, insertion                not measured           not measured
+static IR, sign-off, VSS            0.417%, unnumbered     0.368%
+                                    run after run 012
+==================================  =====================  ==============
+
+Top: mesh on M8 and M9
+~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 998118b, measured in run 016. Under each bump column and row the top
+had one pair of 1.6 µm straps on M8 and M9, which ran 50 µm between bumps
+at 0.25 Ω/µm. The project's IR check read about 40 mV in every placement at
+1.2 times the virus power against 21 mV, 85% of it in the top's grid. Each
+layer is now a mesh of 2 µm straps, the widest that the rules allow, with a
+VDD and a VSS strap in every 6 µm, and every bump pad covers at least two
+straps of its rail. M8 and M9 carry no signal, so the mesh took no track
+from the buses.
+
+The M6 offset and the pins kept off the M5 stripes (below) went into the
+same build.
+
+==================================  =====================  ======================
+Figure                              Before (run 014)       After (run 016)
+==================================  =====================  ======================
+IR at 1.2 times, worst VDD          39.6 mV                15.0 mV
+IR at 1.2 times, worst VSS          40.8 mV                15.5 mV
+setup WNS at global route, SS (ps)  −98.7                  −101.0 (8 µm channels)
+hold WNS at global route (ps)       +7.8                   +8.0
+setup and hold at FF                not measured           not measured
+skew, insertion                     not measured           not measured
+==================================  =====================  ======================
+
+Both IR figures come from the project's check on the clock-tree layout with
+the tile's measured power and the top's estimate, as run 016 records them.
+
+Top: M6 pairs inside the tile edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 998118b, measured in run 016. A tile's M5 stripes are fed only where
+the top's M6 pairs land on them. At an offset of 2 µm the nearest landing
+lay 14 to 17 µm from the cells at the tile's pin edge, which took most of
+the tile's drop. The pairs now start at 10 µm, every 20 µm, which puts one
+4 to 6 µm inside each edge of the tiles of rows 0 and 1. Across the long arm
+the pairs stand at 10 to 150 µm in place of 2 to 162 µm, so there are eight
+pairs in place of nine. At 11 M6 tracks a pair this gave back 11 tracks to
+the buses (99 to 88 of 2,574).
+
+==================================  =====================  ======================
+Figure                              Before                 After (run 016)
+==================================  =====================  ======================
+tile alone, fed at its landings     not measured           5.9 to 6.4 mV
+M6 tracks taken across the arm      99 (from the rule)     88 (final DEF)
+==================================  =====================  ======================
+
+The pairs do not fall alike in every row. Over T7 the lowest pair lies just
+below the ends of the stripes, and T7 misses the IR limit (see the check's
+result below and doc/power.rst).
+
+Top: pins kept off the M5 stripes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 998118b. Run 013 found six shorts of VSS to dispatch pins on M5 at
+the bottom edge, where the top's M5 stripes run to the die's edge in the
+outer strip. The pin placer now excludes each stripe pair on the bottom and
+top edges. The routing check of run 017 finds no short. The change moves
+pins only and takes no track.
+
+Trial not taken: M6 pairs at a quarter slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 016 built the top once more with the M6 pairs at a pitch of a quarter
+slot (20.608 µm), which puts them 3.86 µm inside the stripes' ends in every
+row. It cured T7 but lost setup, so it was not taken.
+
+==========================================  ==========  ==================
+Figure (run 016)                            Taken grid  Quarter-slot pairs
+==========================================  ==========  ==================
+tracks over 115% at global route            4,219       3,720
+setup at global route before repair (ps)    −37.0       −78.3
+setup after the repair on routed wires      −1.15       −19.45
+IR at 1.2 times, worst placement            25.18 (T7)  14.57 mV (T4)
+==========================================  ==========  ==================
+
+Clock structure
+---------------
+
+Top: a bound on skew for the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit f0b4638, measured in run 010. The tree runs from the clock
+multiplexer to the eight tile ``clk`` pins and the top's registers, with a
+BUFx24 root and LVT buffers from BUFx24 down to BUFx4. Without a bound the
+tree builder spent skew on the paths from the far tiles and opened the tile
+pin window to 91.9 ps at SS. The tool layer now passes a bound of 30 ps.
+The figures are on placement wires.
+
+==================================  =====================  ======================
+Figure (run 010, placement)         Without a bound        Bound of 30 ps
+==================================  =====================  ======================
+setup WNS, func SS (ps)             +11.5                  +37.4
+setup WNS, func FF (ps)             not measured           +264.1
+hold WNS, SS / FF (ps)              +15.2 / not measured   +18.5 / +7.0
+tile pin window, SS (ps)            91.9                   20.3
+latest register, SS (ps)            576.0                  523.9
+spread of all registers, SS (ps)    not measured           83.2
+IR                                  not measured           not measured
+==================================  =====================  ======================
+
+Top: clock multiplexer held in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 524447b, run 010. The tree builder had moved the multiplexer's AO22
+130 µm from the ``clk`` pin to the corner of the top's slot and given it an
+SLVT threshold. It is now held as instantiated while the tree is built, so
+the tree starts next to the pin. The insertion at SS grew by about 40 ps.
+The change's other figures were not measured on their own.
+
+Top: rule of the tile clock wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight wires from the edge of the top's slot to the tile ``clk`` pins
+carry no buffer, because the channels hold no cells.
+
+* Commit 524447b, run 010: twice the width and spacing on M4 to M7, because
+  on placement estimates the wires to T3 and T6 gave 340 to 354 ps of slew
+  at the pin against the pin's limit of 314 ps. Each wire then took about
+  three M6 tracks in place of one.
+* Commit a2314fc, run 014: back to the default rule, because at the wider
+  rule the router took the wires round the crowded mouth of the middle
+  channel, and the far pins saw 505 and 558 ps of slew (T3, T6). This gave
+  back about two M6 tracks for each of the six wires to the long arm, a
+  figure from the rule and not from a layout.
+* Commit a2314fc with the hook of commit 344a75a, run 014: the tile clock
+  wires are kept to M6 and M7, and M2 and M3 are closed over the long arm.
+  In run 011 the clock wire to T3 ran 92 µm on M2 and 105 µm on M3 and saw
+  710 to 880 ps of slew. Each of the six wires to the long arm takes one
+  M6 track along the arm.
+
+=====================================  =====================  ======================
+Figure                                 Before                 After
+=====================================  =====================  ======================
+clock slew at T3 and T6 pins (ps)      882, 468 (run 011,     193, 235 (run 014,
+                                       global route)          global route)
+setup WNS at global route, SS (ps)     −41.4 (run 014, first  −62.7 (run 014, M2 and
+                                       trial)                 M3 closed, default rule)
+setup and hold at FF                   not measured           not measured
+skew, insertion                        not measured           not measured
+IR                                     not measured           not measured
+=====================================  =====================  ======================
+
+The setup figures of run 014 belong to the closed M2 and M3 and the default
+rule together.
+
+Tile: clock tree
+~~~~~~~~~~~~~~~~
+
+The tile's tree has not changed since its first pass (run 008): a BUFx12
+root and LVT buffers from BUFx12 down to BUFx4, 331 buffers for 3,558
+sinks, on M4 and M5. Commit 7ce288f changed only how its latency is
+reported, and the rebuilt tile was the same (func SS WNS +46.6 ps, FF hold
++6.3 ps).
+
+Where the routed top stands
+---------------------------
+
+The routed top of run 016 (commit 4ae46bd) and the tile of run 015 carry
+every change above that was taken.
+
+==================================  ==============  ==============
+Figure (run 016)                    SS              FF
+==================================  ==============  ==============
+setup WNS, func (ps)                −1.2            +242.8
+hold WNS, func (ps)                 +25.4           +7.1
+tile pin window (ps)                61.7            10.8
+latest insertion, flat (ps)         487.8           291.8
+skew over all registers, flat (ps)  67.9            31.2
+==================================  ==============  ==============
+
+The top's sign-off run passes with +27.1 ps of setup and +4.4 ps of hold
+slack over every mode and corner, and reads an IR drop of 4.44% on VDD and
+4.32% on VSS at the virus power against 2.1% (run 017). The project's IR
+check at 1.2 times the virus power, with the simulated activity of the
+burst on the final netlists of both levels (``make check-ir`` at commit
+d165f1a, doc/power.rst), reads 13.5 to 15.1 mV at T0 to T6, 26.3 mV at T7
+and 47.1 mV at the top's cells against 21 mV.
+
+Changes of the coming runs
+--------------------------
+
+This section is kept for the grid and clock changes from run 018 on. Enter
+each change as above, with its commit, the report that asked for it, the
+tracks it takes from the broadcast buses or gives back, and a table of the
+figures before and after it from the runs that measured them.
