@@ -1,9 +1,6 @@
-#!/usr/bin/env python3
 # Switching activity of a time window, from VCD to SAIF
 
-import argparse
 import re
-import sys
 import time
 from pathlib import Path
 
@@ -246,33 +243,3 @@ def toggles_below(scope, activity):
     for child in scope.children.values():
         total += toggles_below(child, activity)
     return total
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Write the activity of one window of a VCD as SAIF, one file per scope.")
-    parser.add_argument("vcd")
-    parser.add_argument("--from-ns", type=float, required=True)
-    parser.add_argument("--to-ns", type=float, required=True)
-    parser.add_argument("--scope", nargs=2, action="append", metavar=("PATH", "SAIF"), required=True,
-                        help="scope path with / between names, and the SAIF file to write for it")
-    args = parser.parse_args()
-    with open(args.vcd) as stream:
-        root, widths, timescale_ps = read_header(stream)
-        activity = Activity(widths)
-        start = int(round(args.from_ns * 1000 / timescale_ps))
-        stop = int(round(args.to_ns * 1000 / timescale_ps))
-        read_window(stream, activity, start, stop)
-    for path, saif in args.scope:
-        scope = find_scope(root, path.split("/"))
-        counts = write_saif(saif, scope, lambda child: True, lambda owner, name: True, activity, stop - start,
-                            timescale_ps, "saif_window.py")
-        print(f"saif: {path} {counts['nets']} bits, {counts['toggles']} toggles in {saif}")
-    return 0
-
-
-if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except WindowError as error:
-        print(f"saif: FAIL, {error}")
-        sys.exit(1)

@@ -21,7 +21,7 @@ WINDOW_TOP = "activity_window"
 TILE_COPY = re.compile(r"gen_tile\[(\d+)\]")
 REPORT = "virus_activity.txt"
 
-# The window starts and stops on the bench's own clock of simulated time
+# Window module, a second top beside the bench
 WINDOW_BENCH = """// Dump of the virus burst window
 module activity_window;
   timeunit 1ns;
@@ -122,7 +122,7 @@ def run(args):
     for stale in [out / REPORT, out / f"{args.top}.saif", out / f"{args.tile}.saif"]:
         stale.unlink(missing_ok=True)
 
-    # Kit models, both netlists, the bench and the window
+    # Write the kit models, the window module and the file list
     kit = out / "kit_cells.v"
     subprocess.run([sys.executable, str(Path(__file__).with_name("kit_models.py")), str(kit)], check=True)
     window_file = out / "activity_window.sv"
@@ -149,7 +149,7 @@ def run(args):
         raise ActivityError("the second run wrote no dump of the window")
     progress(f"dump of {vcd.stat().st_size / 1e6:.0f} MB written in {seconds:.0f} s")
 
-    # Activity of every bit in the window
+    # Count the activity of every bit in the window
     started = time.time()
     with open(vcd) as stream:
         root, widths, timescale_ps = saif_window.read_header(stream)
@@ -213,7 +213,7 @@ def run(args):
     (out / f"{args.top}.scope").write_text(top_path + "\n")
     (out / f"{args.tile}.scope").write_text(tile_path + "\n")
 
-    # Report
+    # Write the report
     cycles = (end_ns - start_ns) / period
     lines = [f"Virus burst activity of the workload run on the final netlists",
              "",

@@ -32,8 +32,7 @@ switch $view {
     }
   }
   constraints {
-    # Write the mode's constraints as read behind the tree, with every
-    # budget resolved to a number at this corner's clock arrivals
+    # Write the mode's constraints as the timer reads them behind the tree
     read_constraints_after_tree $::env(SDC)
     write_sdc $out_dir/${design}_$::env(MODE).sdc
     puts "views: $out_dir/${design}_$::env(MODE).sdc from $::env(SDC) at $corner"
