@@ -111,7 +111,8 @@ check-faults:
 	rm -rf $(FAULTS_BUILD)/no_activity; mkdir -p $(FAULTS_BUILD)/no_activity $(IR_BUILD); \
 	$(call expect_miss,ir_no_activity,$(call ir_power_from_activity,$(FAULTS_BUILD)/no_activity)); \
 	$(call expect_miss,ir_bumps_column0,$(call ir_power_from_activity,$(ACTIVITY_BUILD)) && \
-	  $(IR_DROP) --sources tests/cases/ir_bumps_column0.toml --out $(FAULTS_BUILD)/ir); \
+	  $(PYTHON) tests/keep_bump_column.py $(IR_SOURCES) --column 0 -o $(FAULTS_BUILD)/ir_bumps_column0.toml && \
+	  $(IR_DROP) --sources $(FAULTS_BUILD)/ir_bumps_column0.toml --out $(FAULTS_BUILD)/ir); \
 	if [ $$failed -eq 0 ]; then echo "check-faults: every case caught"; else echo "check-faults: FAIL"; fi; \
 	exit $$failed
 
