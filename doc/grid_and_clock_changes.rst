@@ -34,7 +34,7 @@ core and keeps them on the M5 tracks, so that the outer stripes stand 2.4 µm
 inside both edges. The stripes' count, width and pitch did not change, and
 the change took no track from the top's buses, which pass above M5.
 
-The tile's outputs were sized for 60 fF in the same build, so the timing
+The tile's outputs were sized for 60 fF in the same build, and the timing
 figures below belong to both changes.
 
 ==================================  =====================  ==============
@@ -53,12 +53,12 @@ Top: mesh on M8 and M9
 
 Commit 998118b, measured in run 016. Under each bump column and row the top
 had one pair of 1.6 µm straps on M8 and M9, which ran 50 µm between bumps
-at 0.25 Ω/µm. The project's IR check read about 40 mV in every placement at
+at 0.25 Ω/µm. The project's IR check read about 40 mV in each placement at
 1.2 times the virus power against 21 mV, 85% of it in the top's grid. Each
 layer is now a mesh of 2 µm straps, the widest that the rules allow, with a
-VDD and a VSS strap in every 6 µm, and every bump pad covers at least two
-straps of its rail. M8 and M9 carry no signal, so the mesh took no track
-from the buses.
+VDD and a VSS strap in each 6 µm, and each bump pad covers at least two
+straps of its rail. The mesh took no track from the buses, because M8
+and M9 carry no signal.
 
 The M6 offset and the pins kept off the M5 stripes (below) went into the
 same build.
@@ -85,7 +85,7 @@ the top's M6 pairs land on them. At an offset of 2 µm the nearest landing
 lay 14 to 17 µm from the cells at the tile's pin edge, which took most of
 the tile's drop. The pairs now start at 10 µm, every 20 µm, which puts one
 4 to 6 µm inside each edge of the tiles of rows 0 and 1. Across the long arm
-the pairs stand at 10 to 150 µm in place of 2 to 162 µm, so there are eight
+the pairs stand at 10 to 150 µm in place of 2 to 162 µm, which leaves eight
 pairs in place of nine. At 11 M6 tracks a pair this gave back 11 tracks to
 the buses (99 to 88 of 2,574).
 
@@ -96,7 +96,7 @@ tile alone, fed at its landings     not measured           5.9 to 6.4 mV
 M6 tracks taken across the arm      99 (from the rule)     88 (final DEF)
 ==================================  =====================  ======================
 
-The pairs do not fall alike in every row. Over T7 the lowest pair lies just
+The pairs do not fall alike in each row. Over T7 the lowest pair lies just
 below the ends of the stripes, and T7 misses the IR limit (see the check's
 result below and doc/power.rst).
 
@@ -113,8 +113,8 @@ Trial not taken: M6 pairs at a quarter slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 016 built the top once more with the M6 pairs at a pitch of a quarter
-slot (20.608 µm), which puts them 3.86 µm inside the stripes' ends in every
-row. It cured T7 but lost setup, so it was not taken.
+slot (20.608 µm), which puts them 3.86 µm inside the stripes' ends in each
+row. It was not taken, because it cured T7 but lost setup.
 
 ==========================================  ==========  ==================
 Figure (run 016)                            Taken grid  Quarter-slot pairs
@@ -208,7 +208,7 @@ Where the routed top stands
 ---------------------------
 
 The routed top of run 016 (commit 4ae46bd) and the tile of run 015 carry
-every change above that was taken.
+all changes above that were taken.
 
 ==================================  ==============  ==============
 Figure (run 016)                    SS              FF
@@ -221,11 +221,11 @@ skew over all registers, flat (ps)  67.9            31.2
 ==================================  ==============  ==============
 
 The top's sign-off run passes with +27.1 ps of setup and +4.4 ps of hold
-slack over every mode and corner, and reads an IR drop of 4.44% on VDD and
+slack over all modes and corners, and reads an IR drop of 4.44% on VDD and
 4.32% on VSS at the virus power against 2.1% (run 017). The project's IR
 check at 1.2 times the virus power, with the simulated activity of the
 burst on the final netlists of both levels (``make check-ir`` at commit
-d165f1a, doc/power.rst), reads 13.5 to 15.1 mV at T0 to T6, 26.3 mV at T7
+913af76, doc/power.rst), reads 13.5 to 15.1 mV at T0 to T6, 26.3 mV at T7
 and 47.1 mV at the top's cells against 21 mV.
 
 Changes of the coming runs

@@ -42,7 +42,7 @@ notch                    x from 112.080 to 357.744 µm, y from 164.700 to
                          247.050 µm, 20,230 µm²
 =======================  ======================================================
 
-The notch is a placement blockage and an obstruction on every layer from M1
+The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
 issue ports face the notch from its lower and left edges, and they keep
 three M5 or M4 tracks clear of its edge.
@@ -71,7 +71,7 @@ issue ports 3 to 5  the notch's left edge
 ==================  ==================================================
 
 The tables below are generated from the final DEF of each level
-(``make doc-pins``), and you regenerate them after every floorplan change.
+(``make doc-pins``), and you regenerate them after a floorplan change.
 The tile's pins are internal to the block, but they show where the top's
 nets land in the channels.
 
@@ -81,7 +81,7 @@ The tile is getting new ports. Each tile will forward copies of its shared
 inputs, the wakeup, flush and reset copies that the tiles of one arm share,
 on its east edge, and those shared inputs will move to its west edge, so
 that the tiles of a row can pass them on. The tables above describe the
-tile of run 015, with every pin on its south edge, and change with the run
+tile of run 015, with all its pins on its south edge, and change with the run
 that builds the new tile.
 
 Supply
@@ -102,7 +102,7 @@ bumps over the L         25, feeding 351 VDD and 369 VSS points on M9
 bumps over the notch     none used by the block
 =======================  ======================================================
 
-M9 and M8 carry a mesh of 2 µm straps, a VDD and a VSS strap in every
+M9 and M8 carry a mesh of 2 µm straps, a VDD and a VSS strap in each
 6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 20 µm that land
 on the tiles' M5 stripes, and the cell rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
@@ -123,8 +123,8 @@ Clock           Pin             Period     Mode
 ==============  ==============  =========  ======
 
 The two clocks are asynchronous. A multiplexer at the root selects
-``scan_clk`` while ``test_mode`` is 1, and it is not glitch-free. Every
-register of the block, the tiles' included, is clocked from that root.
+``scan_clk`` while ``test_mode`` is 1, and it is not glitch-free. All
+registers of the block, the tiles' included, are clocked from that root.
 
 The insertion from the ``clk`` pin to the registers comes from the top's
 final stage timing on the extracted wires of both levels, and the skew from
@@ -166,7 +166,7 @@ every port         shift  40% of 10 ns (4 ns)
 
 The block's flow times setup at −1.2 ps at SS on its own extraction (run
 016), and the timing view at SS that ``make handoff`` wrote from that layout
-at commit d165f1a gives ``clk`` a minimum period of 1.2512 ns. The sign-off
+at commit 913af76 gives ``clk`` a minimum period of 1.2512 ns. The sign-off
 run passes with +27.1 ps of setup and +4.4 ps of hold slack (run 017).
 
 Scan and test modes
@@ -195,7 +195,7 @@ shift  1              1            ``scan_clk``
 =====  =============  ===========  =======================
 
 ``test_mode`` changes only while both clocks are stopped, and a reset
-follows. ``scan_en`` is also the test enable of every clock gate. The scan
+follows. ``scan_en`` is also the test enable of all clock gates. The scan
 clock domain has no reset.
 
 Rules the core must keep
@@ -219,7 +219,7 @@ The interface specification (doc/interface.rst) states these rules in full.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` builds every view from a checkout. It builds the tile
+``make handoff`` builds all views from a checkout. It builds the tile
 through its flow targets to GDS and its views, then the top on the tile's
 views, then the virus activity, and copies the files into
 ``build/handoff/``. ``build/handoff/MANIFEST.txt`` lists each file with its
@@ -233,7 +233,7 @@ inputs change, and a whole build from nothing takes several hours.
    * - File, for each level NAME
      - Contents
    * - ``NAME/NAME.gds``
-     - layout, the top's with the tile's layout in every slot
+     - layout, the top's with the tile's layout in each slot
    * - ``NAME/NAME.lef``
      - abstract
    * - ``NAME/NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
@@ -248,7 +248,7 @@ inputs change, and a whole build from nothing takes several hours.
      - SAIF of the virus burst for each level, the instance path of each,
        and the report of the run
 
-The kit's extraction rules hold one corner, so the SPEF of every corner is
+The kit's extraction rules hold one corner, and the SPEF of each corner is
 the flow's one extraction. The sign-off run extracts the same layout again
 for itself. The SDC of each mode is written by the timer from
 ``constraints/MODE/NAME.sdc`` behind the built tree at SS, so that it needs
