@@ -139,10 +139,11 @@ Plan review
        over its pad footprint, and the split moved to 0.4% in the tile and
        2.1% in the top at the virus power.
      - IR drop of the top at each of the eight placements, and of the tile
-     - open: with the measured power of both levels T0 to T6 pass, T7
-       misses at 3.69% and the top's cells at 6.55% at 1.2 times the power,
-       and the top's sign-off reads 4.44% against 2.1% (runs 016, 017,
-       doc/power.rst)
+     - open: with the simulated activity of the burst on the final
+       netlists of both levels T0 to T6 pass, T7 misses at 3.76% and the
+       top's cells at 6.73% at 1.2 times the power (``make check-ir`` at
+       commit 913af76), and the top's sign-off reads 4.44% against 2.1%
+       (run 017, doc/power.rst)
    * - R10
      - The virus leaves tag buses idle
      - Sustained issue is four a cycle, so two of the six issue buses repeat
