@@ -54,8 +54,8 @@ puts "route: [llength $tile_signal_nets] tile nets kept to $tile_net_layers, [ll
 # the row on M7 and up again, against a span of about 220 um, and their pins
 # missed the slew limit. A net that spans more than a slot gets a greatest
 # length of its span plus a small allowance, so that it routes first and
-# gives way last, and keeps off M4 and M5, which have about 1.7 times the
-# resistance of M6, but for its ways into the pins.
+# gives way last. Held to M6 and M7 as well, such nets left 49 shorts on M6
+# at T4's west edge that no start of the router cleared (run 019 c).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set long_nets 0
@@ -76,12 +76,11 @@ foreach net_name $tile_signal_nets {
   set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
   if {$span > $long_net_span} {
     keep_net_length [expr {$span + $long_net_allowance}] [get_nets $net_name]
-    keep_net_layers $long_net_layers [get_nets $net_name]
     incr long_nets
   }
 }
-puts [format "route: %d tile nets longer than %.0f um held to their span plus %.0f um, signals on %s" \
-  $long_nets $long_net_span $long_net_allowance $long_net_layers]
+puts [format "route: %d tile nets longer than %.0f um held to their span plus %.0f um" \
+  $long_nets $long_net_span $long_net_allowance]
 
 # Global route
 utl::redirectStringBegin

@@ -28,7 +28,6 @@ set fence_density 0.3
 # Tile nets that span more than a slot are held to their span plus this, in um
 set long_net_span 82.0
 set long_net_allowance 20.0
-set long_net_layers M6-M7
 
 # Tiles of the short arm, beside the top, and of the long arm's lower row
 set short_arm_tiles {0 7}
