@@ -802,11 +802,14 @@ models and the flat timing across both levels check the chain as a whole.
 Routing across the corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every net to T1 to T6 leaves the top eastward on M6, the only horizontal layer
-free over the tiles. About 6 × 408 = 2,450 nets cross the line x = 110 µm,
-where M6 offers (180 − 4) / 0.064 = 2,750 tracks below the notch before the
-straps take their share. This margin is thin. The top's first global route
-shows M6 and M7 use, and the sizes above are revised with it.
+Every per-tile net of T1 to T6 leaves the top eastward on M6, the only
+horizontal layer free over the tiles, about 6 × 323 = 1,940 nets. The shared
+inputs reach only T1 and T4 from the top, 168 short nets. Below the notch the
+two rows of slots are 2 × 82.08 µm high, 2,565 M6 tracks, of which the eight
+rows of M6 supply pairs take about 84. Each row of the long arm thus puts
+about 970 nets on some 1,240 tracks, 78% of them, and the nets of a far tile
+find free tracks only away from its pin edge. The top's global route shows
+the M6 and M7 use (run 019).
 
 Sizes
 ~~~~~
