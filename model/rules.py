@@ -164,14 +164,14 @@ def waits_on_long_producer(operation, source_ready):
 
 
 def choose_tiles(count, tile_avail, pointer):
-    order = [(pointer + step) % TILES for step in range(TILES)]
-    open_tiles = [tile for tile in order if tile_avail[tile] > 0]
-    if len(open_tiles) < count:
+    # Take the tiles with the most free entries, four or more counting alike, ties in rotation order
+    # from the pointer. A tile gives at most one entry to each of the four groups that the credit counts.
+    order = sorted(range(TILES), key=lambda tile: (-min(tile_avail[tile], DISPATCH_WIDTH),
+                                                   (tile - pointer) % TILES))
+    chosen = order[:count]
+    if any(tile_avail[tile] <= 0 for tile in chosen):
         raise RuntimeError("slow micro-op finds no tile with a free entry")
-    chosen = open_tiles[:count]
-    if chosen:
-        pointer = (chosen[-1] + 1) % TILES
-    return chosen, pointer
+    return chosen, (pointer + count) % TILES
 
 
 def steer_group(operations, source_ready, fast_count, threshold, tile_avail, pointer):
@@ -250,8 +250,13 @@ def credit_groups(d2_holds_group, d1_holds_group, ready_now):
     return int(d2_holds_group) + int(d1_holds_group) + int(ready_now) + 1
 
 
+def dispatch_room(tile_avail, groups):
+    # A tile takes at most one micro-op of each group.
+    return sum(min(max(avail, 0), groups) for avail in tile_avail)
+
+
 def dispatch_credit(tile_avail, groups):
-    return sum(1 for avail in tile_avail if avail >= groups) >= DISPATCH_WIDTH
+    return dispatch_room(tile_avail, groups) >= DISPATCH_WIDTH * groups
 
 
 # wakeup

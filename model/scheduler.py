@@ -60,6 +60,12 @@ class TileEntry:
         self.offered = False
 
 
+def granted(grant):
+    if grant is None or not grant[0]:
+        return 0
+    return sum(grant[1])
+
+
 def wake_sources(entry, wake):
     for index, (valid, tag, _) in enumerate(entry.op.sources()):
         if valid and tag in wake:
@@ -154,6 +160,7 @@ class Scheduler:
         self.wake_copy = frozenset()
         self.tile_flush = None
         self.grants = [None] * TILES
+        self.grants_last = [None] * TILES
         self.writes = [None] * TILES
         self.history = ([0] * TILES, [0] * TILES)
         self.pointer = 0
@@ -169,7 +176,10 @@ class Scheduler:
         return frozenset(tags)
 
     def tile_avail(self):
+        # Writes of the two previous cycles are not yet counted, nor are the grants on the tile pins
+        # in this cycle and the last, which free their entries before a write steered now lands.
         return [self.free_counts[tile] - self.history[0][tile] - self.history[1][tile]
+                + granted(self.grants[tile]) + granted(self.grants_last[tile])
                 for tile in range(TILES)]
 
     def step(self, pins):
@@ -320,6 +330,7 @@ class Scheduler:
 
         # issue, grant and write registers
         self.issue = next_issue
+        self.grants_last = self.grants
         self.grants = [(True, tuple(accept[tile])) for tile in range(TILES)]
         self.writes = tile_writes
         self.history = (written, self.history[0])

@@ -1,5 +1,6 @@
 # Akita-IQ reference model tests
 
+import itertools
 import random
 import unittest
 
@@ -9,8 +10,8 @@ from rules import (
     PORT_ENABLE_RESET, THRESHOLD_RESET, THROTTLE_RESET,
     DISPATCH_LATENCY, WAKEUP_LATENCY,
     ConfigPacket, MicroOp,
-    age_flushed, age_older, allocate_ports, announces_on_issue, class_places, credit_groups,
-    decode_config, dispatch_credit, group_source_readiness, issue_limit, steer_group,
+    age_flushed, age_older, allocate_ports, announces_on_issue, choose_tiles, class_places, credit_groups,
+    decode_config, dispatch_credit, dispatch_room, group_source_readiness, issue_limit, steer_group,
 )
 from scheduler import PinInputs, Scheduler, SlowTile, inputs_from_vectors, outputs_to_vectors
 
@@ -212,16 +213,35 @@ class TestSteeringRule(unittest.TestCase):
         targets, _ = self.steer(operations, set(), fast_count=FAST_ENTRIES, threshold=8)
         self.assertEqual(targets[:2], [0, 1])
 
-    def test_tile_rotation(self):
-        announce("slow micro-ops take the next tiles with credit from the pointer, pointer wraps")
+    def test_most_free_first(self):
+        announce("slow micro-ops take the tiles with most free entries, four or more alike, ties from the pointer")
         operations = [uop(age, src1=9, long1=True) for age in range(4)]
         avail = [1, 0, 3, 0, 0, 0, 2, 1]
         targets, pointer = self.steer(operations, set(), avail=avail, pointer=5)
-        self.assertEqual(targets, [6, 7, 0, 2])
-        self.assertEqual(pointer, 3)
+        self.assertEqual(targets, [2, 6, 7, 0])
+        self.assertEqual(pointer, 1)
+        targets, pointer = self.steer(operations[:3], set(), avail=[9, 25, 5, 1, 0, 0, 0, 6], pointer=1)
+        self.assertEqual(targets[:3], [1, 2, 7])
+        self.assertEqual(pointer, 4)
         targets, pointer = self.steer([uop(1)], set(), avail=avail, pointer=5)
         self.assertEqual(targets[0], FAST)
         self.assertEqual(pointer, 5)
+
+    def test_level_tiles_rotate(self):
+        announce("on level tiles, eight slow micro-ops in a row take every tile once from the pointer")
+        for pointer in range(TILES):
+            avail = [6] * TILES
+            for first in range(pointer, pointer + 3):
+                avail[first % TILES] = 7
+            taken = []
+            for count in (3, 4, 1):
+                tiles, pointer_after = choose_tiles(count, avail, pointer)
+                for tile in tiles:
+                    avail[tile] -= 1
+                taken += tiles
+                pointer = pointer_after
+            self.assertEqual(sorted(taken), list(range(TILES)))
+            self.assertEqual(taken[0], (pointer - 8) % TILES)
 
     def test_no_tile_is_an_error(self):
         announce("a slow micro-op without a tile is reported, never dropped")
@@ -267,13 +287,69 @@ class TestIssueRule(unittest.TestCase):
 
 class TestReadinessRule(unittest.TestCase):
     def test_credit(self):
-        announce("disp_ready needs four tiles with at least k free entries")
+        announce("disp_ready needs the free entries, each tile counted up to k, to reach 4k")
         self.assertEqual(credit_groups(True, True, True), 4)
         self.assertEqual(credit_groups(False, False, False), 1)
         self.assertTrue(dispatch_credit([4, 4, 4, 4, 0, 0, 0, 0], 4))
-        self.assertFalse(dispatch_credit([4, 4, 4, 3, 9, 0, 0, 0], 5))
-        self.assertTrue(dispatch_credit([1, 1, 1, 1, 0, 0, 0, 0], 1))
-        self.assertFalse(dispatch_credit([1, 1, 1, 0, 0, 0, 0, 0], 1))
+        self.assertTrue(dispatch_credit([2] * TILES, 4))
+        self.assertFalse(dispatch_credit([2] * 7 + [1], 4))
+        self.assertTrue(dispatch_credit([25, 25, 25, 1, 0, 0, 0, 0], 1))
+        self.assertFalse(dispatch_credit([25, 25, 25, 1, 0, 0, 0, 0], 2))
+        self.assertFalse(dispatch_credit([25, 25, 25, 0, 0, 0, 0, 0], 1))
+        self.assertEqual(dispatch_room([9, 3, 0, 1, 2, 0, 5, 4], 3), 3 + 3 + 0 + 1 + 2 + 0 + 3 + 3)
+
+    def place(self, avail, sizes, pointer=0):
+        avail = list(avail)
+        for size in sizes:
+            tiles, pointer = choose_tiles(size, avail, pointer)
+            self.assertEqual(len(set(tiles)), size)
+            for tile in tiles:
+                avail[tile] -= 1
+        return avail
+
+    def test_four_tiles_with_one_free(self):
+        announce("four slow micro-ops and exactly four tiles with one free entry: one group, then stall")
+        avail = [0, 1, 0, 1, 1, 0, 1, 0]
+        self.assertTrue(dispatch_credit(avail, 1))
+        self.assertFalse(dispatch_credit(avail, 2))
+        tiles, _ = choose_tiles(4, avail, 6)
+        self.assertEqual(sorted(tiles), [1, 3, 4, 6])
+        self.assertEqual(self.place(avail, [4]), [0] * TILES)
+        with self.assertRaises(RuntimeError):
+            self.place(avail, [4, 1])
+
+    def test_three_tiles_full(self):
+        announce("three tiles full: every group needs one of the other five, which bound the groups in flight")
+        avail = [0, 0, 0, 1, 1, 0, 1, 0]
+        self.assertFalse(dispatch_credit(avail, 1))
+        avail = [25, 25, 25, 1, 1, 0, 1, 0]
+        self.assertTrue(dispatch_credit(avail, 3))
+        self.assertFalse(dispatch_credit(avail, 4))
+        self.assertEqual(self.place(avail, [4, 4, 4]), [22, 22, 22, 0, 0, 0, 0, 0])
+        with self.assertRaises(RuntimeError):
+            self.place(avail, [4, 4, 4, 4])
+        avail = [0, 0, 0, 4, 4, 4, 4, 4]
+        self.assertTrue(dispatch_credit(avail, 4))
+        self.place(avail, [4, 4, 4, 4], pointer=3)
+
+    def test_groups_in_flight(self):
+        announce("k groups in flight: most-free-first places any k groups of up to four exactly when "
+                 "the rule allows them, for every tile state with up to six free entries a tile")
+        generator = random.Random(5)
+        checked = 0
+        for state in itertools.combinations_with_replacement(range(7), TILES):
+            avail = list(state)
+            generator.shuffle(avail)
+            for groups in range(1, 5):
+                if dispatch_credit(avail, groups):
+                    for sizes in ([4] * groups, [generator.randint(1, 4) for _ in range(groups)]):
+                        self.place(avail, sizes, pointer=generator.randrange(TILES))
+                    checked += 1
+                else:
+                    # No order places them, since each tile offers at most k of the 4k places.
+                    with self.assertRaises(RuntimeError):
+                        self.place(avail, [4] * groups)
+        print(f"    {checked} tile states and group counts placed")
 
     def test_latency_table(self):
         announce("wakeup latencies table: I+1, I+2, R+3, I+5, R+6, A+4, A+7")
@@ -467,6 +543,44 @@ class TestLatency(unittest.TestCase):
         bench.give_return(12, 70)
         bench.run(6)
         self.assertEqual(bench.issue_cycle(3), 15)
+
+
+# dispatch credit at the pins
+
+class TestCredit(unittest.TestCase):
+    def fill_by_tile(self):
+        # Each tile's waiters read one load, since slow micro-op i of a level fill lands in tile i mod 8.
+        bench = Bench()
+        loads = [uop(index, dst=200 + index, op_class=MEM) for index in range(TILES)]
+        bench.dispatch(group(*loads[:4]), group(*loads[4:]))
+        total = TILES * TILE_ENTRIES
+        for index in range(total // 4):
+            bench.dispatch(group(*[uop(10 + index * 4 + slot, src1=200 + (index * 4 + slot) % TILES, long1=True)
+                                   for slot in range(4)]))
+        bench.dispatch(group(*[uop(10 + total + slot, src1=200, long1=True) for slot in range(4)]))
+        bench.run(total // 4 + 20)
+        self.assertFalse(bench.ready_trace[-1])
+        self.assertEqual(len([age for age in bench.accepted if age >= 10]), total)
+        return bench, total
+
+    def test_three_tiles_keep_dispatch_closed(self):
+        announce("full tiles: three draining tiles keep disp_ready low, a fourth opens it the cycle after its first issue")
+        bench, total = self.fill_by_tile()
+        release = bench.cycle + 2
+        for tile in range(3):
+            bench.give_return(release + tile // 2, 200 + tile)
+        bench.run(40)
+        self.assertFalse(any(bench.ready_trace[release:]))
+        self.assertEqual(len([age for age in bench.issued if age >= 10]), 3 * TILE_ENTRIES)
+        release = bench.cycle + 2
+        bench.give_return(release, 200 + 3)
+        bench.run(15)
+        first = min(cycle for index in range(3, total, TILES) for cycle in bench.issued.get(10 + index, []))
+        self.assertEqual(first, release + 6)
+        self.assertFalse(any(bench.ready_trace[release:first + 1]))
+        self.assertTrue(bench.ready_trace[first + 1])
+        self.assertEqual(bench.accepted[10 + total], first + 1)
+        print(f"    return in {release}, first issue of the fourth tile in {first}, disp_ready high in {first + 1}")
 
 
 # design review cases
