@@ -207,6 +207,8 @@ module akita_iq
     .flush_hold_next  (flush_hold_next),
     .settle           (settle),
     .cr_free          (cr_free),
+    .gr_valid         (gr_valid),
+    .gr_accept        (gr_accept),
     .disp_ready       (disp_ready),
     .read_tag         (read_tag),
     .clear_valid      (clear_valid),

@@ -30,6 +30,8 @@ module dispatch
   input  logic                              flush_hold_next,
   input  logic                              settle,
   input  logic [TILES*5-1:0]                cr_free,
+  input  logic [TILES-1:0]                  gr_valid,
+  input  logic [2*TILES-1:0]                gr_accept,
   output logic                              disp_ready,
   output logic [2*DISPATCH_W*TAG_W-1:0]     read_tag,
   output logic [DISPATCH_W-1:0]             clear_valid,
@@ -64,6 +66,43 @@ module dispatch
 
   localparam int SOURCES = 2;
   localparam int COUNT_W = 5;
+  localparam int UNARY_W = 2 * TILES + 1;
+
+  // Unary counts
+  // Bit n of a unary count is set when the count is at least n. Counts are
+  // found by sorting and added by an AND-OR, with no carry chain, which keeps
+  // the ready and steering paths short.
+
+  // Sort eight flags, set ones first, with Batcher's odd-even merge network
+  function automatic logic [TILES-1:0] sort_flags(input logic [TILES-1:0] flags);
+    int unsigned pairs [19][2] = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{1, 3}, '{4, 6}, '{5, 7},
+                                   '{1, 2}, '{5, 6}, '{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}, '{2, 4}, '{3, 5},
+                                   '{1, 2}, '{3, 4}, '{5, 6}};
+    sort_flags = flags;
+    for (int pair = 0; pair < 19; pair++) begin
+      logic high;
+      logic low;
+      high = sort_flags[pairs[pair][0]] | sort_flags[pairs[pair][1]];
+      low = sort_flags[pairs[pair][0]] & sort_flags[pairs[pair][1]];
+      sort_flags[pairs[pair][0]] = high;
+      sort_flags[pairs[pair][1]] = low;
+    end
+  endfunction
+
+  // Count set flags in unary
+  function automatic logic [UNARY_W-1:0] unary_count(input logic [TILES-1:0] flags);
+    unary_count = {{(UNARY_W - TILES - 1){1'b0}}, sort_flags(flags), 1'b1};
+  endfunction
+
+  // Add two unary counts
+  function automatic logic [UNARY_W-1:0] unary_add(input logic [UNARY_W-1:0] a, input logic [UNARY_W-1:0] b);
+    for (int total = 0; total < UNARY_W; total++) begin
+      unary_add[total] = 1'b0;
+      for (int part = 0; part <= total; part++) begin
+        unary_add[total] = unary_add[total] | (a[part] & b[total - part]);
+      end
+    end
+  endfunction
 
   // input registers, read in D1
   logic                                              accept;
@@ -112,21 +151,26 @@ module dispatch
   logic [DISPATCH_W-1:0]                             slow;
   logic [DISPATCH_W-1:0][1:0]                        slow_rank;
   logic [2:0]                                        slow_total;
-  logic [DISPATCH_W-1:0]                             slow_lost;
 
   // tile credits and rotation
   logic [TILES-1:0][COUNT_W-1:0]                     free_count;
-  logic [TILES-1:0]                                  wr_pending;
-  logic [TILES-1:0][COUNT_W-1:0]                     available;
+  logic [TILES-1:0][1:0]                             grant_now;
+  logic [TILES-1:0][1:0]                             last_change;
+  logic [TILES-1:0][DISPATCH_W-1:0]                  room;
   logic [TILES-1:0]                                  tile_open;
-  logic [TILES-1:0][2:0]                             tile_rank;
+  logic [TILES-1:0][DISPATCH_W:0]                    tile_rank;
   logic [TILES-1:0][DISPATCH_W-1:0]                  tile_slot;
   logic [TILES-1:0]                                  tile_write;
   logic [2:0]                                        rotation;
   logic [2:0]                                        rotation_next;
   logic [2:0]                                        credit_need;
-  logic [TILES-1:0]                                  credit_enough;
-  logic [3:0]                                        credit_tiles;
+  logic [DISPATCH_W-1:0][TILES-1:0]                  credit_more;
+  logic [DISPATCH_W-1:0][UNARY_W-1:0]                credit_tiles;
+  logic [UNARY_W-1:0]                                credit_low;
+  logic [UNARY_W-1:0]                                credit_high;
+  logic [UNARY_W-1:0]                                credit_three;
+  logic [UNARY_W-1:0]                                credit_four;
+  logic [DISPATCH_W-1:0]                             credit_room;
   logic                                              credit_ok;
   logic [1:0]                                        rst_delay;
 
@@ -320,44 +364,76 @@ module dispatch
     free_count <= cr_free;
   end
 
-  // Track writes not yet in the counts
+  // Changes not yet in the counts
+  // A write steered in D2 fills its entry at the end of the next cycle, and
+  // a grant on the tile pins frees its entry at the end of its cycle. Each
+  // shows in the registered count two cycles after that. The top filters
+  // candidates by the flush age, so no grant meets an entry that a flush
+  // has freed.
+
+  // Take the grants on the tile pins
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      grant_now[tile] = gr_accept[2*tile +: 2] & {2{gr_valid[tile]}};
+    end
+  end
+
+  // Keep last cycle's grants less its writes, plus one
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= '0;
-      wr_pending <= '0;
+      last_change <= {TILES{2'd1}};
     end else begin
       wr_valid <= tile_write;
-      wr_pending <= wr_valid;
-    end
-  end
-
-  // Subtract writes of the two previous cycles
-  always_comb begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      logic [COUNT_W-1:0] in_flight;
-      in_flight = COUNT_W'(wr_valid[tile]) + COUNT_W'(wr_pending[tile]);
-      if (free_count[tile] > in_flight) begin
-        available[tile] = free_count[tile] - in_flight;
-      end else begin
-        available[tile] = '0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        last_change[tile] <= 2'd1 + 2'(grant_now[tile][0]) + 2'(grant_now[tile][1]) - 2'(wr_valid[tile]);
       end
-      tile_open[tile] = available[tile] != '0;
     end
   end
 
-  // Rank open tiles from the rotation pointer
+  // Find the room of each tile
+  // Bit n of a tile's room is set when more than n entries are free after
+  // the changes. A tile gives at most one entry to each of the four groups
+  // that the credit counts, so the room stops at four. Bit b of a level is
+  // set when its value exceeds b - 7. Each change moves the level up by one
+  // or leaves it, which is shorter than adding and comparing counts, and
+  // bit 9 takes back the bias of two in the changes.
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      logic [2:0] distance;
-      distance = 3'(tile) - rotation;
-      tile_rank[tile] = 3'd0;
+      logic [DISPATCH_W+8:0] level;
+      for (int bound = 0; bound < DISPATCH_W + 9; bound++) begin
+        level[bound] = (bound < 7) || free_count[tile] > COUNT_W'(bound - 7);
+      end
+      level = (level << last_change[tile]) | (DISPATCH_W + 9)'(~({(DISPATCH_W + 9){1'b1}} << last_change[tile]));
+      level = wr_valid[tile] ? level : {level[DISPATCH_W+7:0], 1'b1};
+      level = grant_now[tile][0] ? {level[DISPATCH_W+7:0], 1'b1} : level;
+      level = grant_now[tile][1] ? {level[DISPATCH_W+7:0], 1'b1} : level;
+      room[tile] = level[DISPATCH_W+8:9];
+      tile_open[tile] = room[tile][0];
+    end
+  end
+
+  // Rank tiles by room
+  // Ties go in rotation order from the pointer, so that tiles with four or
+  // more free entries take turns and level tiles fill evenly. Full tiles
+  // rank last and are never reached, because the credit rule leaves four
+  // tiles with a free entry for every group in D2. Only ranks 0 to 3 are
+  // used.
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      logic [TILES-1:0] ahead;
+      logic [TILES-1:0] sorted;
       for (int other = 0; other < TILES; other++) begin
-        logic [2:0] other_distance;
-        other_distance = 3'(other) - rotation;
-        if (tile_open[other] && other_distance < distance) begin
-          tile_rank[tile] = tile_rank[tile] + 3'd1;
-        end
+        logic more;
+        logic same;
+        logic sooner;
+        more = |(room[other] & ~room[tile]);
+        same = room[other] == room[tile];
+        sooner = 3'(other) - rotation < 3'(tile) - rotation;
+        ahead[other] = more | (same & sooner);
       end
+      sorted = sort_flags(ahead);
+      tile_rank[tile] = {sorted[DISPATCH_W-1:0], 1'b1};
     end
   end
 
@@ -365,33 +441,14 @@ module dispatch
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
       for (int slot = 0; slot < DISPATCH_W; slot++) begin
-        tile_slot[tile][slot] = slow[slot] & tile_open[tile] & (tile_rank[tile] == {1'b0, slow_rank[slot]});
+        tile_slot[tile][slot] = slow[slot] & tile_rank[tile][3'(slow_rank[slot])] & ~tile_rank[tile][3'(slow_rank[slot]) + 3'd1];
       end
       tile_write[tile] = (|tile_slot[tile]) & ~rst;
     end
   end
 
-  // Flag slow micro-ops without a tile
-  always_comb begin
-    for (int slot = 0; slot < DISPATCH_W; slot++) begin
-      slow_lost[slot] = slow[slot];
-      for (int tile = 0; tile < TILES; tile++) begin
-        if (tile_slot[tile][slot]) begin
-          slow_lost[slot] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Move the pointer past the last tile written
-  always_comb begin
-    rotation_next = rotation;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (tile_write[tile] && tile_rank[tile] == slow_total - 3'd1) begin
-        rotation_next = 3'(tile + 1);
-      end
-    end
-  end
+  // Advance the pointer by the slow micro-ops steered
+  assign rotation_next = rotation + slow_total;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -518,16 +575,45 @@ module dispatch
   // Count groups that may still write before the next one
   assign credit_need = 3'd1 + {2'd0, d2_group} + {2'd0, d1_group} + {2'd0, disp_ready};
 
-  // Count tiles with room for every such group
+  // Find tiles with more than 0, 1, 2 and 3 entries free
   always_comb begin
-    credit_tiles = 4'd0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      credit_enough[tile] = available[tile] >= COUNT_W'(credit_need);
-      credit_tiles = credit_tiles + {3'd0, credit_enough[tile]};
+    for (int step = 0; step < DISPATCH_W; step++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        credit_more[step][tile] = room[tile][step];
+      end
     end
   end
 
-  assign credit_ok = credit_tiles >= 4'(DISPATCH_W);
+  // Count those tiles
+  always_comb begin
+    for (int step = 0; step < DISPATCH_W; step++) begin
+      credit_tiles[step] = unary_count(credit_more[step]);
+    end
+  end
+
+  // Check the room for one to four groups
+  // A tile takes at most one micro-op of a group, so for g groups it offers
+  // the smaller of its free entries and g, and the room for g groups is the
+  // sum of the first g counts. Steering by room places every group whenever
+  // that room reaches four entries a group.
+  assign credit_low = unary_add(credit_tiles[0], credit_tiles[1]);
+  assign credit_high = unary_add(credit_tiles[2], credit_tiles[3]);
+  assign credit_three = unary_add(credit_low, credit_tiles[2]);
+  assign credit_four = unary_add(credit_low, credit_high);
+  assign credit_room[0] = credit_tiles[0][DISPATCH_W];
+  assign credit_room[1] = credit_low[2 * DISPATCH_W];
+  assign credit_room[2] = credit_three[3 * DISPATCH_W];
+  assign credit_room[3] = credit_four[4 * DISPATCH_W];
+
+  // Select by the groups that may still write
+  always_comb begin
+    credit_ok = 1'b0;
+    for (int groups = 1; groups <= DISPATCH_W; groups++) begin
+      if (credit_need == 3'(groups)) begin
+        credit_ok = credit_room[groups - 1];
+      end
+    end
+  end
 
   // Load the ready register
   // The rst_n pin and the flush pin reach this register directly, so that
@@ -541,8 +627,8 @@ module dispatch
   // Checks
   // An unknown state before the first reset is not judged.
 
-  // Every slow micro-op finds a tile because the credit rule reserved one
-  assert property (@(posedge clk) rst !== 1'b0 || $isunknown(slow_lost) || slow_lost == '0);
+  // Every write finds room because the credit rule reserved it
+  assert property (@(posedge clk) rst !== 1'b0 || $isunknown(tile_write & ~tile_open) || (tile_write & ~tile_open) == '0);
 
   // Dispatch stays closed while the tiles settle
   assert property (@(posedge clk) rst !== 1'b0 || $isunknown({settle, disp_ready}) || !(settle && disp_ready));
