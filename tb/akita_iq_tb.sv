@@ -834,7 +834,7 @@ module akita_iq_tb;
     end_cycle = cycle + 6000;
     credit_stalls = stall_cycles;
 
-    // Fill the empty tiles with both loads held, so that the rotation keeps them level
+    // Fill the empty tiles with both loads held, so that most-free-first steering keeps them level
     credit_floor = LEVEL_STALL_FLOOR;
     credit_rule = "a level fill of the tiles";
     fill_until_stalled(500, stalled);
@@ -843,7 +843,7 @@ module akita_iq_tb;
              level_held, TILE_TOTAL);
     if (!stalled) sb.error("dispatch did not stall on the filled tiles");
 
-    // Drain the five tiles of the second load, so that the rotation fills the other three to the last entry
+    // Drain the five tiles of the second load, which most-free-first steering refills ahead of the other three
     first_anchor = rn.half_anchor[0];
     first_held = waiting_on(first_anchor);
     three_free = 3 * TILE_ENTRIES - first_held;
@@ -865,7 +865,7 @@ module akita_iq_tb;
     // The age span stops this refill before the credits do, because the held micro-ops of the first load are old
     $display("test full_tiles: with five tiles drained, %0d tile micro-ops were refilled into the three tiles with %0d free entries and the five drained ones, %0d held, stopped by %s",
              refill_held, three_free, sb.tile_held, stalled ? "the credits" : "the age span");
-    if (refill_held < 2 * three_free) sb.error("the refill did not reach the three nearly full tiles");
+    if (refill_held < 2 * three_free) sb.error("the refill stopped short of twice the room left in the three nearly full tiles");
 
     // room left in the five refilled tiles
     five_room = TILE_TOTAL - refill_held - first_held;
@@ -927,6 +927,62 @@ module akita_iq_tb;
     if (credit_stalls == 0) sb.error("dispatch never stalled on the tiles");
     credit_floor = 0;
     drain(6000);
+    four_tiles_case();
+  endtask
+
+  // Fill every entry with one load for each tile, then drain three tiles, which leaves no room for a group of four,
+  // and then a fourth, whose first issue opens dispatch in the next cycle
+  task automatic four_tiles_case();
+    iq_group g;
+    iq_group last;
+    iq_group waiting;
+    int loads[$];
+    int waiters[TILE_TOTAL];
+    int first;
+    int limit;
+    $display("test full_tiles: every entry held, one load for each tile, three tiles drained and then a fourth");
+    hold_loads(TILES, loads);
+
+    // Slow micro-op i of a level fill lands in tile (p + i) mod 8
+    for (int n = 0; n < TILE_TOTAL; n += 4) begin
+      g = rn.begin_group();
+      for (int s = 0; s < 4; s++)
+        waiters[n + s] = rn.add_uop(g, s, ALU, of(loads[(n + s) % TILES]), 1, none(), 0, 0, QUEUE_SLOW);
+      rn.push(g, cycle + 1);
+      last = g;
+    end
+    waiting = rn.begin_group();
+    for (int s = 0; s < 4; s++) void'(rn.add_uop(waiting, s, ALU, of(loads[TILES - 1]), 1, none(), 0, 0, QUEUE_SLOW));
+    rn.push(waiting, cycle + 1);
+    wait_accepted(last);
+    wait_cycles(10);
+    if (waiting.accepted >= 0 || disp_ready !== 1'b0) sb.error("dispatch is open with every tile entry held");
+
+    // Drain three tiles
+    void'(lu.schedule(loads[0], cycle + 1));
+    void'(lu.schedule(loads[1], cycle + 1));
+    void'(lu.schedule(loads[2], cycle + 2));
+    for (int i = 0; i < TILE_TOTAL; i++) if (i % TILES < 3) wait_issued(waiters[i]);
+    wait_cycles(10);
+    if (waiting.accepted >= 0)
+      sb.error($sformatf("a group of four was accepted in cycle %0d with three tiles free", waiting.accepted));
+
+    // Drain a fourth and find the first issue from it
+    void'(lu.schedule(loads[3], cycle + 1));
+    first = -1;
+    limit = cycle + 40;
+    while (waiting.accepted < 0 && cycle < limit) begin
+      @(posedge clk);
+      for (int i = 3; i < TILE_TOTAL; i += TILES)
+        if (sb.uops[waiters[i]].issued >= 0 && (first < 0 || sb.uops[waiters[i]].issued < first))
+          first = sb.uops[waiters[i]].issued;
+    end
+    $display("test full_tiles: the fourth tile first issues in cycle %0d, the waiting group is accepted in %0d", first,
+             waiting.accepted);
+    if (first < 0 || waiting.accepted != first + 1)
+      sb.error($sformatf("the waiting group was accepted in cycle %0d, not in the cycle after the fourth tile's first issue in %0d",
+                         waiting.accepted, first));
+    drain();
   endtask
 
   // R4: MULDIV and MEM producers with fast consumers

@@ -16,11 +16,12 @@ package akita_tb_pkg;
   // A group is steered by A + 3, so at most four groups wait unsteered and k is at most five
   localparam int CREDIT_K_MAX = 5;
 
-  // least micro-ops held at a stall, with five tiles short of k free entries
-  localparam int STALL_FLOOR = 5 * (TILE_ENTRIES + 1 - CREDIT_K_MAX);
+  // least micro-ops held at a stall, with at most three tiles keeping k free entries and fewer than k free in the
+  // other five together
+  localparam int STALL_FLOOR = TILE_TOTAL - 3 * TILE_ENTRIES - (CREDIT_K_MAX - 1);
 
-  // least micro-ops held at the first stall of a level fill, with at most three tiles keeping k free entries
-  localparam int LEVEL_STALL_FLOOR = TILE_TOTAL + 5 - TILES * CREDIT_K_MAX;
+  // least micro-ops held at the first stall of a level fill, with fewer than 4k free entries in all
+  localparam int LEVEL_STALL_FLOOR = TILE_TOTAL + 1 - 4 * CREDIT_K_MAX;
 
   // port classes
   localparam int ALU = 0;

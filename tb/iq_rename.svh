@@ -497,14 +497,14 @@ class iq_rename;
           int cls;
           half = (slow_index % 8) < 3 ? 0 : 1;
 
-          // Keep one held load for three tiles of the rotation and one for the other five
+          // Keep one held load for three tiles of a level fill and one for the other five
           if (!(producer_live(half_anchor[half]) && tag_state[sb.uops[half_anchor[half]].dst_tag] == TAG_PENDING)) begin
             half_anchor[half] = add_uop(g, s, MEM, source_pool(), 0, source_none(), 0, 1);
             sb.uops[half_anchor[half]].hold_return = 1;
             continue;
           end
 
-          // Wait slow micro-op i on the load of its part, so that one load holds five tiles of the rotation
+          // Wait slow micro-op i on the load of its part, so that in a level fill one load holds five tiles
           cls = rng.chance(85) ? ALU : MEM;
           void'(add_uop(g, s, cls, source_of(half_anchor[half]), 1, source_pool(), rng.chance(50),
                         cls == ALU && rng.chance(50)));
