@@ -561,10 +561,15 @@ class TestCredit(unittest.TestCase):
         bench.run(total // 4 + 20)
         self.assertFalse(bench.ready_trace[-1])
         self.assertEqual(len([age for age in bench.accepted if age >= 10]), total)
+
+        # Level tiles keep room for k groups of four until their last 4k entries, so the fill never stalls.
+        cycles = sorted({bench.accepted[age] for age in bench.accepted if age >= 10})
+        self.assertEqual(cycles, list(range(cycles[0], cycles[0] + total // 4)))
         return bench, total
 
-    def test_three_tiles_keep_dispatch_closed(self):
-        announce("full tiles: three draining tiles keep disp_ready low, a fourth opens it the cycle after its first issue")
+    def test_level_fill_and_four_tiles(self):
+        announce("a level fill of every entry never stalls; then three draining tiles keep disp_ready low, "
+                 "and a fourth opens it the cycle after its first issue")
         bench, total = self.fill_by_tile()
         release = bench.cycle + 2
         for tile in range(3):

@@ -934,6 +934,7 @@ module akita_iq_tb;
   // and then a fourth, whose first issue opens dispatch in the next cycle
   task automatic four_tiles_case();
     iq_group g;
+    iq_group first_group;
     iq_group last;
     iq_group waiting;
     int loads[$];
@@ -949,6 +950,7 @@ module akita_iq_tb;
       for (int s = 0; s < 4; s++)
         waiters[n + s] = rn.add_uop(g, s, ALU, of(loads[(n + s) % TILES]), 1, none(), 0, 0, QUEUE_SLOW);
       rn.push(g, cycle + 1);
+      if (n == 0) first_group = g;
       last = g;
     end
     waiting = rn.begin_group();
@@ -957,6 +959,13 @@ module akita_iq_tb;
     wait_accepted(last);
     wait_cycles(10);
     if (waiting.accepted >= 0 || disp_ready !== 1'b0) sb.error("dispatch is open with every tile entry held");
+
+    // Level tiles keep room for k groups of four until their last 4k entries, so the fill never stalls
+    $display("test full_tiles: the %0d groups of the fill were accepted in cycles %0d to %0d", TILE_TOTAL / 4,
+             first_group.accepted, last.accepted);
+    if (last.accepted - first_group.accepted != TILE_TOTAL / 4 - 1)
+      sb.error($sformatf("the level fill of every entry took %0d cycles for %0d groups",
+                         last.accepted - first_group.accepted + 1, TILE_TOTAL / 4));
 
     // Drain three tiles
     void'(lu.schedule(loads[0], cycle + 1));
