@@ -238,13 +238,26 @@ Dispatch readiness
 ~~~~~~~~~~~~~~~~~~
 
 ``disp_ready`` is 1 only when every accepted group is sure of a place. A slow
-micro-op needs a free entry in a tile, and the four slow micro-ops of a group
-go to four different tiles. Fast micro-ops never stall dispatch, because a
-full fast queue steers them to the tiles. The block therefore holds
-``disp_ready`` low unless four tiles each have at least *k* free entries not
-yet promised to a write, where *k* counts the groups that are accepted and not
-yet steered, plus one for the group of the next cycle. ``disp_ready`` is also
-low while a flush or a reset is in progress (see below).
+micro-op needs a free entry in a tile, and the slow micro-ops of a group go to
+different tiles. Fast micro-ops never stall dispatch, because a full fast
+queue steers them to the tiles.
+
+In each cycle *t* the block counts the free entries of each tile, which are
+its entries less the micro-ops steered to it before *t* that still wait there.
+A micro-op stops waiting in the cycle in which it is on an issue port, or in
+*F* + 4 when a flush in *F* removes it. The block also counts *k*, the groups
+that may still need entries: one for a group accepted in *t* − 2, one for a
+group accepted in *t* − 1, one when ``disp_ready`` is 1 in *t*, whether or not
+a group is offered, and one for the group of *t* + 1. ``disp_ready`` is 1 in
+*t* + 1 when the free entries of the tiles, each tile's counted up to *k*, add
+up to at least 4 *k*.
+
+A tile takes at most one micro-op of each group, so this is exactly the room
+that *k* groups of four slow micro-ops need, and the steering rule below places
+every such group whenever the room is there. Four tiles with one free entry
+each take one group, for example, and three empty tiles take none.
+``disp_ready`` is also low while a flush or a reset is in progress (see
+below).
 
 Steering
 ~~~~~~~~
@@ -260,10 +273,11 @@ Each micro-op goes to the fast queue or to one tile.
   the older fast picks of the same group, holds at least the steering
   threshold or eight entries.
 * Otherwise it goes to the fast queue.
-* The slow micro-ops of a group take tiles in rotating order. The first takes
-  the first tile at or after the rotation pointer that has a free entry not
-  promised to an earlier write, the next one the following such tile, and so
-  on. The pointer then moves to the tile after the last one used.
+* The slow micro-ops of a group take one tile each, in slot order, from the
+  tiles ranked by their free entries as ``disp_ready`` counts them in
+  *A* + 2. Tiles with four or more free entries rank alike, and ties go in
+  rotating order from the rotation pointer. The pointer then moves on by the
+  number of slow micro-ops, so that tiles with equal room fill in turn.
 
 Ready table
 ~~~~~~~~~~~

@@ -118,9 +118,10 @@ Cycle           Work
                 the group's destinations at the end of *D1*. Filter by an
                 active flush.
 *D2* = *A* + 2  Compare the sources with W[*D2*]. Steer by the fast-queue count
-                with the group's older fast picks, the threshold and the tile
-                rotation. Write the fast queue and load the per-tile ``wr_``
-                registers at the end of *D2*. Filter by an active flush.
+                with the group's older fast picks, the threshold and the
+                tiles' room. Write the fast queue and load the per-tile
+                ``wr_`` registers at the end of *D2*. Filter by an active
+                flush.
 *A* + 3         A slow write is on its tile's ``wr_`` pins and fills the entry
                 at the end of *A* + 3. A fast entry can be selected.
 ==============  ===============================================================
@@ -282,23 +283,78 @@ Dispatch credit
 
 ``disp_ready`` is a register and never depends on ``disp_valid``. Its next
 value is 1 when the ``rst_n`` pin is high, ``rst`` is low, ``settle`` is low or
-in its last cycle, ``flush_hold_next`` is low, and at least four tiles each
-have ``avail`` ≥ *k*. The terms are these.
+in its last cycle, ``flush_hold_next`` is low, and the tiles have room for *k*
+groups. The terms are these.
 
-* ``avail`` of a tile is its registered ``cr_free`` less the writes to it
-  decided in the two previous cycles.
+* ``avail`` of a tile is its registered ``cr_free``, plus the grants on its
+  ``gr_`` pins in this cycle and the last, less the writes to it decided in
+  the two previous cycles.
 * *k* is 1, plus 1 if *D2* holds a valid group, plus 1 if *D1* holds one, plus
   1 if ``disp_ready`` is 1 now.
+* The tiles have room for *k* groups when the sum over the tiles of the
+  smaller of ``avail`` and *k* is at least 4 *k*.
 
 A write decided in *D2* in cycle *d* fills its entry at the end of *d* + 1,
 shows on ``cr_free`` in *d* + 2 and in the registered count in *d* + 3, so
-the registered count misses the writes of the two previous cycles. The group
-in *D2* now, the one in *D1*, the one that may be accepted now and the one
-that may be accepted next cycle can each need one entry in four tiles. A group
-takes at most one entry in a tile, so four tiles with *k* entries each place
-all *k* groups, whichever tiles the rotation picks. Fast micro-ops never need
-a credit of their own, because a full fast queue sends them to the tiles.
-``dispatch`` never writes a tile whose ``avail`` is 0.
+the registered count misses the writes of the two previous cycles. A grant on
+the ``gr_`` pins in cycle *g* frees its entry at the end of *g*, before a
+write decided in *g* lands, and shows in the registered count in *g* + 2, so
+the count misses the grants of this cycle and the last. The candidate stage
+and the decision filter by the flush age until the tiles have removed the
+flushed entries, so no grant meets an entry that a flush frees, and no entry
+is counted twice.
+
+The group in *D2* now, the one in *D1*, the one that may be accepted now and
+the one that may be accepted next cycle can each need one entry in four
+tiles. A group takes at most one entry in a tile, so a tile can give these
+groups no more than the smaller of its ``avail`` and *k*. When the sum is less
+than 4 *k*, some mix of *k* groups has no place, so the rule stalls dispatch
+only when it must. When the sum is 4 *k* or more, a group that takes the four
+tiles ranked first by room (below) leaves a sum of at least 4 (*k* − 1) for
+the groups behind it. Either those four tiles each had *k* or more and still
+give *k* − 1, or no other tile had *k* or more and the sum falls by the four
+entries taken. Every group therefore finds its tiles, and ``dispatch`` never
+writes a tile whose ``avail`` is 0. Fast micro-ops never need a credit of
+their own, because a full fast queue sends them to the tiles.
+
+The earlier rule asked for four tiles with ``avail`` of at least *k*. It kept
+every group placed as well, but it stalled level tiles with up to 8 *k* − 5
+entries free, 27 at *k* = 4, where the sum rule stalls them only below 4 *k*.
+It also took the registered count alone, so ``disp_ready`` rose three cycles
+after the issue that freed an entry. The power virus starts on full tiles and
+issues six a cycle against four dispatched, so each cycle of that delay costs
+four entries for the rest of the burst. Counting the grants brings the rise to
+the cycle after the issue, and the burst keeps 80% of its entries valid where
+it kept 76% (doc/verification.rst, workload run).
+
+Steering to tiles
+~~~~~~~~~~~~~~~~~
+
+The slow micro-ops of the group in *D2* take one tile each, in slot order,
+from the tiles ranked by room, the smaller of ``avail`` and four. Ties go in
+rotation order from a pointer that moves on by the number of slow micro-ops.
+No tile can give more than four entries to the groups that the credit counts,
+so room is all the rank needs to place them. Tiles with four or more free
+entries take turns, which spreads a run of slow micro-ops over all eight
+tiles and their pre-selects, and as the tiles fill, the fuller ones wait until
+the others come down to them, so that the tiles fill evenly.
+
+Both rules are formed each cycle from registered values: the free counts,
+the writes of the last cycle, last cycle's grants less its writes, and the
+grant registers of ``global_select``. Each tile's room is a unary level of
+its free count that each grant moves up and each write moves down by one
+step. The credit sorts the tiles' room bits to count the tiles with more than
+*n* free entries for each *n*, and adds those counts in unary by AND-OR, so
+neither rule has a carry chain. In the
+top's placement (``make place-top`` on the tile's placed views, ideal clocks,
+SS), the worst tile write register keeps 145.3 ps and ``disp_ready`` 196.5 ps
+at commit 9f5bf5d, against 95.0 ps and 237.0 ps at commit c1d7a3e. The top's
+worst end, now in the fast queue, keeps 79.9 ps, against 90.7 ps in the
+global select before. The synthesized top grows by 101.5 µm² to 6,076.0 µm²
+(``make synth-top``), and ``dispatch`` synthesized on its own grows by
+54.8 µm² to 1,105.9 µm². The floorplan sizes column 0 from the synthesized
+area, so the same run widens it from 112.080 µm to 112.992 µm unless it is
+held at its frozen width.
 
 Clocks, reset and modes
 -----------------------
