@@ -281,3 +281,21 @@ Later cases
      - The top's global and detailed route
      - passed: routed with no router violation on 9.9 µm channels (runs
        014, 016)
+   * - C5
+     - The dispatch credit stalls with tile entries free
+     - Level tiles with three free entries each, 24 in all, stall dispatch
+       at *k* = 4, because the rule asks for four tiles with *k* free
+       entries each. ``disp_ready`` also rises only three cycles after the
+       tile issue that frees an entry, so the virus burst, which starts on
+       full tiles, keeps 76% of its entries valid against 80%.
+     - minor
+     - ``disp_ready`` rises when the tiles' free entries, each counted up to
+       *k*, reach 4 *k*. Slow micro-ops take the tiles ranked by room, four
+       or more counting alike, ties in rotation order. Grants on the tile
+       pins count as freed entries, for which the top passes ``gr_valid``
+       and ``gr_accept`` to ``dispatch``. The synthesized top grows by
+       101.5 µm², which widens column 0 by 0.9 µm unless it is held.
+     - Model self-tests of the rule, the full-tile run's level fill and
+       four-tile case, the workload's occupancy, and the top's mutants and
+       coverage
+     - change under review

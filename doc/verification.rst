@@ -89,10 +89,16 @@ traced back to its dispatch.
        in every run)
    * - credit stalls
      - in the full-tile run, a group waits on ``disp_ready`` only while the
-       block may hold at least 115 micro-ops (five tiles with fewer than *k*
-       free entries), or 181 at the first stall of a level fill; with three
-       tiles drained, the groups place no more micro-ops beyond three tiles
-       than the other five tiles have free entries
+       block may hold at least 121 micro-ops (at most three tiles with *k*
+       free entries and fewer than *k* in the other five), or 181 at the
+       first stall of a level fill; with three tiles drained, the groups
+       place no more micro-ops beyond three tiles than the other five tiles
+       have free entries
+   * - credit at full tiles
+     - in the full-tile run, a level fill of all 200 entries, one load for
+       each tile, is accepted in 50 consecutive cycles; a waiting group then
+       stays out while three tiles drain and is accepted in the cycle after
+       the first issue from a fourth tile
    * - throttle
      - at most the throttle in force issue in a cycle
    * - ports
@@ -132,21 +138,27 @@ holds. The bench classifies every accepted micro-op this way in *A* + 2 and
 counts the tile micro-ops held.
 
 Dispatch readiness is bounded from the pins as follows. A group is written by
-*A* + 3, so at most four groups wait unsteered and *k* is at most five. A
-stall therefore needs five tiles with at most four free entries each, so at
-least 23 micro-ops in each and 115 in all. In a level fill, where the rotation keeps every tile within
-one entry of the others, at most three tiles keep *k* free entries at a
-stall, so at least 181 micro-ops are held. The held count that the bench
-compares is an upper bound: micro-ops accepted and not yet issued, plus every
-issue of the last ten cycles.
+*A* + 3, so at most four groups wait unsteered and *k* is at most five. At a
+stall the free entries, each tile's counted up to *k*, add up to less than
+4 *k*. At most three tiles then have *k* or more, and the other five have
+fewer than *k* together, so at least 200 − 75 − 4 = 121 micro-ops are held. In
+a level fill, where every tile stays within one entry of the others, a stall
+leaves fewer than 4 *k* entries free in all, so at least 181 micro-ops are
+held. The held count that the bench compares is an upper bound: micro-ops
+accepted and not yet issued, plus every issue of the last ten cycles. A level
+fill of every entry therefore runs without a stall until its last group, and
+a tile's entry counts as free from the issue of its micro-op, so four tiles
+that each free an entry let a waiting group in the next cycle.
 
 Several directed cases place micro-ops in known tiles and entries from the
-pins alone. While every tile has a free entry, the rotation sends the slow
-micro-ops of a run of groups to the tiles in turn, so slow micro-op *i* of the
-run lands in tile (*p* + *i*) mod 8 for a pointer *p* that the bench need not
-know, and a tile writes its lowest free entry. Runs of a multiple of eight
-slow micro-ops therefore give every tile the same entries, and the fast-queue
-micro-ops between them do not move the pointer.
+pins alone. Steering ranks tiles by their free entries up to four and breaks
+ties in rotation order. While every tile has four or more free entries, and
+in a level fill down to the last entry, it sends the slow micro-ops of a run
+of groups to the tiles in turn, so slow micro-op *i* of the run lands in tile
+(*p* + *i*) mod 8 for a pointer *p* that the bench need not know, and a tile
+writes its lowest free entry. Runs of a multiple of eight slow micro-ops
+therefore give every tile the same entries, and the fast-queue micro-ops
+between them do not move the pointer.
 
 The wakeup-bus cases force a producer onto each bus. Six ready ALU
 micro-ops that wake in one cycle issue together on ports 0 to 5 in age order,
@@ -241,12 +253,14 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
      - R3
      - only slow micro-ops, waiting on held loads, for 6,000 cycles. A group
        is offered every cycle. The empty tiles first fill level until
-       ``disp_ready`` falls. The five tiles of one load then drain while the
-       rotation takes the last entries of the other three and skips them once
-       full, and then those three drain, so that every group needs an entry
-       in the five refilled tiles. Random releases follow, with the age span
-       kept full for 20 cycles at a time. The run fails if dispatch never
-       stalls on the tiles. Every accepted micro-op must issue once.
+       ``disp_ready`` falls. The five tiles of one load then drain and take
+       the refill ahead of the other three, and then those three drain, so
+       that every group needs an entry in the five refilled tiles. Random
+       releases follow, with the age span kept full for 20 cycles at a time.
+       The run fails if dispatch never stalls on the tiles. Every accepted
+       micro-op must issue once. Last, every entry is filled level with one
+       held load for each tile, three tiles drain while a group waits, and
+       then a fourth drains.
    * - ``+test=long_producers +seed=4``
      - R4
      - MULDIV and MEM producers returned from eight cycles after to three
@@ -392,8 +406,8 @@ Results
 -------
 
 The results below were last seen with ``python3 tb/run.py`` (Verilator 5.046)
-on the RTL of the working tree. The seconds are wall time of each run, four
-runs at a time, 16.7 s in all.
+at commit 10e5db3, whose design is that of commit 9f5bf5d. The seconds are
+wall time of each run, four runs at a time, 15.3 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -405,70 +419,112 @@ runs at a time, 16.7 s in all.
      - pass
      - 0.8
    * - ``test=chains,seed=2``
-     - pass, 5,109 cycles, every issue checked against its uncontended
+     - pass, 5,029 cycles, every issue checked against its uncontended
        cycle except the 3,200 consumers of the full-block wakeups
-     - 1.8
+     - 1.6
    * - ``test=full_tiles,seed=3``
      - pass: the level fill stalls with 198 of 200 tile entries held, the
-       three nearly full tiles are refilled while five drain, and with three
-       tiles drained 33 groups place 33 micro-ops beyond them, against at
-       most 81 free entries in the other five
+       five drained tiles take 44 micro-ops of refill, and with three tiles
+       drained 39 groups place 39 micro-ops beyond them, against at most 81
+       free entries in the other five. The level fill of every entry is
+       accepted in 50 consecutive cycles, and the waiting group in the cycle
+       after the fourth tile's first issue.
      - 1.9
    * - ``test=long_producers,seed=4``
      - pass
      - 1.3
    * - ``test=flush,seed=5``
      - pass, 246 flushes, 31 across the age wrap, 51 groups withdrawn, 4 of
-       them stalled on the tiles, and a flush at age 376 that keeps five
-       micro-ops of entry 16
-     - 1.8
+       them stalled on the tiles, and a flush at age 380 that keeps one
+       micro-op of entry 16
+     - 1.6
    * - ``test=reset,seed=6``
      - pass, including the test-mode case
      - 1.0
    * - ``test=config,seed=7``
      - pass
-     - 1.0
+     - 0.9
    * - ``test=oldest_first,seed=8``
-     - pass, 4,222 cycles, 1,883 issues checked against their uncontended
+     - pass, 4,120 cycles, 1,883 issues checked against their uncontended
        cycle
      - 1.2
    * - ``test=steering,seed=9``
      - pass
-     - 0.5
+     - 0.4
    * - ``test=random,seed=10``
      - pass
-     - 1.9
+     - 1.8
    * - ``test=random,seed=11``
      - pass
-     - 2.3
+     - 1.7
    * - ``test=workload,seed=12``
-     - pass: occupancy 76% (mean 159.2, lowest 134 of 208 entries), below
-       the 80% goal, 4.00 micro-ops a cycle, six issues in every burst cycle,
-       Hamming distance 7.53 on every bus, burst from 4444 ns to 4470 ns
-     - 1.2
+     - pass: occupancy 80% (mean 167.0, lowest 146 of 208 entries), 4.00
+       micro-ops a cycle, six issues in every burst cycle, Hamming distance
+       7.53 on every bus, burst from 4444 ns to 4470 ns
+     - 1.1
 
-The occupancy of the workload run misses its goal of 80%. Before the burst
-the block holds 205 micro-ops, because the credit rule stalls dispatch with
-about 18 tile entries free. ``disp_ready`` rises again only in the fourth
-burst cycle, once the tiles report the first freed entries, and from then on
-six issues against four dispatches lose two entries a cycle. A temporary
-count of the micro-ops accepted and not yet issued, without waiting for their
-write, gave a mean of 171 (76%) in the simulator, so neither basis reaches
-80% with this burst.
+The workload run meets its occupancy goal of 80%. Before the burst the block
+holds 205 micro-ops, and fewer than four tiles have a free entry. The first
+burst issues leave the tiles in cycle 0, and ``disp_ready`` rises in the next
+cycle, because an entry counts as free from the issue of its micro-op. From
+then on six issues against four dispatches lose two entries a cycle. The
+margin is small. By the arithmetic of the burst, each cycle by which
+``disp_ready`` rose later would take three entries off the mean, and the
+four-tile rule of commit c1d7a3e, which waited three cycles for the
+registered free counts, gave 76% (mean 159.2).
 
-The simulator runs below were made before the test-mode, wakeup-bus,
-age-order and bit 3 flush cases were added and have not been repeated since. The same runs
-passed in the four-state simulator that tools/README.rst names, with the
-bench's file list, seed 1 and the plusargs ``+test=NAME +seed=N
-+period_ns=1.25``, with the same verdicts, the workload run failing with the same figures, and exit code
-0 for the eleven passing runs. The design's assertions are quiet before the
-first reset. The cycle counts of some runs, such as the reset and full-tile
-runs, differ by a few percent between the two simulators. The testbench skips the issue ports in
-cycle *R* + 1 of the first reset, whose issue registers may still hold
-power-up values in a four-state simulator.
+The four-state simulator that tools/README.rst names ran all twelve runs at
+commit 10e5db3, with the bench's file list, seed 1 and the plusargs
+``+test=NAME +seed=N +period_ns=1.25``. Every run ended with BENCH PASS and
+exit code 0, and the workload run printed 4.00 micro-ops a cycle and 80%. The
+design's assertions are quiet before the first reset. The cycle counts of
+some runs, such as the full-tile run, differ by a few cycles between the two
+simulators. The testbench skips the issue ports in cycle *R* + 1 of the first
+reset, whose issue registers may still hold power-up values in a four-state
+simulator.
 
-Each injection of the table above was run once in the simulator and made its
-run fail: 5 with the tile count at 218 and more, 6 with both stall floors and
-the three-tile bound, 7 with throttle and port errors after the reset, and 8
-with tile consumers issuing three cycles before their tile cycle in
-``long_producers`` and ``steering``.
+Each injection of the table above was run once in the simulator at commit
+10e5db3 and made its run fail: 1 to 4 in ``random`` with seed 10, 5 with the
+tile count at 202 and more, 6 with both stall floors and the three-tile
+bound, 7 with throttle errors after the reset, and 8 with tile consumers
+issuing three cycles before their tile cycle in ``long_producers`` and
+``steering``. The full-tile run of commit 10e5db3, built on the design of
+commit c1d7a3e, fails on both checks of the credit at full tiles: the level
+fill of every entry took 55 cycles for 50 groups, and the waiting group was
+accepted three cycles after the fourth tile's first issue.
+
+Sign-off function checks
+------------------------
+
+The sign-off command's function checks ran at commit a4fc5f6, whose design and
+bench are those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/akita_iq.toml --only bench,mutants,coverage
+       --out build/signoff_fn -j 4``, 11 minutes
+     - bench 16 of 16 items; coverage 100% of lines (795 of 795) and 99.1%
+       of branches (113 of 114); mutants 29 of 30 caught, with 2 more proved
+       equivalent, and 20 of 20 in control logic, with 1 more proved
+       equivalent
+   * - ``signoff run signoff/slow_tile.toml --only bench,coverage --out
+       build/signoff_fn_tile -j 4``, 2.5 minutes
+     - bench 15 of 15 items, through the top's bench; coverage 100% of lines
+       (109 of 109) and of branches (13 of 13)
+   * - ``signoff run signoff/akita_iq.toml --only bench,goals --out
+       build/signoff_goals -j 4``, and the same for
+       ``signoff/slow_tile.toml`` into ``build/signoff_goals_tile``
+     - ``bench_occupancy_pct`` 80 (at least 80) and ``bench_uops_per_cycle``
+       4 (at least 4) pass; ``die_area_um2`` is not measured by these runs,
+       which build no layout, so the goals check ends in error
+
+The branch not reached is the clamp of a steering threshold above eight in
+``dispatch``, which a legal configuration never sets, since the threshold
+register ignores writes above eight. The surviving mutant holds
+``gr_valid`` of tile 5 at 1 where ``dispatch`` gates the grants that it
+counts. ``global_select`` sets a ``gr_accept`` bit only for a registered
+candidate, which also sets ``gr_valid``, so no input at the pins reaches this
+mutant, and it has no better test.
