@@ -2,7 +2,9 @@
 
 # Outline
 set utilization 0.52
-set utilization_range {0.50 0.56}
+# Placed cells stand about five points above the start, most of it the
+# BUFx12f-class drivers of the outputs to the top and the buffers of repair
+set utilization_range {0.50 0.58}
 set core_margin 1.08
 set site asap7sc7p5t
 
