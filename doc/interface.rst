@@ -137,7 +137,8 @@ Slot *s* (0 to 3) of a vector field occupies bits ``[W*s +: W]``, and port *p*
 
 Every functional input is registered at the top before use. ``rst_n`` also
 clears the ``disp_ready`` register directly and stops the return-tag and flush
-inputs from being taken, and ``flush_valid`` also clears ``disp_ready``.
+inputs from being taken, and ``flush_valid``, where it is taken, also
+clears ``disp_ready``.
 Every output leaves a register. The fields of an issue port, its
 ``iss_dst_valid`` bit included, are undefined while its ``iss_valid`` bit is
 low, and can be unknown after a reset until the port first issues.
@@ -239,13 +240,15 @@ Dispatch readiness
 
 ``disp_ready`` is 1 only when every accepted group is sure of a place. A slow
 micro-op needs a free entry in a tile, and the slow micro-ops of a group go to
-different tiles. Fast micro-ops never stall dispatch, because a full fast
-queue steers them to the tiles.
+different tiles. Fast micro-ops need no credit of their own, because a full
+fast queue steers them to the tiles, but every group waits for room in the
+tiles, whatever its mix, because the mix of the next group is not known when
+``disp_ready`` is formed.
 
 In each cycle *t* the block counts the free entries of each tile, which are
 its entries less the micro-ops steered to it before *t* that still wait there.
 A micro-op stops waiting in the cycle in which it is on an issue port, or in
-*F* + 4 when a flush in *F* removes it. The block also counts *k*, the groups
+*F* + 4 of the first flush in *F* whose age covers it. The block also counts *k*, the groups
 that may still need entries: one for a group accepted in *t* − 2, one for a
 group accepted in *t* − 1, one when ``disp_ready`` is 1 in *t*, whether or not
 a group is offered, and one for the group of *t* + 1. ``disp_ready`` is 1 in
@@ -367,7 +370,10 @@ A flush on the pins in cycle *F* removes every micro-op at or younger than
 * In the cycle after the flush is on the pins, rename withdraws any group
   that was waiting with ``disp_valid`` high. It offers corrected-path
   micro-ops only once it has seen ``disp_ready`` low after the flush, so a
-  corrected micro-op is never accepted in *F*.
+  corrected micro-op is never accepted in *F*. A flush in the window in which
+  a reset has the block ignore ``flush_valid`` (Reset) is not taken, clears
+  nothing and needs no withdraw, because ``disp_ready`` may stay high after
+  it.
 * Neither return port carries the tag of a flushed micro-op after *F* + 1.
 
 A return tag in *F* or *F* + 1 of a flushed micro-op sets a ready bit of a

@@ -101,6 +101,14 @@ set top_area [expr {$cell_area / $top_utilization}]
 set tile_slots_area [expr {2.0 * [um $slot_width] * [um $slot_height]}]
 set column0_um [expr {($top_area + $tile_slots_area) / (3.0 * [um $slot_height])}]
 set column0 [expr {max($slot_width, int(ceil($column0_um * $dbu / $track_pitch)) * $track_pitch)}]
+
+# Hold column 0 at its width at RTL freeze
+# The outline is frozen with the RTL, and a later change of the top's cells
+# moves its utilization rather than the die and the notch.
+if {[info exists column0_frozen]} {
+  puts [format "floorplan: column 0 held at %.3f um, %.3f um at %.0f%%" $column0_frozen [um $column0] [expr {100 * $top_utilization}]]
+  set column0 [expr {int(round($column0_frozen * $dbu / $track_pitch)) * $track_pitch}]
+}
 set strip [expr {$column0 - $slot_width}]
 set die_width [expr {$column0 + 3 * $slot_width}]
 set die_height [expr {3 * $slot_height}]

@@ -2,6 +2,7 @@
 
 # Outline
 set top_utilization 0.45
+set column0_frozen 112.080
 set channel 9.9
 set site asap7sc7p5t
 
