@@ -299,7 +299,8 @@ Later cases
      - Model self-tests of the rule, the full-tile run's level fill and
        four-tile case, the workload's occupancy, and the top's mutants and
        coverage
-     - change under review
+     - passed: occupancy 80%, 4.00 micro-ops a cycle, mutants 29 of 30 and
+       20 of 20, reviewed below (K1 to K4)
 
 Review of the forwarded tile inputs
 -----------------------------------
@@ -421,3 +422,68 @@ taken.
      - The figures are corrected.
      - None
      - open
+
+Review of the dispatch credit
+-----------------------------
+
+The credit and steering rule of C5 was reviewed by a reader who had no part
+in it and was given only the requirements, the plan and the interface
+specification. The reader found the rule itself sound: *k* groups that each
+need four different tiles fit exactly when the tiles' free entries, each
+counted up to *k*, reach 4 *k*, and steering by room keeps that true for the
+groups still in flight. The faults were in the text around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - K1
+     - A flush in the last cycles of a reset could leave rename waiting
+     - After a one-cycle reset in 100, ``flush_valid`` in 104 is ignored, so
+       ``disp_ready`` rises in 105 and stays high. Rename, which offers the
+       corrected path only after it has seen ``disp_ready`` low after a
+       flush, would wait for good.
+     - serious
+     - The interface states that a flush in the window in which a reset has
+       the block ignore ``flush_valid`` is not taken and needs no withdraw,
+       and that ``flush_valid`` clears ``disp_ready`` only where it is taken.
+     - The bench's reset run presents flushes in that window (23 flushes,
+       4 of them ignored in reset, ``python3 tb/run.py``), and its rename
+       model withdraws only for the flushes that the block takes
+     - passed, reset run
+   * - K2
+     - The time at which a flushed entry counts as free was ambiguous for
+       overlapping flushes
+     - A flush in 10 of age 50 and one in 11 of age 40 both remove an entry
+       of age 55, which the block counts free from 14, while *F* + 4 of the
+       second flush reads 15.
+     - minor
+     - The interface counts it from *F* + 4 of the first flush whose age
+       covers it.
+     - The bench's back-to-back flushes in the flush run
+     - passed, flush run
+   * - K3
+     - The change would reopen the frozen outline
+     - The synthesized top grows by 101.5 µm², and sizing column 0 from it
+       would widen the die by 0.9 µm and move the notch and pins.
+     - minor
+     - Column 0 is held at its frozen 112.080 µm, and the top's cells stand
+       at 46.1% of its rows.
+     - The top's floorplan (run 019)
+     - passed: die 358.320 × 246.240 µm
+   * - K4
+     - "Fast micro-ops never stall dispatch" was false
+     - With every tile full of micro-ops waiting for a missed load,
+       ``disp_ready`` is low and a group of four fast micro-ops waits too.
+     - minor
+     - The interface states that every group waits for room in the tiles,
+       whatever its mix.
+     - The full-tiles run
+     - passed, full-tiles run
