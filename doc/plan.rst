@@ -928,18 +928,25 @@ that holds the placed design to the floorplan and scan targets.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 6ce6f46, the last change of ``rtl/``, which
-shares the wakeup, flush and reset copies among the tiles of each arm. From
-then on an RTL change needs a reason from a report, a review or a failing
-test, and coverage is among the checks of every landing.
+The RTL was first frozen at commit 6ce6f46, which shares the wakeup, flush
+and reset copies among the tiles of each arm. Two reviewed changes followed,
+each with a reason from a report: the forwarded copies of the shared tile
+inputs (commit e217052, for the slew misses of run 017, review F1 to F9) and
+the dispatch credit by the tiles' room (commit 9f5bf5d, for the occupancy
+goal, review C5 and K1 to K4). The RTL is frozen again from commit 1cc64fc,
+the last change of ``rtl/``. From then on an RTL change needs a reason from a
+report, a review or a failing test, and coverage is among the checks of
+every landing.
 
 ===========================  ==============================================
 Item                         Frozen value
 ===========================  ==============================================
 ``ENTRIES``                  25
-tile outline                 71.982 × 72.360 µm, pins on the south edge
-column 0                     112.080 µm
-die                          357.744 × 247.050 µm, slots 81.888 × 82.350 µm
+tile outline                 72.144 × 72.360 µm, shared inputs on the west
+                             edge, their copies on the east edge, the other
+                             pins on the south edge
+column 0                     112.080 µm, held since the first freeze
+die                          358.320 × 246.240 µm, slots 82.080 × 82.080 µm
 ===========================  ==============================================
 
 Integration
