@@ -348,11 +348,15 @@ taken.
        BUFx12f reaches 176 µm, and T3's and T6's per-tile pins lie 174 to
        210 µm from the top.
      - serious
-     - The derivation takes the routed resistance per µm, vias and jogs on
-       M4 and M5 included. The long tile nets are held to M6 and M7 and to
-       their span, so that the routed resistance nears M6's.
+     - The derivation takes the routed and extracted resistance and
+       capacitance per µm of run 019 (15.5 Ω/µm and 0.196 fF/µm over 24 far
+       nets), against which the formula reads within 10% on three routed
+       nets, and gives a reach of about 280 µm from a BUFx12f. The long tile
+       nets are held to their span plus 20 µm. Holding them to M6 and M7 as
+       well left 49 shorts that the router did not clear.
      - The top's routed and extracted slew at every pin of T2, T3, T5 and T6
-     - open
+     - open: the nets that still miss are routed 280 to 470 µm, detoured
+       round the other nets of their row (run 019)
    * - F3
      - A lumped 70 fF lets a weak driver stand at a tile output
      - A BUFx4f gives 293 ps into 70 fF, under the limit, but drives only

@@ -771,21 +771,22 @@ these:
 ====================================  ======================================
 Figure                                Value
 ====================================  ======================================
-*r*, M6 (kit's RC for OpenROAD)       11.9 Ω/µm (M7 12.5 Ω/µm)
-*c*, routed tile nets, extracted      0.27 fF/µm, coupling included (run 017,
-                                      81 fF on 300 µm to T3)
+*r*, routed tile nets, extracted      15.5 Ω/µm with vias and jogs (run 019,
+                                      24 nets to T2, T3, T5 and T6; M6 alone
+                                      has 11.9 Ω/µm, M4 and M5 about 20)
+*c*, routed tile nets, extracted      0.196 fF/µm, coupling included
 *R*\ :sub:`d`, BUFx12f at SS          0.65 kΩ (0.446 ps/fF of delay / 0.69)
 *R*\ :sub:`d`, BUFx4f at SS           1.85 kΩ
 *C*\ :sub:`L`, tile pin and its       2 fF
 buffer
 ====================================  ======================================
 
-For a BUFx12f the formula gives 206 ps at 200 µm, 293 ps at 250 µm and 332 ps
-at 270 µm. It reads about 20% below the routed and extracted result of run 017
-(650 ps predicted against 786 ps measured on the same 7.1 kΩ and 81 fF), so
-the limit is taken at 267 ps of the formula. **The longest run within the slew
-limit is about 235 µm from a BUFx12f and about 160 µm from a BUFx4f**, counted
-as routed length, detours included.
+On three routed nets of run 019, of 261 to 325 µm, the formula gives 338,
+352 and 364 ps against 340, 357 and 331 ps measured. **The longest run within
+the slew limit is about 280 µm from a BUFx12f and about 170 µm from a
+BUFx4f**, counted as routed length, detours included. An earlier version of
+this derivation took *r* as M6's 11.9 Ω/µm and read 235 µm, and the net that
+calibrated it had 23.6 Ω/µm, because it ran long stretches on M4 and M5.
 
 Run 017 shows why the far tiles missed. The routed length of a net to T2 or T3
 was 290 to 350 µm, against 92 to 246 µm from the top's east edge to the pins.
@@ -826,7 +827,7 @@ tiles take the places at the top's east edge next to the middle channel, and
 those of the near tiles the places behind them. The tile's output buffers are
 sized for the wire back, a load of 70 fF at a transition of at most 110 ps,
 which only a BUFx12f-class driver meets. A lumped load alone would pass a
-BUFx4f, which reaches only about 160 µm.
+BUFx4f, which reaches only about 170 µm.
 
 A forwarding hop of every per-tile net through the nearer tiles was counted and
 set aside. Each tile would need 323 more nets through it (112 inputs and 211
