@@ -228,10 +228,79 @@ burst on the final netlists of both levels (``make check-ir`` at commit
 913af76, doc/power.rst), reads 13.5 to 15.1 mV at T0 to T6, 26.3 mV at T7
 and 47.1 mV at the top's cells against 21 mV.
 
+Changes of run 019
+------------------
+
+Run 019 rebuilt both levels with the forwarded tile inputs (commits e217052
+to 1cc64fc). Its builds a to f are described in runs/019. The figures after
+each change are from the flow's own final timing and the flat clock figures
+of its build (``build/akita_iq/timing_final_*``); the IR figures are in
+doc/power.rst.
+
+Top: M6 pairs four to a slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit e41499e, built in 019 b and kept. At a pitch of 20 µm from 10 µm the
+lowest pair over T7 fell below the ends of its stripes, and T7 dropped
+3.69% at 1.2 times the virus power (run 017, make check-ir). The pairs now
+stand at a quarter of the slot height from an eighth (20.48 µm from
+10.24 µm, on the M6 tracks), so every tile has the same four landings, the
+outer ones about 4.3 µm inside its stripes' ends. The slots are 82.08 µm
+high since run 019, so there are four pairs in each slot row as before, and
+the change took no further track from the broadcast buses (about 42 M6
+tracks in each row of the long arm, as in run 016).
+
+==================================  ==================  ==================
+Figure                              Before (019 a)      After (019 f)
+==================================  ==================  ==================
+setup WNS, func SS (ps)             +54.5               +9.0
+hold WNS, func FF (ps)              +8.0                +8.5
+skew over all registers, SS (ps)    92.2                93.9
+latest insertion, SS (ps)           503.6               517.3
+IR at 1.2 times, T7                 26.31 mV (run 016   see doc/power.rst
+                                    layout, commit
+                                    913af76)
+==================================  ==================  ==================
+
+The two builds differ in more than the pairs (019 f has the far tiles'
+clocks at the default rule, the long nets held to their span, the review's
+tile changes and the dispatch credit), so the timing figures are the
+builds' and not the change's alone.
+
+Top: far tiles' clock wires at double width, tried and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 017 saw 201 and 211 ps of slew at the clock pins of T3 and T6, against
+about 25 ps at T0, T4 and T7, and the tile clock pins spread over 61.7 ps
+against the plan's 30 ps. Builds 019 a and b gave the clock nets of T2, T3,
+T5 and T6 a rule of double width on M6 and M7 at the default spacing and a
+BUFx24 driver feeding that pin alone. The wires take one more M6 track each
+over the long arm, four in all. The tree, which estimates clock wires at
+M5's resistance, then clocked those pins 50 to 60 ps early, and the skew
+over both levels passed its limit in 019 b. Build 019 f routes them at the
+default rule again, with the tree's own drivers.
+
+==================================  ========  ========  ========  ========
+Figure, SS                          Run 017   019 a     019 b     019 f
+==================================  ========  ========  ========  ========
+clock slew at T3 / T6 pin (ps)      201/211   190/233   184/375   196/278
+tile pin window (ps)                61.7      72.7      96.3      71.9
+skew over all registers (ps)        67.9      92.2      111.5     93.9
+latest insertion (ps)               487.8     503.6     538.5     517.3
+==================================  ========  ========  ========  ========
+
+A single wire of some 220 µm from a driver in the top cannot bring a far
+tile's clock slew near the near tiles' 25 to 80 ps (plan, Tile nets along the
+long arm), so the far pins' windows follow from their slew, and the tile pin
+window of 30 ps stays open with its figure in signoff/pending. The next
+change is to estimate the tree's wires at the routed tile nets' resistance
+(15.5 Ω/µm rather than M5's 19.3 Ω/µm), so that the tree stops clocking the
+far pins early. It was not built in this run.
+
 Changes of the coming runs
 --------------------------
 
-This section is kept for the grid and clock changes from run 018 on. Enter
+This section is kept for the grid and clock changes after run 019. Enter
 each change as above, with its commit, the report that asked for it, the
 tracks it takes from the broadcast buses or gives back, and a table of the
 figures before and after it from the runs that measured them.

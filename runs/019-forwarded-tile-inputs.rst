@@ -21,9 +21,17 @@ Builds
   are now a multiple of 2.16 µm, which gives 9.72 µm channels between rows.
 * b (commit e41499e): M6 pairs four to a slot, and every tile net longer
   than a slot held to its span plus 20 µm.
-* c (commit ...): far tiles' clocks back at the default rule, long tile
-  signal nets held to M6 and M7, the review's fixes in the tile (copies
-  within 110 ps from one buffer by the pin, outputs at 110 ps into 70 fF).
+* c (commit 6f6b8ad): far tiles' clocks back at the
+  default rule, long tile signal nets held to M6 and M7 as well. Its detailed
+  route left 49 shorts on M6 at T4's west edge, which three more starts of
+  the router did not clear, and extraction then stopped (RCX-0577).
+* d: as b with the clocks of c, stopped in its detailed route when the
+  dispatch credit landed.
+* e: the dispatch credit in; column 0 widened to 113.568 µm from the larger
+  synthesized top, stopped at its clock tree when review K3 asked to hold
+  the frozen outline.
+* f (commit f983fdd): column 0 held at 112.080 µm. This is the layout of the
+  sign-off runs of this record.
 
 Results
 -------
@@ -32,25 +40,25 @@ Figures are the flow's own, on the final databases with extracted wires
 (``build/akita_iq/timing_final_*``); the pins over the slew limit are those of
 its electrical report at SS in func.
 
-=====================================  =========  =========  =========
-Figure                                 Run 017    019 a      019 b
-=====================================  =========  =========  =========
-func setup, SS (ps)                    −1.2       +54.5      +12.6
-func hold, FF (ps)                     +7.1       +8.0       +8.9
-router violations after route          0          0          0
-pins over the slew limit               1,072      341        239
-worst pin slew (ps)                    940        638        864
-clock slew at T3 / T6 pins (ps)        201 / 211  190 / 233  184 / 375
-tile pin window, SS (ps)               61.7       72.7       96.3
-register arrivals, SS (ps)             411–479    411–504    427–539
-=====================================  =========  =========  =========
+=====================================  =========  =========  =========  =========
+Figure                                 Run 017    019 a      019 b      019 f
+=====================================  =========  =========  =========  =========
+func setup, SS (ps)                    −1.2       +54.5      +12.6      +9.0
+func hold, FF (ps)                     +7.1       +8.0       +8.9       +8.5
+router violations after route          0          0          0          0
+pins over the slew limit               1,072      341        239        192
+worst pin slew (ps)                    940        638        864        785
+clock slew at T3 / T6 pins (ps)        201 / 211  190 / 233  184 / 375  196 / 278
+tile pin window, SS (ps)               61.7       72.7       96.3       71.9
+register arrivals, SS (ps)             411–479    411–504    427–539    423–517
+=====================================  =========  =========  =========  =========
 
 The forwarded inputs removed the wakeup, flush and reset nets from the far
 tiles' misses (395 pins in run 017, none after). What is left are the
 per-tile nets of T2, T3 and T6. Their routes run 350 to 470 µm against a span
 of about 220 µm: they leave the fence on M7, go down over the row to a free
 M6 track, and come back up to the pin edge. About 970 per-tile nets of each
-row cross the top's east edge over some 1,080 M6 tracks, so the router finds
+row cross the top's east edge over some 1,240 M6 tracks, so the router finds
 free tracks only away from the pin edge. Holding the nets to their span
 (build b) took the misses from 341 to 239, with the far tiles of the upper
 row now the worst.
@@ -60,3 +68,22 @@ Double width on the far tiles' clock wires lowered the slew at T3 only from
 and the tree, which estimates clock wires on M5, clocked those pins 50 to
 60 ps early. The skew over both levels rose to 92 ps (a) and 111 ps (b),
 over its limit, so build c goes back to the default rule.
+
+Build f
+-------
+
+Build f keeps the far tiles' clocks at the default rule and holds the long
+nets to their span. Of its 192 pins over the limit, 97 belong to T3 and 67
+to T6, the rest to T2 (12) and a few near tiles' and the top's own pins. The
+routed and extracted wires of 24 far nets average 15.5 Ω/µm and
+0.196 fF/µm, from which the plan's derivation now reads a reach of about
+280 µm for a BUFx12f, and the nets that miss are those routed past it.
+
+The tile (commit 46c9e81, ``make finish-tile``) meets setup by 3.4 ps and
+hold by 2.3 ps in the flow's own timing, the forwarded copies being the
+closest paths, and 0 pins over its limits. Its die is 72.144 × 72.360 µm
+(5,220 µm² against the 5,209 µm² of the outline goal). The top's die is
+358.320 × 246.240 µm (88,233 µm²), within its goal.
+
+The sign-off runs of both levels on these layouts are recorded in
+runs/signoff.csv and below.

@@ -57,3 +57,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 020-timing-correlation,akita_iq,final func SS plain timer on sign-off's SPEF,27.1,0.0,27.1,,,,44d4af2
 020-timing-correlation,akita_iq,flat func SS with port budgets from the top's own registers,-0.6,-0.6,20.1,,,,cb0227c
 020-timing-correlation,akita_iq,flat func FF with port budgets from the top's own registers,237.8,0.0,6.4,,,,cb0227c
+019-forwarded-tile-inputs,akita_iq,a: final func SS with forwarded tile inputs and far clocks at double width,54.5,0.0,8.0,0,0,,4ac3323
+019-forwarded-tile-inputs,akita_iq,b: final func SS with M6 pairs four to a slot and long nets held to their span,12.6,0.0,8.9,0,0,,e41499e
+019-forwarded-tile-inputs,akita_iq,c: detailed route with long nets held to M6 and M7,,,,0,49,,6f6b8ad
+019-forwarded-tile-inputs,slow_tile,final func SS with copies from their input pins,3.4,0.0,2.3,0,0,,46c9e81
+019-forwarded-tile-inputs,akita_iq,f: final func SS with column 0 held and the dispatch credit,9.0,0.0,8.5,0,0,,f983fdd
+019-forwarded-tile-inputs,akita_iq,f: final func FF,260.5,0.0,8.5,0,0,,f983fdd
