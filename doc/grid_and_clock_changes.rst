@@ -292,10 +292,16 @@ latest insertion (ps)               487.8     503.6     538.5     517.3
 A single wire of some 220 µm from a driver in the top cannot bring a far
 tile's clock slew near the near tiles' 25 to 80 ps (plan, Tile nets along the
 long arm), so the far pins' windows follow from their slew, and the tile pin
-window of 30 ps stays open with its figure in signoff/pending. The next
-change is to estimate the tree's wires at the routed tile nets' resistance
-(15.5 Ω/µm rather than M5's 19.3 Ω/µm), so that the tree stops clocking the
-far pins early. It was not built in this run.
+window of 30 ps stays open with its figure in signoff/pending. The far pins
+also arrive early beyond what their slew explains. In 019 f T3's registers
+see 196 ps of insertion behind the pin against 179 ps for T1's, 17 ps more,
+but its pin arrives 72 ps before T1's, so its registers lead by 55 ps. The
+wire estimate alone does not explain it (M5's 19.3 Ω/µm against the routed
+15.5 Ω/µm changes the Elmore delay of 230 µm by about 7 ps). The tree builder
+plans a far sink's branch with buffers along the way, which no row over the
+tiles can hold. The next change is a scripted clock step on the routed
+database that adds delay ahead of the far tiles' leaf drivers until their
+registers fall in the others' window. It was not built in this run.
 
 Changes of the coming runs
 --------------------------
