@@ -31,7 +31,7 @@ VIEW_SCRIPTS := flow/handoff/views.tcl flow/common/corners.tcl flow/common/read_
 # $(call corner_libs,CORNER), in the shell
 corner_libs = $$(case $(1) in ss) echo $(SLOW_LIBS);; tt) echo $(TYPICAL_LIBS);; ff) echo $(FAST_LIBS);; esac)
 
-$(TOP_VIEWS) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) $(VIEW_SCRIPTS) $(TOP_FUNC_SDC) $(COMMON_SDC)
+$(TOP_VIEWS) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) $(VIEW_SCRIPTS) flow/handoff/notch_lef.py $(TOP_FUNC_SDC) $(COMMON_SDC)
 	@for corner in ss tt ff; do \
 	  echo "views: $(TOP) $$corner"; \
 	  abstract=; if [ $$corner = ss ]; then abstract=$(TOP_BUILD)/$(TOP).lef; fi; \
@@ -40,6 +40,7 @@ $(TOP_VIEWS) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) $(V
 	    DATABASE=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef SDC=$(TOP_FUNC_SDC) \
 	    $(call layout_step,flow/handoff/views.tcl,$(TOP_BUILD)/views_$$corner.log) || exit 1; \
 	done
+	@$(PYTHON) flow/handoff/notch_lef.py $(TOP_BUILD)/$(TOP).lef --def $(TOP_BUILD)/final.def
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS)
