@@ -202,7 +202,7 @@ $(TOP_BUILD)/timing_final.done: $(TOP_BUILD)/final.odb $(TOP_STAGE_TIMING)
 # place of the empty one that the top's DEF makes from the tile's abstract.
 TILE_GDS := $(TILE_BUILD)/final.gds
 $(TOP_BUILD)/tile_layout.gds: $(TILE_GDS) flow/top/tile_layout.py
-	@$(KLAYOUT_PYTHON) flow/top/tile_layout.py --gds $< --cell $(TILE) --out $@
+	@$(KLAYOUT_PYTHON) flow/top/tile_layout.py --gds $< --cell $(TILE) --kit-gds $(KIT_GDS) --out $@
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/tile_layout.gds $(TILE_LEF) flow/common/def_to_gds.py
 	@echo "gds: $(TOP)"
