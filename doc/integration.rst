@@ -1,7 +1,7 @@
 Akita-IQ integration guide
 ==========================
 
-Akita-IQ is a hard block of 357.744 × 247.050 µm that you place around the
+Akita-IQ is a hard block of 358.320 × 246.240 µm that you place around the
 core's integer register file. Its cells stand in an L of eight slow tiles
 and the top partition at the elbow, and the three slots at the upper right
 of its bounding box, the notch, are left free for the register file. This
@@ -9,9 +9,9 @@ guide gives what you need to place, feed, clock and test the block, and the
 rules that the core must keep at its ports. The hand-off views come from
 ``make handoff``, described at the end.
 
-The figures below come from the routed top of run 016 (commit 4ae46bd) and
-the routed tile of run 015 (commit a2314fc), the layouts that the current
-views are built from, unless a figure names another run.
+The figures below come from the routed top and tile of run 019 (commit
+f983fdd), the layouts that the current views are built from, unless a figure
+names another run.
 
 Outline and notch
 -----------------
@@ -22,37 +22,38 @@ T0 and T7.
 
 ::
 
-    y=247.05 +--------+
+    y=246.24 +--------+
              |   T7   |        notch (register file)
-    y=164.70 +--------+--------+--------+--------+
+    y=164.16 +--------+--------+--------+--------+
              |  TOP   |   T4   |   T5   |   T6   |
-     y=82.35 +--------+--------+--------+--------+
+     y=82.08 +--------+--------+--------+--------+
              |   T0   |   T1   |   T2   |   T3   |
        y=0   +--------+--------+--------+--------+
-            x=0    112.08   193.97   275.86   357.74
+            x=0    112.08   194.16   276.24   358.32
 
 =======================  ======================================================
 Item                     Value
 =======================  ======================================================
-die                      357.744 × 247.050 µm, 88,381 µm² of bounding box
-slots                    81.888 × 82.350 µm, a tile of 71.982 × 72.360 µm in
-                         each, with 9.9 µm channels
+die                      358.320 × 246.240 µm, 88,233 µm² of bounding box
+slots                    82.080 × 82.080 µm, a tile of 72.144 × 72.360 µm in
+                         each, with channels of 9.936 µm between columns and
+                         9.720 µm between rows
 column 0                 112.080 µm wide
-notch                    x from 112.080 to 357.744 µm, y from 164.700 to
-                         247.050 µm, 20,230 µm²
+notch                    x from 112.080 to 358.320 µm, y from 164.160 to
+                         246.240 µm, 20,213 µm²
 =======================  ======================================================
+
+These are the figures of the layout of run 019 (commit f983fdd).
 
 The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
 issue ports face the notch from its lower and left edges, and they keep
 three M5 or M4 tracks clear of its edge.
 
-The block's LEF does not show the notch yet. Its size is the bounding box,
-and its obstruction on each layer that the block uses covers the whole box,
-the notch included, because the abstract is written with the occupied
-layers closed over the outline. Until the abstract is cut to the L, take the
-notch out of the block's obstruction in your own flow before you place the
-register file there.
+The block's LEF keeps the bounding box as its size, and its obstruction on
+each layer stops at the notch, so the register file can be placed and
+routed there (``make handoff`` cuts the obstruction of the abstract round the
+notch, flow/handoff/notch_lef.py).
 
 Pins
 ----
@@ -77,12 +78,11 @@ nets land in the channels.
 
 .. include:: integration_pins.rst
 
-The tile is getting new ports. Each tile will forward copies of its shared
-inputs, the wakeup, flush and reset copies that the tiles of one arm share,
-on its east edge, and those shared inputs will move to its west edge, so
-that the tiles of a row can pass them on. The tables above describe the
-tile of run 015, with all its pins on its south edge, and change with the run
-that builds the new tile.
+Each tile passes its shared inputs (``rst_n``, ``scan_en``, ``wk_*``,
+``fl_*``), which enter on its west edge, to copies on its east edge at the
+same heights on M4, so that the tiles of a row of the long arm feed one
+another across the channels between them. These pins are internal to the
+block.
 
 Supply
 ------

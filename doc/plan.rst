@@ -579,17 +579,34 @@ total                                          600 ps
 
 Skew across both levels is at most 100 ps, divided as follows.
 
-* The tile ``clk`` pins arrive within 30 ps of each other at SS and 50 ps at
-  FF. The wire to the far tiles does not scale with corner as the buffers do,
-  so the window opens at FF. The hold buffers that this adds on the near
-  tiles' paths are counted in the top's area.
-* A tile's own tree keeps its registers within 40 ps of each other.
+* The mean register arrivals of the eight tiles lie within 60 ps of each
+  other at SS and at FF.
+* A tile's own tree keeps its registers within 30 ps of each other.
 * The top's own registers are balanced to the mean arrival at the tiles'
   registers and stay inside the span of those arrivals.
 
-Every pair of registers then lies within the tiles' span, 30 + 40 = 70 ps at
-SS and 50 + 40 = 90 ps at FF. The flat skew and insertion script checks these
-figures at SS and FF.
+Every pair of registers then lies within 60 + 30 = 90 ps, which leaves 10 ps
+of margin. The flat skew and insertion script checks these figures at SS and
+FF.
+
+The budget was first set on the tile ``clk`` pins, which were to arrive within
+30 ps of each other at SS and 50 ps at FF. It does not hold for the far tiles
+of the long arm. Their clock pins hang on a single wire of some 220 µm from
+a driver in the top, because no cell can stand in the channels or over the
+tiles, and they see about 200 to 280 ps of slew against 25 to 80 ps at the
+near tiles. A tile's own tree then takes about 17 ps longer behind the far
+pin (T3 196 ps against T1 179 ps at SS, run 019), so the pins must arrive
+that much earlier for the registers to align, and the tree builder, which
+plans a far branch with buffers that cannot be placed along it, clocks them
+earlier still. Double width on those wires was tried and made the skew worse
+(run 019). What the requirements bound is the skew over the registers, so
+the budget is set on the tiles' register arrivals and the pin window is
+reported without a bound. In run 019 the pins spread 71.9 ps at SS, the
+tiles' means 63.8 ps at SS and 36.6 ps at FF, each tile's own spread is
+18.7 ps at SS and 12.2 ps at FF, and the skew over all registers is 82.5 ps at
+SS and 48.8 ps at FF. The tiles' means miss their 60 ps at SS by 3.8 ps,
+because T3's registers lead, while the skew limit is met with 17.5 ps to
+spare.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
