@@ -158,21 +158,21 @@ The top's file holds the tiles' cells too, because power takes a net's
 activity from its driver, and the top's receivers of the tile outputs are
 driven from inside the tiles.
 
-The run on the final netlists of runs 015 and 016 (``make virus-activity``
-at commit 913af76) gave these figures:
+The run on the final netlists of run 019 (``make virus-activity`` on the
+layouts of commit f983fdd) gave these figures:
 
 ==============================  ===============================================
 Figure                          Value
 ==============================  ===============================================
 window                          4,444 to 4,470 ns, 26 ns, 20.8 cycles of 1.25 ns
-occupancy                       76% of the 208 entries, mean over the burst
+occupancy                       80% of the 208 entries, mean over the burst
 Hamming distance, buses 0 to 7  7.53 bits between successive tags, 7.47 on
                                 bus 3
-tile copy taken                 T2, 564,377 toggles in the window (T6, the
-                                quietest, 551,473)
-block                           940,349 pins and ports, 0.175 toggles per pin
+tile copy taken                 T2, 606,655 toggles in the window (T6, the
+                                quietest, 589,375)
+block                           970,262 pins and ports, 0.180 toggles per pin
                                 and cycle
-tile copy                       82,801 pins and ports, 0.181 toggles per pin
+tile copy                       86,353 pins and ports, 0.184 toggles per pin
                                 and cycle
 ==============================  ===============================================
 
@@ -192,13 +192,15 @@ clock.
 Level, in the virus burst       Internal   Switching  Leakage  Total    Pins from
                                 (mW)       (mW)       (mW)     (mW)     the SAIF
 ==============================  =========  =========  =======  =======  =========
-``slow_tile``, copy T2          2.407      2.674      0.016    5.097    100%
-``akita_iq``, own cells         9.613      13.303     0.074    22.990   100%
-block, each copy its own        28.9       33.3       0.2      62.38
+``slow_tile``, copy T2          2.784      3.096      0.041    5.921    100%
+``akita_iq``, own cells         9.944      12.676     0.104    22.723   100%
+block, each copy its own        32.3       35.0       0.4      67.66
 ==============================  =========  =========  =======  =======  =========
 
-The sign-off runs measured 5.03 mW for the tile (run 015) and 22.58 mW for
-the top's own cells (run 017) over the same window.
+These are the figures of run 019. On the layouts of runs 015 and 016 the same
+check read 5.097 mW for the tile and 22.990 mW for the top's own cells; the
+tile's forwarded copies, its BUFx12f-class output drivers and the fuller
+burst (80% of the entries against 76%) raise the tile's share.
 
 Scaling to 1.2 times
 ~~~~~~~~~~~~~~~~~~~~
@@ -206,85 +208,75 @@ Scaling to 1.2 times
 The check scales every instance's power by 1.2 and draws power divided by
 0.7 V from each rail. Each tile placement takes the table of the copy
 above, so the check's block power is eight times the tile's plus the
-top's, 1.4 mW more than the block with each copy at its own activity.
+top's, 2.4 mW more than the block with each copy at its own activity.
 
 ======================  ====================  =====================  ==============
 Level                   Virus power (mW)      At 1.2 times (mW)      Per rail (mA)
 ======================  ====================  =====================  ==============
-``slow_tile``, each     5.097                 6.116                  8.74
-``akita_iq`` own cells  22.990                27.588                 39.41
-block                   63.77                 76.53                  109.3
+``slow_tile``, each     5.921                 7.105                  10.15
+``akita_iq`` own cells  22.723                27.268                 38.95
+block                   70.09                 84.11                  120.2
 ======================  ====================  =====================  ==============
 
-The uniform rate of ``IR_POWER=estimate`` puts the tile at 17.63 mW and the
-top's own cells at 56.65 mW, 3.5 and 2.5 times the simulated power, on the
-same layouts.
+The uniform rate of ``IR_POWER=estimate`` put the tile at 17.63 mW and the
+top's own cells at 56.65 mW on the layouts of runs 015 and 016, 3.5 and 2.5
+times the simulated power there. It was not run on the layouts of run 019.
 
 Results
 -------
 
-These figures come from ``make check-ir`` at commit 913af76, on the routed
-top of run 016 (commit 4ae46bd: 9.9 µm channels, the
-mesh on M8 and M9, M6 pairs every 20 µm from 10 µm), the routed tile of run
-015 (commit a2314fc), and the activity above. Drops are in mV at 1.2 times
-the power, and each location is the worst powered cell's centre in die
-coordinates.
+These figures come from ``make check-ir`` on the routed top and tile of run
+019 (commit f983fdd: forwarded tile inputs, M6 pairs four to a slot at
+20.48 µm from 10.24 µm, the mesh on M8 and M9) and the activity above. Drops
+are in mV at 1.2 times the power, and each location is the worst powered
+cell's centre in die coordinates.
 
 =========  ======  ========  =====  ==============  ========  =====  ==============
 Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
 =========  ======  ========  =====  ==============  ========  =====  ==============
-T0         FS      13.77     1.97   (48.5, 43.3)    14.64     2.09   (56.3, 40.1)
-T1         FS      13.50     1.93   (139.8, 76.3)   13.81     1.97   (138.2, 40.1)
-T2         FS      13.46     1.92   (220.7, 76.3)   13.98     2.00   (220.1, 40.1)
-T3         FS      13.78     1.97   (294.2, 43.3)   14.00     2.00   (301.9, 40.1)
-T4         N       14.11     2.02   (138.9, 118.1)  15.06     2.15   (134.8, 120.0)
-T5         N       13.64     1.95   (216.2, 119.5)  14.54     2.08   (220.6, 119.5)
-T6         N       14.30     2.04   (298.1, 119.5)  14.64     2.09   (298.6, 120.0)
-T7         N       26.31     3.76   (56.9, 171.0)   25.66     3.67   (57.7, 171.3)
-top cells  N       47.10     6.73   (111.2, 160.8)  45.02     6.43   (111.2, 161.6)
+T0         FS      16.23     2.32   (64.3, 20.1)    16.04     2.29   (47.3, 16.9)
+T1         FS      15.29     2.18   (146.3, 20.1)   15.11     2.16   (146.7, 16.6)
+T2         FS      14.52     2.07   (228.4, 20.1)   15.16     2.17   (228.4, 20.1)
+T3         FS      15.35     2.19   (310.5, 20.1)   15.99     2.28   (313.4, 20.1)
+T4         N       16.06     2.29   (146.3, 144.0)  16.08     2.30   (146.7, 147.5)
+T5         N       15.07     2.15   (228.4, 144.0)  15.68     2.24   (228.8, 147.5)
+T6         N       15.83     2.26   (310.5, 144.0)  16.67     2.38   (313.4, 144.0)
+T7         N       16.62     2.37   (64.3, 226.1)   15.59     2.23   (64.6, 229.6)
+top cells  N       26.02     3.72   (29.3, 57.9)    25.45     3.64   (29.3, 57.9)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-T0 to T6 meet the 21 mV limit, and T7 and the top's cells miss it. Every
-placement reads 0.2 to 0.5 mV more than with the sign-off runs' power per
-instance, which the check read before it took the activity, and the top's
-cells 1.2 mV more on VDD and 0.5 mV on VSS.
-Before the mesh, with a pair of 1.6 µm straps under each bump column and
-row, the tile's measured power and the top's estimate gave 34 to 41 mV in
-every placement, 85% of it in the top's grid (run 016). The maps of each
-placement and of the whole block are in doc/images/ir/, made by ``make
-doc-pictures`` from the check's output of this run.
+Every tile placement meets the 21 mV limit, and the top's own cells miss it.
+On the layouts of runs 015 and 016 the same check had read 26.31 mV at T7 and
+47.10 mV at the top's cells, by the fenced drivers next to the notch corner.
+The maps of each placement and of the whole block are in doc/images/ir/,
+made by ``make doc-pictures`` from the check's output of this run.
 
-The top's cells miss at the drivers of the tile nets of the upper row,
-which are fenced in a band 7.6 µm wide along the top's east edge and switch
-every cycle under the virus. The worst stand at the band's upper end, next
-to the notch corner, where no bump lies and the mesh stops. The top's whole
-sign-off run reads the same place at the virus power itself (4.44% on VDD,
-run 017).
+T7 now meets the limit because the M6 pairs stand four to a slot, a quarter
+of the slot height apart from an eighth, so every tile has the same four
+landings about 4.3 µm inside its stripes' ends. At 20 µm from 10 µm the
+lowest pair over T7 had fallen below its stripes' ends.
 
-T7 misses because of where its M6 landings fall. The M6 pairs stand every
-20 µm from 10 µm, which puts them 4 to 6 µm inside the tiles of rows 0 and
-1, but with 82.35 µm slots the lowest pair over T7 falls just below the ends
-of its stripes, so the cells at T7's pin edge are fed from a landing about
-20 µm away. Fed at its landings the tile alone drops 15.0 mV at T7 against
-5.9 to 6.8 mV at the other placements. A pitch of a quarter slot (20.608
-µm) puts the pairs at the same heights in every tile, 3.9 µm inside the
-stripes' ends. Built and routed as a trial (run 016), with the top's power
-estimated, it brought every placement under the limit (T7 14.06 and 14.31
-mV), but it was not taken, because its routed setup came out at −19.5 ps
-against −1.2 ps.
+The band of fenced drivers by the notch corner no longer stands out. With the
+shared inputs forwarded through the tiles, its drivers of the wakeup, flush
+and reset nets drive one short wire to T4 instead of three tiles' worth. The
+top's cells now miss in the strip beside T0, where the clock's root buffer
+and the top's own logic stand. The strip is 30 µm wide and has one M7 strap
+of each rail and the four M6 pairs of its slot, so its current reaches the
+rails through few via stacks. A denser M6 and M7 grid over column 0, where
+no tile net runs, is the next change. It was not built in this run.
 
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         9.48     5.90      13.77     10.09    6.48      14.64
-T4         8.74     6.30      14.11     9.14     6.80      15.06
-T7         13.66    15.01     26.31     13.26    14.64     25.66
+T0         10.70    6.96      16.23     10.82    6.55      16.04
+T4         10.65    6.94      16.06     10.83    6.69      16.08
+T7         11.28    6.94      16.62     10.48    6.64      15.59
 =========  =======  ========  ========  =======  ========  ========
 
 The split between the levels misses even where the sum passes. Fed at its
-landings the tile drops 5.9 to 6.8 mV, against its 3.36 mV share at 1.2
+landings the tile drops 6.6 to 7.0 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
-it drops 3.0 mV on VDD and 2.7 mV on VSS.
+it drops 2.5 mV on VDD and 3.0 mV on VSS.
 
 What is not covered
 -------------------
