@@ -24,7 +24,7 @@ akita_iq,setup_slack_ns,0.02706
 akita_iq,synth_cells,42262
 akita_iq,timed_endpoints,27210
 akita_iq,wire_length_um,1.39207e+06
-slow_tile,bench_cycles,3613
+slow_tile,bench_cycles,3615
 slow_tile,bench_hamming_bus0,7.53
 slow_tile,bench_hamming_bus1,7.53
 slow_tile,bench_hamming_bus2,7.53
@@ -33,19 +33,19 @@ slow_tile,bench_hamming_bus4,7.53
 slow_tile,bench_hamming_bus5,7.53
 slow_tile,bench_hamming_bus6,7.53
 slow_tile,bench_hamming_bus7,7.53
-slow_tile,bench_occupancy_pct,76
+slow_tile,bench_occupancy_pct,80
 slow_tile,bench_uops_per_cycle,4
 slow_tile,bench_virus_end_ns,4470
 slow_tile,bench_virus_start_ns,4444
-slow_tile,cell_area_um2,2843.67
-slow_tile,core_area_um2,4901.5
-slow_tile,die_area_um2,5208.62
+slow_tile,cell_area_um2,3006.82
+slow_tile,core_area_um2,4912.88
+slow_tile,die_area_um2,5220.34
 slow_tile,excepted_endpoints,0
 slow_tile,exceptions,2
-slow_tile,hold_slack_ns,0.005887
+slow_tile,hold_slack_ns,0.005541
 slow_tile,period_ns,1.25
-slow_tile,power_mw,5.03169
-slow_tile,setup_slack_ns,0.048479
-slow_tile,synth_cells,14179
-slow_tile,timed_endpoints,14704
-slow_tile,wire_length_um,127164
+slow_tile,power_mw,5.83914
+slow_tile,setup_slack_ns,0.032395
+slow_tile,synth_cells,14225
+slow_tile,timed_endpoints,14870
+slow_tile,wire_length_um,133023
