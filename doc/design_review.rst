@@ -340,7 +340,7 @@ taken.
      - The tile's timing of every input to its copy at SS. The top's timing
        through the tiles' timing views, and the flat timing across both
        levels, from the arm registers to T3's and T6's registers
-     - open
+     - passed: the tile meets its copies' budget by 3.4 ps at SS and hold by 2.3 ps at FF, and the flat timing passes in both modes at SS and FF (run 019)
    * - F2
      - The reach of a wire is derived with half the measured resistance
      - The calibration net of run 017 has 7.1 kΩ and 81 fF, 23.7 Ω/µm
@@ -367,7 +367,7 @@ taken.
        110 ps, which only a BUFx12f-class driver gives.
      - The tile's output drivers, and the top's routed slew at T3's and
        T6's receivers
-     - open
+     - open: the tile's outputs meet 110 ps into 70 fF, but 72 receivers of T3 and T6 still miss on detoured wires (run 019)
    * - F4
      - The forwarded copies add current at the tile's edges
      - 64 tag copies toggling every cycle of the virus, about 24 fF each,
@@ -377,7 +377,7 @@ taken.
      - A load of 5 fF on the copies, and the tile's IR run on the virus
        activity with the copies in.
      - The tile's sign-off IR check and the per-placement IR check
-     - open
+     - passed: the tile's sign-off IR reads 0.28% against 0.4%, and every placement passes the project's check at 14.5 to 16.7 mV (run 019)
    * - F5
      - The count of nets across the corner was left at the old figures
      - The plan still counts 6 × 408 nets and 2,750 M6 tracks. Below the
@@ -387,7 +387,7 @@ taken.
      - The figures of Routing across the corner are taken from the change
        and the top's global route.
      - The top's global route
-     - open
+     - passed (run 019)
    * - F6
      - The tiles' scan enable reaches the second tile of a row as a timed
        signal in functional mode
@@ -400,7 +400,7 @@ taken.
        ``scan_en`` pin where the tiles are timing views. The plan states
        that ``scan_en`` is held constant in each mode and not budgeted.
      - The top's timing of each mode, with every tile's ``scan_en`` constant
-     - open
+     - passed: the top's constraints hold all eight tile scan enables constant (run 019)
    * - F7
      - The documents contradicted the change
      - The RTL freeze table, the interface's sentence on where tile inputs
@@ -409,7 +409,7 @@ taken.
      - minor
      - The passages are corrected.
      - Reading of the plan and the interface specification
-     - open
+     - passed
    * - F8
      - The copies of T0, T3, T6 and T7 drive nothing
      - 4 × 84 buffers have no load, against the rule that every cell serves
@@ -417,7 +417,7 @@ taken.
      - minor
      - The plan states that they follow from hardening one identical tile.
      - None
-     - open
+     - passed
    * - F9
      - Counting slips
      - The south edge keeps 324 pins, not 328, and a tile has 112 per-tile
@@ -425,7 +425,7 @@ taken.
      - minor
      - The figures are corrected.
      - None
-     - open
+     - passed
 
 Review of the dispatch credit
 -----------------------------
