@@ -278,6 +278,23 @@ landings the tile drops 6.6 to 7.0 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
 it drops 2.5 mV on VDD and 3.0 mV on VSS.
 
+Sign-off IR at the top
+----------------------
+
+The top's sign-off run feeds the grid at the bump feed points and judges the
+drop at the virus power against the top's share of 2.1%. Until run 019 the
+top's configuration named the tile with its LEF and Liberty only, so the
+sign-off command counted no power in the tiles, as its note on run 017 said
+(the power of ``slow_tile`` is only what Liberty and ``power.macro_mw``
+state), and the drop of 4.44% lay at the top's own cells. Since run 019 the
+configuration names the tile's GDS too, which makes it a hardened block:
+each tile copy then counts with the power of the tile's own sign-off run, its
+current goes through the top's mesh, and the top's ``levels`` check holds
+the tile's run to the same GDS and RTL. On the layout of run 019 the top's
+sign-off run reads 2.83% on VDD at T7 and 2.88% on VSS at T6 against 2.1%.
+The project's check above, which solves the bumps to every cell of both
+levels at 1.2 times the power, remains the measure of the sum.
+
 What is not covered
 -------------------
 
