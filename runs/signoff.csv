@@ -1,5 +1,5 @@
 name,figure,value
-akita_iq,bench_cycles,3613
+akita_iq,bench_cycles,3615
 akita_iq,bench_hamming_bus0,7.53
 akita_iq,bench_hamming_bus1,7.53
 akita_iq,bench_hamming_bus2,7.53
@@ -8,22 +8,22 @@ akita_iq,bench_hamming_bus4,7.53
 akita_iq,bench_hamming_bus5,7.53
 akita_iq,bench_hamming_bus6,7.53
 akita_iq,bench_hamming_bus7,7.53
-akita_iq,bench_occupancy_pct,76
+akita_iq,bench_occupancy_pct,80
 akita_iq,bench_uops_per_cycle,4
 akita_iq,bench_virus_end_ns,4470
 akita_iq,bench_virus_start_ns,4444
-akita_iq,cell_area_um2,8393.52
-akita_iq,core_area_um2,27682
-akita_iq,die_area_um2,88380.7
+akita_iq,cell_area_um2,8424.44
+akita_iq,core_area_um2,27591.2
+akita_iq,die_area_um2,88232.7
 akita_iq,excepted_endpoints,0
-akita_iq,exceptions,4
-akita_iq,hold_slack_ns,0.004424
+akita_iq,exceptions,6
+akita_iq,hold_slack_ns,0.008163
 akita_iq,period_ns,1.25
-akita_iq,power_mw,22.5752
-akita_iq,setup_slack_ns,0.02706
-akita_iq,synth_cells,42262
-akita_iq,timed_endpoints,27210
-akita_iq,wire_length_um,1.39207e+06
+akita_iq,power_mw,68.8618
+akita_iq,setup_slack_ns,0.009732
+akita_iq,synth_cells,44132
+akita_iq,timed_endpoints,27242
+akita_iq,wire_length_um,1.22001e+06
 slow_tile,bench_cycles,3615
 slow_tile,bench_hamming_bus0,7.53
 slow_tile,bench_hamming_bus1,7.53
