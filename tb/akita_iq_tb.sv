@@ -1897,6 +1897,17 @@ module akita_iq_tb;
     refill_owner[21] = 0;
     age_order_case(23, 1);
 
+    // Put kept entry 23 ahead of two refilled lower entries, every entry below it in turn
+    $display("test oldest_first: old entry 23 ahead of refilled entries 0 to 22");
+    below.delete();
+    for (int e = 0; e < 23; e++) below.push_back(e);
+    for (int round = 0; round < 12; round++) begin
+      clear_owners();
+      fill_owner[23] = 0;
+      for (int j = 0; j < 2; j++) refill_owner[below[(2 * round + j) % below.size()]] = 0;
+      age_order_case(24, 1);
+    end
+
     // Second-oldest pick behind entry 2, entries 6 and 4 below entries 22 and 21, kept entry 19 ahead of refilled 7
     $display("test oldest_first: pairs of old entries woken alone, waiting on the second source");
     clear_owners();
