@@ -190,6 +190,13 @@ refilled entries 21 and 22, and entry 22 ahead of refilled entry 21. The wake
 loads are held just before the kept entries, which keeps every case within
 the age span.
 
+Twelve more cases fill entries 0 to 23 and keep entry 23 alone. Each refills
+two lower entries behind it, entries 0 to 22 in turn and entry 0 twice, and
+wakes the three together. Entry 23 and the older refilled entry must issue in
+*R* + 6 and the younger in *R* + 7, so every lower entry must order itself
+behind an older entry 23. Apart from them, only the hole case below entry 24
+keeps entry 23 ahead of a refilled lower entry, entry 10.
+
 Further age-order cases follow. In the first, every waiter reads its load on
 the second source, so that a tile entry written with a second source not yet
 ready must wait for it. Entry 2 is woken with entries 6 and 22, entry 4 with
@@ -312,6 +319,7 @@ Each run is one plusargs entry. ``+period_ns=1.25`` is appended to each.
        places in age order, then fourteen age-order cases in which entries
        21, 22 and 24 of every tile are older than refilled lower entries,
        each woken with younger entries of its tile at their exact cycles,
+       twelve in which entry 23 is older than two refilled lower entries,
        and five more: pairs of entries woken alone with the load on the
        second source, holes below entries 14, 15 and 24, and tiles whose only
        free entries are 4 and 5
@@ -406,8 +414,8 @@ Results
 -------
 
 The results below were last seen with ``python3 tb/run.py`` (Verilator 5.046)
-at commit 10e5db3, whose design is that of commit 9f5bf5d. The seconds are
-wall time of each run, four runs at a time, 15.3 s in all.
+at commit 07c3c75, whose design is that of commit 1cc64fc. The seconds are
+wall time of each run, four runs at a time, 14.5 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +425,11 @@ wall time of each run, four runs at a time, 15.3 s in all.
      - Seconds
    * - ``test=intra_group,seed=1``
      - pass
-     - 0.8
+     - 0.7
    * - ``test=chains,seed=2``
      - pass, 5,029 cycles, every issue checked against its uncontended
        cycle except the 3,200 consumers of the full-block wakeups
-     - 1.6
+     - 1.2
    * - ``test=full_tiles,seed=3``
      - pass: the level fill stalls with 198 of 200 tile entries held, the
        five drained tiles take 44 micro-ops of refill, and with three tiles
@@ -429,10 +437,10 @@ wall time of each run, four runs at a time, 15.3 s in all.
        free entries in the other five. The level fill of every entry is
        accepted in 50 consecutive cycles, and the waiting group in the cycle
        after the fourth tile's first issue.
-     - 1.9
+     - 1.7
    * - ``test=long_producers,seed=4``
      - pass
-     - 1.3
+     - 1.1
    * - ``test=flush,seed=5``
      - pass, 246 flushes, 31 across the age wrap, 51 groups withdrawn, 4 of
        them stalled on the tiles, and a flush at age 380 that keeps one
@@ -440,20 +448,20 @@ wall time of each run, four runs at a time, 15.3 s in all.
      - 1.6
    * - ``test=reset,seed=6``
      - pass, including the test-mode case
-     - 1.0
+     - 0.8
    * - ``test=config,seed=7``
      - pass
      - 0.9
    * - ``test=oldest_first,seed=8``
-     - pass, 4,120 cycles, 1,883 issues checked against their uncontended
+     - pass, 6,330 cycles, 2,243 issues checked against their uncontended
        cycle
-     - 1.2
+     - 1.7
    * - ``test=steering,seed=9``
      - pass
-     - 0.4
+     - 0.3
    * - ``test=random,seed=10``
      - pass
-     - 1.8
+     - 1.5
    * - ``test=random,seed=11``
      - pass
      - 1.7
@@ -461,7 +469,7 @@ wall time of each run, four runs at a time, 15.3 s in all.
      - pass: occupancy 80% (mean 167.0, lowest 146 of 208 entries), 4.00
        micro-ops a cycle, six issues in every burst cycle, Hamming distance
        7.53 on every bus, burst from 4444 ns to 4470 ns
-     - 1.1
+     - 1.2
 
 The workload run meets its occupancy goal of 80%. Before the burst the block
 holds 205 micro-ops, and fewer than four tiles have a free entry. The first
@@ -528,3 +536,31 @@ register ignores writes above eight. The surviving mutant holds
 counts. ``global_select`` sets a ``gr_accept`` bit only for a registered
 candidate, which also sets ``gr_valid``, so no input at the pins reaches this
 mutant, and it has no better test.
+
+Mutant 104 of the tile's own control draw inverts the clear of the
+age-matrix bit that marks entry 23 as older than entry 19, so that bit is
+cleared in every cycle in which entry 23 is not written. The order goes wrong
+only when entry 23 is older than a refilled entry 19 and both are ready in
+one decision, which no case of ``oldest_first`` set up before the entry-23
+cases. The following ran at commit 07c3c75.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/slow_tile.toml --only mutants --out
+       build/signoff_mut -j 4``, 2.8 minutes
+     - 30 of 30 caught and 20 of 20 in control logic, none proved
+       equivalent; mutant 104 fails ``test=oldest_first,seed=8`` in the
+       entry-23 cases, with unknown payloads on ports 2 and 3 from cycle 5006
+   * - ``signoff run signoff/akita_iq.toml --only bench,coverage --out
+       build/signoff_fn -j 4``, 3.3 minutes
+     - bench 16 of 16 items; coverage 100% of lines (795 of 795) and 99.1%
+       of branches (113 of 114), the same branch not reached
+
+The same change, made in a copy of the RTL and run with ``python3
+tb/run.py``, fails ``oldest_first`` in the entry-23 cases. With the bench of
+commit b58623c it passes ``oldest_first`` and fails ``full_tiles`` on an
+unknown payload in cycle 1657. The mutant draws of the top and the four-state
+simulator were not run again at commit 07c3c75.
