@@ -85,5 +85,32 @@ closest paths, and 0 pins over its limits. Its die is 72.144 × 72.360 µm
 (5,220 µm² against the 5,209 µm² of the outline goal). The top's die is
 358.320 × 246.240 µm (88,233 µm²), within its goal.
 
-The sign-off runs of both levels on these layouts are recorded in
-runs/signoff.csv and below.
+Sign-off
+--------
+
+Whole runs of both levels on these layouts (``signoff run
+signoff/slow_tile.toml -j 5 --record``, then the top's), recorded in
+runs/signoff.csv:
+
+==========================  ===========================  ===========================
+Figure                      slow_tile                    akita_iq
+==========================  ===========================  ===========================
+verdict                     OPEN, 26 pass                OPEN, 26 pass
+setup / hold slack (ps)     +32.4 / +5.5                 +9.7 / +8.2
+pins over the slew limit    0                            188 at SS, worst 0.780 ns
+power in the burst          5.84 mW                      68.86 mW, tiles included
+static IR                   0.282% (limit 0.4%)          2.88% (limit 2.1%)
+DRC, LVS                    pass, pass                   pass, pass
+open                        outline goal (5,220 µm²)     electrical, IR, levels
+==========================  ===========================  ===========================
+
+The top's first run on this layout failed LVS: the top's GDS emptied the
+tile's own via cells together with the kit's cells, so every tile in the
+top had no vias. It had gone unseen while the top's configuration named the
+tile without its GDS. The tile layout for the top's GDS now keeps the
+tile's own cells (commit 62bb738), and LVS passes.
+
+The top's IR now counts each tile copy with the power of the tile's own run.
+Its worst drops lie at T7 (VDD) and T6 (VSS). The project's check at 1.2
+times the power passes every tile placement (14.5 to 16.7 mV) and misses at
+the top's own cells (26.0 mV) in the strip beside T0 (doc/power.rst).

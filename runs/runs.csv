@@ -63,3 +63,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 019-forwarded-tile-inputs,slow_tile,final func SS with copies from their input pins,3.4,0.0,2.3,0,0,,46c9e81
 019-forwarded-tile-inputs,akita_iq,f: final func SS with column 0 held and the dispatch credit,9.0,0.0,8.5,0,0,,f983fdd
 019-forwarded-tile-inputs,akita_iq,f: final func FF,260.5,0.0,8.5,0,0,,f983fdd
+019-forwarded-tile-inputs,slow_tile,sign-off on the tile of run 019 (OPEN),32.4,,5.5,0,0,3006.8,62bb738
+019-forwarded-tile-inputs,akita_iq,sign-off on the top of run 019 (OPEN),9.7,,8.2,0,0,8424.4,62bb738
