@@ -126,23 +126,24 @@ The two clocks are asynchronous. A multiplexer at the root selects
 ``scan_clk`` while ``test_mode`` is 1, and it is not glitch-free. All
 registers of the block, the tiles' included, are clocked from that root.
 
-The insertion from the ``clk`` pin to the registers comes from the top's
-final stage timing on the extracted wires of both levels, and the skew from
-``make check-clock``, both of run 016:
+The insertion from the ``clk`` pin to the tile pins comes from the top's
+final stage timing on its extracted wires, and the arrivals at the registers
+and the skew from ``make check-clock`` on the extracted wires of both
+levels, both of run 019:
 
 =================================  ==============  ==============
 Figure                             SS              FF
 =================================  ==============  ==============
-tile ``clk`` pins                  225.2–286.8 ps  162.9–173.7 ps
-tiles' registers                   411.2–477.6 ps  257.0–291.7 ps
-top's registers                    470.6–487.8 ps  276.3–291.3 ps
-latest register                    487.8 ps        291.7 ps
-skew over all registers            67.9 ps         31.2 ps
+tile ``clk`` pins                  227.0–298.9 ps  164.0–201.1 ps
+tiles' registers                   435.0–517.5 ps  281.5–330.4 ps
+top's registers                    494.3–512.0 ps  292.6–313.6 ps
+latest register                    517.5 ps        330.4 ps
+skew over all registers            82.5 ps         48.8 ps
 =================================  ==============  ==============
 
 The budget of the insertion is 600 ps, to match the execution clusters. The
 ``scan_clk`` insertion was not measured on its own. Shift timing passes with
-+5,306.5 ps of setup slack at SS (run 016).
++5,345.3 ps of setup slack at SS in the flat timing of run 019.
 
 Port budgets
 ------------
@@ -164,10 +165,10 @@ every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
 every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
-The block's flow times setup at −1.2 ps at SS on its own extraction (run
-016), and the timing view at SS that ``make handoff`` wrote from that layout
-at commit 913af76 gives ``clk`` a minimum period of 1.2512 ns. The sign-off
-run passes with +27.1 ps of setup and +4.4 ps of hold slack (run 017).
+The block's flow times setup at +9.0 ps at SS on its own extraction, and
+the sign-off run passes with +9.7 ps of setup and +8.2 ps of hold slack (run
+019). The top's timing views and abstract were written from this layout
+(``make views-top``), and the whole ``make handoff`` was not run on it.
 
 Scan and test modes
 -------------------
@@ -178,14 +179,14 @@ chain runs from its own ``scan_in`` bit to its own ``scan_out`` bit.
 ==================  ======================  ==========  =====================
 Chains              Where                   Flops       At ``scan_out``
 ==================  ======================  ==========  =====================
-0, 2                the top                 1,420       true
-1, 3                the top                 1,421       inverted
+0, 2                the top                 1,422       true
+1, 3                the top                 1,423       inverted
 4 *t* + 4, + 6      tile *t* (0 to 7)       889         inverted
 4 *t* + 5, + 7      tile *t* (0 to 7)       890         true
 ==================  ======================  ==========  =====================
 
-A full shift takes 1,421 cycles of ``scan_clk``. The project's scan check
-shifts a pattern through all 36 chains of the final netlists (run 017).
+A full shift takes 1,423 cycles of ``scan_clk``. The project's scan check
+shifts a pattern through all 36 chains of the final netlists (run 019).
 
 =====  =============  ===========  =======================
 Mode   ``test_mode``  ``scan_en``  Clock on every register
