@@ -703,6 +703,9 @@ first synthesis, 24 entries   13,312 cells, 2,110.6 µm²
 synthesis, 25 entries         14,164 cells, 2,225.1 µm²
 core at 52%                   69.7 × 70.2 µm (4,279 µm² of rows)
 die with the pin margin       71.9 × 72.4 µm
+with the forwarded copies     2,556.7 µm² with scan flops and port buffers,
+                              core 70.0 × 70.2 µm, die 72.144 × 72.360 µm
+                              (run 019)
 ============================  =============================================
 
 The tile is about 60% of its estimate, so the outline is set from the
@@ -764,8 +767,12 @@ With an edge margin *e* for the pins and the boundary cells, the box is
 
     height = 2 *e* + 3 *h* + 2 *c*
 
-With the tile of 25 entries (*w* = 72.0 µm, *h* = 72.4 µm), *c* = 9.9 µm and
-*W*\ :sub:`0` = 112.1 µm, the placed top's die is 357.7 × 247.1 µm. The
+With the tile of 25 entries and its forwarded copies (*w* = 72.144 µm, *h* =
+72.360 µm) and *W*\ :sub:`0` held at 112.080 µm, the slots snap to the M5
+track pitch across and to 2.16 µm upward, the common multiple of the row
+height and the M4 pitch on which the forwarded pins lie. The channels are
+then 9.936 µm between columns and 9.720 µm between rows, and the placed
+top's die is 358.320 × 246.240 µm (run 019). The
 notch is the upper right three slots, about 22% of the box. Seven bump
 columns and five bump rows cross the die, and 25 bumps lie over the L.
 
