@@ -703,7 +703,7 @@ first synthesis, 24 entries   13,312 cells, 2,110.6 µm²
 synthesis, 25 entries         14,164 cells, 2,225.1 µm²
 core at 52%                   69.7 × 70.2 µm (4,279 µm² of rows)
 die with the pin margin       71.9 × 72.4 µm
-with the forwarded copies     2,556.7 µm² with scan flops and port buffers,
+with the forwarded copies     2,544.1 µm² with scan flops and port buffers,
                               core 70.0 × 70.2 µm, die 72.144 × 72.360 µm
                               (run 019)
 ============================  =============================================
