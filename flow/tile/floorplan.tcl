@@ -38,9 +38,13 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $unit}]
 set row_height [expr {double([$site_object getHeight]) / $unit}]
+# The rows come first, an even count up to the square's side, and the width
+# is then taken from the area over their height. Taken from the side alone,
+# the width counted the rows' rounding a second time and gave 72.144 um
+# against the 71.982 um of the outline goal.
 set side [expr {sqrt($cell_area / $utilization)}]
 set rows [expr {2 * int(ceil($side / $row_height / 2))}]
-set sites [expr {int(ceil($side / $site_width))}]
+set sites [expr {int(ceil($cell_area / $utilization / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
