@@ -269,7 +269,7 @@ foreach name $short_edge_bits {
 # where the top has rows, and a pin on one of them shorts to the supply.
 set stripe_width 0.12
 set stripe_spacing 0.072
-set stripe_pitch 5.4
+set stripe_pitch 2.7
 set stripe_offset 0.3
 set stripe_pair [expr {2 * $stripe_width + $stripe_spacing}]
 set exclusions {}

@@ -26,21 +26,46 @@ set mesh_offset 1.0
 
 # Build the core grid
 # M1 and M2 rails exist only over the top's rows, and M5 stripes stop at the tiles.
-# M6 pairs stand four to a slot and leave the tracks between them to the nets to the tiles.
+# M6 pairs leave the tracks between them to the nets to the tiles.
 # A tile's M5 stripes are fed only where the pairs land: at an offset of 2 um
 # the nearest landing lay 14 to 17 um from the cells at the pin edge, which
 # took most of the tile's drop, and at a pitch of 20 um the lowest pair over
 # T7 fell below its stripes' ends (3.69% at T7, run 017). At a quarter of the
-# slot height from an eighth, every tile has the same four landings, the outer
-# ones about 4.3 um inside its stripes' ends.
+# slot height from an eighth (run 019) every tile had four landings, and its
+# middle row lay midway between two of them. The sign-off solver puts a
+# tile's whole current on its stripes along that row, so 15.8 of the 19.8 mV
+# that it read at T7 lay in the tile's own stripes: with M5 taken as ideal,
+# the same solution read 4.0 mV. The pairs now stand five to a slot, one of
+# them centred on every tile's middle row, and the outer landings lie about
+# 3.4 um inside the stripes' ends. The fifth pair takes about 11 of a slot's
+# 1,282 M6 tracks.
+# The top's cells drew their worst drop by the clock root beside T0 (18.0 mV
+# in run 019), of which about 8.8 mV lay in the M5 stripes at a 5.4 um
+# pitch and 4.5 mV in the rails between them: the stripes stand at half
+# that pitch.
 # M9 runs to the die's edges, so that the pads of the bumps next to them lie over it.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $stripe_width -spacing $stripe_spacing -pitch $stripe_pitch -offset $stripe_offset
-set m6_pitch [expr {floor([um $slot_height] / 4.0 / 0.064) * 0.064}]
-set m6_offset [expr {floor([um $slot_height] / 8.0 / 0.064) * 0.064}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch [expr {[um $slot_height] / 5.0}]
+set tile_middle [expr {[um $margin_y] + [um $tile_height] / 2.0}]
+set m6_offset [expr {fmod($tile_middle - ($m6_width + $m6_spacing) / 2.0, $m6_pitch)}]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+foreach tile_inst [$block getInsts] {
+  if {[$tile_inst getMaster] ne $tile_master} {
+    continue
+  }
+  set box [$tile_inst getBBox]
+  set middle [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set pair_middle [expr {$m6_offset + ($m6_width + $m6_spacing) / 2.0}]
+  set off [expr {fmod($middle - $pair_middle + 1000.0 * $m6_pitch, $m6_pitch)}]
+  set off [expr {min($off, $m6_pitch - $off)}]
+  puts [format "power: %s middle row at %.3f um, %.3f um from the middle of an M6 pair" [$tile_inst getName] $middle $off]
+}
+puts [format "power: M6 pairs every %.3f um from %.3f um" $m6_pitch $m6_offset]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -extend_to_boundary -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
