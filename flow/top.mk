@@ -136,7 +136,7 @@ top_stage_timing = for corner in ss ff; do \
 	  grep -E "^(tile_pin_window|top_offset|insertion_max) " $(TOP_BUILD)/timing_$(1)_clock_$$corner.txt | paste -sd ' '; \
 	done
 
-TOP_STAGE_TIMING := flow/common/stage_timing.tcl flow/top/clock_figures.tcl flow/common/corners.tcl flow/common/read_design.tcl \
+TOP_STAGE_TIMING := flow/common/stage_timing.tcl flow/top/clock_figures.tcl flow/top/clock_tables.tcl flow/common/corners.tcl flow/common/read_design.tcl \
   $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(COMMON_SDC) $(TILE_LIB) $(TILE_LIB_FAST)
 
 # Top clock tree, with setup repair at SS and hold repair at SS and FF
@@ -162,7 +162,7 @@ $(TOP_BUILD)/timing_cts.done: $(TOP_BUILD)/cts.odb $(TOP_STAGE_TIMING)
 cts-top: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/timing_cts.done
 
 # Top routing, global and detailed, on M7 and below
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb flow/top/route.tcl flow/top/clock_tables.tcl tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs

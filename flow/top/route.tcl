@@ -5,6 +5,7 @@ source flow/common/corners.tcl
 source flow/common/figures.tcl
 source flow/top/settings.tcl
 source $::env(LAYOUT_HOOKS)
+source flow/top/clock_tables.tcl
 set build_dir $::env(BUILD_DIR)
 set sdc $::env(SDC)
 
@@ -110,24 +111,90 @@ read_constraints_after_tree $sdc
 proc report_tile_nets {label} {
   set worst_slew 0.0
   set worst_pin ""
+  set over {}
+  set places [dict create]
   set layer_length [dict create]
   set nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == $::env(DESIGN_TILE)"]]]
   foreach net $nets {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set slew [get_property $pin slew_max]
+      if {$slew > $::tile_pin_slew_limit} {
+        lappend over [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        set place [expr {[get_property $cell ref_name] eq $::env(DESIGN_TILE) ? [get_full_name $cell] : "top"}]
+        dict incr places $place
+      }
       if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_pin [get_full_name $pin]
       }
     }
   }
+  set by_place [lmap {place count} [lsort -stride 2 -index 0 $places] {format "%s %d" $place $count}]
   puts [format "route: %s, %d tile nets, worst slew %.1f ps at %s" $label [llength $nets] $worst_slew $worst_pin]
+  puts [format "route: %s, %d pins over %.0f ps: %s" $label [llength $over] $::tile_pin_slew_limit [join $by_place ", "]]
   foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
     set pin [get_pins -of_objects $tile -filter "direction == input && is_clock"]
     puts [format "route: %s, clock slew %.1f ps at %s" $label [get_property $pin slew_max] [get_full_name $pin]]
   }
 }
 report_tile_nets "global route"
+
+# Bring the tiles' register arrivals together at SS
+# The tree estimates every clock wire on M5 and so takes the long wires to
+# the far tiles for slower than they route on M6 and M7: in run 019 it
+# clocked T3's registers 64 ps before T5's at SS, against the plan's 60 ps.
+# On the global routes, each tile whose registers' mean arrival comes more
+# than the window before the latest tile's gets a delay buffer ahead of its
+# leaf clock buffer, beside that buffer, which keeps the slew at the tile's
+# pin. Each round routes its buffers and measures again.
+proc report_tile_clocks {label} {
+  set rows [tile_clock_arrivals $::env(DESIGN_TILE) $::env(TILE_LIB)]
+  set means [lmap row $rows {lindex $row 6}]
+  foreach row $rows {
+    lassign $row tile pin arrival slew first last mean
+    puts [format "route: %s, clock %s pin %.1f ps, slew %.1f ps, registers %.1f to %.1f ps" \
+      $label [get_full_name $tile] $arrival $slew $first $last]
+  }
+  puts [format "route: %s, tile register means %.1f to %.1f ps, spread %.1f ps" $label \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+  return $rows
+}
+set delay_count 0
+for {set round 1} {$round <= $tile_clock_delay_rounds} {incr round} {
+  set rows [report_tile_clocks "clock round $round"]
+  set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 6}]]
+  set early {}
+  foreach row $rows {
+    if {[lindex $row 6] < $latest - $tile_clock_window} {
+      lappend early [lindex $row 1]
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach pin $early {
+    set leaf_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set leaf [get_cells -of_objects $leaf_pin]
+    set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+    set leaf_inst [[ord::get_db_block] findInst [get_full_name $leaf]]
+    set location [list [expr {double([[$leaf_inst getBBox] xMin]) / $dbu}] [expr {double([[$leaf_inst getBBox] yMin]) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $tile_clock_delay_cell -load_pins $leaf_input -location $location \
+      -buffer_name tile_clock_delay -net_name tile_clock_delay]
+    set_dont_touch $buffer
+    incr delay_count
+    puts [format "route: delay buffer %s ahead of %s for %s" [get_full_name $buffer] [get_full_name $leaf] [get_full_name $pin]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+if {$round > $tile_clock_delay_rounds} {
+  report_tile_clocks "clock after $tile_clock_delay_rounds rounds"
+}
+puts "route: $delay_count delay buffers ahead of tile leaf clock buffers"
 
 # Repair hold on the global routes
 # Hold at both corners with the scan enable free, as after the tree, with

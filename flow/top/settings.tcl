@@ -30,6 +30,15 @@ set fence_density 0.3
 set long_net_span 82.0
 set long_net_allowance 20.0
 
+# Slew limit at the pins of the tile nets at SS, in ps, for the route's figures
+set tile_pin_slew_limit 320.0
+
+# Tiles whose registers' mean clock arrival at SS comes more than this
+# before the latest tile's get delay ahead of their leaf clock buffer, in ps
+set tile_clock_window 30.0
+set tile_clock_delay_cell BUFx4_ASAP7_75t_L
+set tile_clock_delay_rounds 3
+
 # Tiles of the short arm, beside the top, and of the long arm's lower row
 set short_arm_tiles {0 7}
 set lower_row_tiles {1 2 3}
