@@ -365,47 +365,157 @@ module akita_iq
     end
   end
 
+  // Per-tile nets, straight between the top and a tile or through the
+  // feedthroughs of the tile before it in its row
+  // verilator lint_off UNUSEDSIGNAL
+  tile_nets_in_t [TILES-1:0]            carried_inputs_east;
+  tile_nets_out_t [TILES-1:0]           carried_outputs_west;
+  // verilator lint_on UNUSEDSIGNAL
+  tile_nets_in_t [TILES-1:0]            top_nets_in;
+  tile_nets_in_t [TILES-1:0]            pin_nets_in;
+  tile_nets_out_t [TILES-1:0]           pin_nets_out;
+  tile_nets_out_t [TILES-1:0]           top_nets_out;
+  tile_nets_in_t [TILES-1:0]            carried_inputs_west;
+  tile_nets_out_t [TILES-1:0]           carried_outputs_east;
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_nets
+    // Gather the top's per-tile registers of the tile
+    assign top_nets_in[tile].wr_valid = wr_valid[tile];
+    assign top_nets_in[tile].wr_src1_valid = wr_src1_valid[tile];
+    assign top_nets_in[tile].wr_src1_tag = wr_src1_tag[TAG_W*tile +: TAG_W];
+    assign top_nets_in[tile].wr_src1_ready = wr_src1_ready[tile];
+    assign top_nets_in[tile].wr_src2_valid = wr_src2_valid[tile];
+    assign top_nets_in[tile].wr_src2_tag = wr_src2_tag[TAG_W*tile +: TAG_W];
+    assign top_nets_in[tile].wr_src2_ready = wr_src2_ready[tile];
+    assign top_nets_in[tile].wr_dst_valid = wr_dst_valid[tile];
+    assign top_nets_in[tile].wr_dst_tag = wr_dst_tag[TAG_W*tile +: TAG_W];
+    assign top_nets_in[tile].wr_class = wr_class[CLASS_W*tile +: CLASS_W];
+    assign top_nets_in[tile].wr_age = wr_age[AGE_W*tile +: AGE_W];
+    assign top_nets_in[tile].wr_payload = wr_payload[PAYLOAD_W*tile +: PAYLOAD_W];
+    assign top_nets_in[tile].gr_valid = gr_valid[tile];
+    assign top_nets_in[tile].gr_accept = gr_accept[2*tile +: 2];
+
+    // Spread the tile's outputs to the candidate stage and dispatch
+    assign cd_valid[2*tile +: 2] = top_nets_out[tile].cd_valid;
+    assign cd_src1_tag[2*TAG_W*tile +: 2*TAG_W] = top_nets_out[tile].cd_src1_tag;
+    assign cd_src2_tag[2*TAG_W*tile +: 2*TAG_W] = top_nets_out[tile].cd_src2_tag;
+    assign cd_dst_valid[2*tile +: 2] = top_nets_out[tile].cd_dst_valid;
+    assign cd_dst_tag[2*TAG_W*tile +: 2*TAG_W] = top_nets_out[tile].cd_dst_tag;
+    assign cd_class[2*CLASS_W*tile +: 2*CLASS_W] = top_nets_out[tile].cd_class;
+    assign cd_age[2*AGE_W*tile +: 2*AGE_W] = top_nets_out[tile].cd_age;
+    assign cd_payload[2*PAYLOAD_W*tile +: 2*PAYLOAD_W] = top_nets_out[tile].cd_payload;
+    assign cr_free[5*tile +: 5] = top_nets_out[tile].cr_free;
+
+    // Reach the tile straight or through the tile before it
+    if (tile_feed(tile) < 0) begin : gen_straight
+      assign pin_nets_in[tile] = top_nets_in[tile];
+      assign top_nets_out[tile] = pin_nets_out[tile];
+    end else begin : gen_carried
+      localparam int CARRIER = tile_feed(tile);
+      assign pin_nets_in[tile] = carried_inputs_east[CARRIER];
+      assign top_nets_out[tile] = carried_outputs_west[CARRIER];
+    end
+
+    // Feed the tile's feedthroughs with the next tile's nets. The
+    // feedthroughs of the last tile of a row and of the short arm carry
+    // nothing, so their inputs are tied low and their outputs left open.
+    if (tile_carried(tile) < 0) begin : gen_unused
+      assign carried_inputs_west[tile] = '0;
+      assign carried_outputs_east[tile] = '0;
+    end else begin : gen_carrier
+      localparam int CARRIED = tile_carried(tile);
+      assign carried_inputs_west[tile] = top_nets_in[CARRIED];
+      assign carried_outputs_east[tile] = pin_nets_out[CARRIED];
+    end
+  end
+
   // Slow tiles
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
     slow_tile u_slow_tile (
-      .clk           (clk_root),
-      .rst_n         (feed_rst_n[tile]),
-      .scan_en       (feed_scan_en[tile]),
-      .scan_in       (scan_in[4*tile+4 +: 4]),
-      .scan_out      (scan_out[4*tile+4 +: 4]),
-      .wr_valid      (wr_valid[tile]),
-      .wr_src1_valid (wr_src1_valid[tile]),
-      .wr_src1_tag   (wr_src1_tag[TAG_W*tile +: TAG_W]),
-      .wr_src1_ready (wr_src1_ready[tile]),
-      .wr_src2_valid (wr_src2_valid[tile]),
-      .wr_src2_tag   (wr_src2_tag[TAG_W*tile +: TAG_W]),
-      .wr_src2_ready (wr_src2_ready[tile]),
-      .wr_dst_valid  (wr_dst_valid[tile]),
-      .wr_dst_tag    (wr_dst_tag[TAG_W*tile +: TAG_W]),
-      .wr_class      (wr_class[CLASS_W*tile +: CLASS_W]),
-      .wr_age        (wr_age[AGE_W*tile +: AGE_W]),
-      .wr_payload    (wr_payload[PAYLOAD_W*tile +: PAYLOAD_W]),
-      .wk_valid      (feed_wk_valid[WAKE_W*tile +: WAKE_W]),
-      .wk_tag        (feed_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
-      .fl_valid      (feed_fl_valid[tile]),
-      .fl_age        (feed_fl_age[AGE_W*tile +: AGE_W]),
-      .gr_valid      (gr_valid[tile]),
-      .gr_accept     (gr_accept[2*tile +: 2]),
-      .rst_n_out     (row_rst_n[tile]),
-      .scan_en_out   (row_scan_en[tile]),
-      .wk_valid_out  (row_wk_valid[WAKE_W*tile +: WAKE_W]),
-      .wk_tag_out    (row_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
-      .fl_valid_out  (row_fl_valid[tile]),
-      .fl_age_out    (row_fl_age[AGE_W*tile +: AGE_W]),
-      .cd_valid      (cd_valid[2*tile +: 2]),
-      .cd_src1_tag   (cd_src1_tag[2*TAG_W*tile +: 2*TAG_W]),
-      .cd_src2_tag   (cd_src2_tag[2*TAG_W*tile +: 2*TAG_W]),
-      .cd_dst_valid  (cd_dst_valid[2*tile +: 2]),
-      .cd_dst_tag    (cd_dst_tag[2*TAG_W*tile +: 2*TAG_W]),
-      .cd_class      (cd_class[2*CLASS_W*tile +: 2*CLASS_W]),
-      .cd_age        (cd_age[2*AGE_W*tile +: 2*AGE_W]),
-      .cd_payload    (cd_payload[2*PAYLOAD_W*tile +: 2*PAYLOAD_W]),
-      .cr_free       (cr_free[5*tile +: 5])
+      .clk                    (clk_root),
+      .rst_n                  (feed_rst_n[tile]),
+      .scan_en                (feed_scan_en[tile]),
+      .scan_in                (scan_in[4*tile+4 +: 4]),
+      .scan_out               (scan_out[4*tile+4 +: 4]),
+      .wr_valid               (pin_nets_in[tile].wr_valid),
+      .wr_src1_valid          (pin_nets_in[tile].wr_src1_valid),
+      .wr_src1_tag            (pin_nets_in[tile].wr_src1_tag),
+      .wr_src1_ready          (pin_nets_in[tile].wr_src1_ready),
+      .wr_src2_valid          (pin_nets_in[tile].wr_src2_valid),
+      .wr_src2_tag            (pin_nets_in[tile].wr_src2_tag),
+      .wr_src2_ready          (pin_nets_in[tile].wr_src2_ready),
+      .wr_dst_valid           (pin_nets_in[tile].wr_dst_valid),
+      .wr_dst_tag             (pin_nets_in[tile].wr_dst_tag),
+      .wr_class               (pin_nets_in[tile].wr_class),
+      .wr_age                 (pin_nets_in[tile].wr_age),
+      .wr_payload             (pin_nets_in[tile].wr_payload),
+      .wk_valid               (feed_wk_valid[WAKE_W*tile +: WAKE_W]),
+      .wk_tag                 (feed_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
+      .fl_valid               (feed_fl_valid[tile]),
+      .fl_age                 (feed_fl_age[AGE_W*tile +: AGE_W]),
+      .gr_valid               (pin_nets_in[tile].gr_valid),
+      .gr_accept              (pin_nets_in[tile].gr_accept),
+      .rst_n_out              (row_rst_n[tile]),
+      .scan_en_out            (row_scan_en[tile]),
+      .wk_valid_out           (row_wk_valid[WAKE_W*tile +: WAKE_W]),
+      .wk_tag_out             (row_wk_tag[WAKE_W*TAG_W*tile +: WAKE_W*TAG_W]),
+      .fl_valid_out           (row_fl_valid[tile]),
+      .fl_age_out             (row_fl_age[AGE_W*tile +: AGE_W]),
+      .cd_valid               (pin_nets_out[tile].cd_valid),
+      .cd_src1_tag            (pin_nets_out[tile].cd_src1_tag),
+      .cd_src2_tag            (pin_nets_out[tile].cd_src2_tag),
+      .cd_dst_valid           (pin_nets_out[tile].cd_dst_valid),
+      .cd_dst_tag             (pin_nets_out[tile].cd_dst_tag),
+      .cd_class               (pin_nets_out[tile].cd_class),
+      .cd_age                 (pin_nets_out[tile].cd_age),
+      .cd_payload             (pin_nets_out[tile].cd_payload),
+      .cr_free                (pin_nets_out[tile].cr_free),
+      .next_wr_valid          (carried_inputs_west[tile].wr_valid),
+      .next_wr_src1_valid     (carried_inputs_west[tile].wr_src1_valid),
+      .next_wr_src1_tag       (carried_inputs_west[tile].wr_src1_tag),
+      .next_wr_src1_ready     (carried_inputs_west[tile].wr_src1_ready),
+      .next_wr_src2_valid     (carried_inputs_west[tile].wr_src2_valid),
+      .next_wr_src2_tag       (carried_inputs_west[tile].wr_src2_tag),
+      .next_wr_src2_ready     (carried_inputs_west[tile].wr_src2_ready),
+      .next_wr_dst_valid      (carried_inputs_west[tile].wr_dst_valid),
+      .next_wr_dst_tag        (carried_inputs_west[tile].wr_dst_tag),
+      .next_wr_class          (carried_inputs_west[tile].wr_class),
+      .next_wr_age            (carried_inputs_west[tile].wr_age),
+      .next_wr_payload        (carried_inputs_west[tile].wr_payload),
+      .next_gr_valid          (carried_inputs_west[tile].gr_valid),
+      .next_gr_accept         (carried_inputs_west[tile].gr_accept),
+      .next_wr_valid_out      (carried_inputs_east[tile].wr_valid),
+      .next_wr_src1_valid_out (carried_inputs_east[tile].wr_src1_valid),
+      .next_wr_src1_tag_out   (carried_inputs_east[tile].wr_src1_tag),
+      .next_wr_src1_ready_out (carried_inputs_east[tile].wr_src1_ready),
+      .next_wr_src2_valid_out (carried_inputs_east[tile].wr_src2_valid),
+      .next_wr_src2_tag_out   (carried_inputs_east[tile].wr_src2_tag),
+      .next_wr_src2_ready_out (carried_inputs_east[tile].wr_src2_ready),
+      .next_wr_dst_valid_out  (carried_inputs_east[tile].wr_dst_valid),
+      .next_wr_dst_tag_out    (carried_inputs_east[tile].wr_dst_tag),
+      .next_wr_class_out      (carried_inputs_east[tile].wr_class),
+      .next_wr_age_out        (carried_inputs_east[tile].wr_age),
+      .next_wr_payload_out    (carried_inputs_east[tile].wr_payload),
+      .next_gr_valid_out      (carried_inputs_east[tile].gr_valid),
+      .next_gr_accept_out     (carried_inputs_east[tile].gr_accept),
+      .next_cd_valid          (carried_outputs_east[tile].cd_valid),
+      .next_cd_src1_tag       (carried_outputs_east[tile].cd_src1_tag),
+      .next_cd_src2_tag       (carried_outputs_east[tile].cd_src2_tag),
+      .next_cd_dst_valid      (carried_outputs_east[tile].cd_dst_valid),
+      .next_cd_dst_tag        (carried_outputs_east[tile].cd_dst_tag),
+      .next_cd_class          (carried_outputs_east[tile].cd_class),
+      .next_cd_age            (carried_outputs_east[tile].cd_age),
+      .next_cd_payload        (carried_outputs_east[tile].cd_payload),
+      .next_cr_free           (carried_outputs_east[tile].cr_free),
+      .next_cd_valid_out      (carried_outputs_west[tile].cd_valid),
+      .next_cd_src1_tag_out   (carried_outputs_west[tile].cd_src1_tag),
+      .next_cd_src2_tag_out   (carried_outputs_west[tile].cd_src2_tag),
+      .next_cd_dst_valid_out  (carried_outputs_west[tile].cd_dst_valid),
+      .next_cd_dst_tag_out    (carried_outputs_west[tile].cd_dst_tag),
+      .next_cd_class_out      (carried_outputs_west[tile].cd_class),
+      .next_cd_age_out        (carried_outputs_west[tile].cd_age),
+      .next_cd_payload_out    (carried_outputs_west[tile].cd_payload),
+      .next_cr_free_out       (carried_outputs_west[tile].cr_free)
     );
   end
 

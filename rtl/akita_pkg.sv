@@ -28,7 +28,9 @@ package akita_pkg;
   // Rows of the long arm
   // The shared inputs reach the first tile of each row from the top and pass
   // from tile to tile along the row through each tile's forwarded copies.
-  // The function gives the tile that feeds a tile, or -1 for the top.
+  // The tile before a tile in its row also carries that tile's per-tile nets
+  // through its feedthroughs. The function gives the tile that feeds a tile,
+  // or -1 for the top.
   localparam int ROW_TILES = 3;
 
   function automatic int tile_feed(input int tile);
@@ -38,6 +40,48 @@ package akita_pkg;
       tile_feed = tile - 1;
     end
   endfunction
+
+  // The tile whose per-tile nets a tile carries, or -1 for none
+  function automatic int tile_carried(input int tile);
+    tile_carried = -1;
+    if (tile + 1 < TILES) begin
+      if (tile_feed(tile + 1) == tile) begin
+        tile_carried = tile + 1;
+      end
+    end
+  endfunction
+
+  // Per-tile nets
+  // The inputs that the top drives for one tile alone, and the outputs that it
+  // receives from one tile alone, in the order of the tile's ports.
+  typedef struct packed {
+    logic                   wr_valid;
+    logic                   wr_src1_valid;
+    logic [TAG_W-1:0]       wr_src1_tag;
+    logic                   wr_src1_ready;
+    logic                   wr_src2_valid;
+    logic [TAG_W-1:0]       wr_src2_tag;
+    logic                   wr_src2_ready;
+    logic                   wr_dst_valid;
+    logic [TAG_W-1:0]       wr_dst_tag;
+    logic [CLASS_W-1:0]     wr_class;
+    logic [AGE_W-1:0]       wr_age;
+    logic [PAYLOAD_W-1:0]   wr_payload;
+    logic                   gr_valid;
+    logic [1:0]             gr_accept;
+  } tile_nets_in_t;
+
+  typedef struct packed {
+    logic [1:0]             cd_valid;
+    logic [2*TAG_W-1:0]     cd_src1_tag;
+    logic [2*TAG_W-1:0]     cd_src2_tag;
+    logic [1:0]             cd_dst_valid;
+    logic [2*TAG_W-1:0]     cd_dst_tag;
+    logic [2*CLASS_W-1:0]   cd_class;
+    logic [2*AGE_W-1:0]     cd_age;
+    logic [2*PAYLOAD_W-1:0] cd_payload;
+    logic [4:0]             cr_free;
+  } tile_nets_out_t;
 
   // port classes
   localparam logic [CLASS_W-1:0] CLASS_ALU = 2'd0;

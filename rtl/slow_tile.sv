@@ -45,7 +45,53 @@ module slow_tile
   output logic [2*CLASS_W-1:0]         cd_class,
   output logic [2*AGE_W-1:0]           cd_age,
   output logic [2*PAYLOAD_W-1:0]       cd_payload,
-  output logic [4:0]                   cr_free
+  output logic [4:0]                   cr_free,
+  input  logic                         next_wr_valid,
+  input  logic                         next_wr_src1_valid,
+  input  logic [TAG_W-1:0]             next_wr_src1_tag,
+  input  logic                         next_wr_src1_ready,
+  input  logic                         next_wr_src2_valid,
+  input  logic [TAG_W-1:0]             next_wr_src2_tag,
+  input  logic                         next_wr_src2_ready,
+  input  logic                         next_wr_dst_valid,
+  input  logic [TAG_W-1:0]             next_wr_dst_tag,
+  input  logic [CLASS_W-1:0]           next_wr_class,
+  input  logic [AGE_W-1:0]             next_wr_age,
+  input  logic [PAYLOAD_W-1:0]         next_wr_payload,
+  input  logic                         next_gr_valid,
+  input  logic [1:0]                   next_gr_accept,
+  output logic                         next_wr_valid_out,
+  output logic                         next_wr_src1_valid_out,
+  output logic [TAG_W-1:0]             next_wr_src1_tag_out,
+  output logic                         next_wr_src1_ready_out,
+  output logic                         next_wr_src2_valid_out,
+  output logic [TAG_W-1:0]             next_wr_src2_tag_out,
+  output logic                         next_wr_src2_ready_out,
+  output logic                         next_wr_dst_valid_out,
+  output logic [TAG_W-1:0]             next_wr_dst_tag_out,
+  output logic [CLASS_W-1:0]           next_wr_class_out,
+  output logic [AGE_W-1:0]             next_wr_age_out,
+  output logic [PAYLOAD_W-1:0]         next_wr_payload_out,
+  output logic                         next_gr_valid_out,
+  output logic [1:0]                   next_gr_accept_out,
+  input  logic [1:0]                   next_cd_valid,
+  input  logic [2*TAG_W-1:0]           next_cd_src1_tag,
+  input  logic [2*TAG_W-1:0]           next_cd_src2_tag,
+  input  logic [1:0]                   next_cd_dst_valid,
+  input  logic [2*TAG_W-1:0]           next_cd_dst_tag,
+  input  logic [2*CLASS_W-1:0]         next_cd_class,
+  input  logic [2*AGE_W-1:0]           next_cd_age,
+  input  logic [2*PAYLOAD_W-1:0]       next_cd_payload,
+  input  logic [4:0]                   next_cr_free,
+  output logic [1:0]                   next_cd_valid_out,
+  output logic [2*TAG_W-1:0]           next_cd_src1_tag_out,
+  output logic [2*TAG_W-1:0]           next_cd_src2_tag_out,
+  output logic [1:0]                   next_cd_dst_valid_out,
+  output logic [2*TAG_W-1:0]           next_cd_dst_tag_out,
+  output logic [2*CLASS_W-1:0]         next_cd_class_out,
+  output logic [2*AGE_W-1:0]           next_cd_age_out,
+  output logic [2*PAYLOAD_W-1:0]       next_cd_payload_out,
+  output logic [4:0]                   next_cr_free_out
 );
 
   localparam int CANDIDATES = 2;
@@ -98,6 +144,33 @@ module slow_tile
   assign wk_tag_out = wk_tag;
   assign fl_valid_out = fl_valid;
   assign fl_age_out = fl_age;
+
+  // Carry the next tile's inputs from west to east
+  assign next_wr_valid_out = next_wr_valid;
+  assign next_wr_src1_valid_out = next_wr_src1_valid;
+  assign next_wr_src1_tag_out = next_wr_src1_tag;
+  assign next_wr_src1_ready_out = next_wr_src1_ready;
+  assign next_wr_src2_valid_out = next_wr_src2_valid;
+  assign next_wr_src2_tag_out = next_wr_src2_tag;
+  assign next_wr_src2_ready_out = next_wr_src2_ready;
+  assign next_wr_dst_valid_out = next_wr_dst_valid;
+  assign next_wr_dst_tag_out = next_wr_dst_tag;
+  assign next_wr_class_out = next_wr_class;
+  assign next_wr_age_out = next_wr_age;
+  assign next_wr_payload_out = next_wr_payload;
+  assign next_gr_valid_out = next_gr_valid;
+  assign next_gr_accept_out = next_gr_accept;
+
+  // Carry the next tile's outputs from east to west
+  assign next_cd_valid_out = next_cd_valid;
+  assign next_cd_src1_tag_out = next_cd_src1_tag;
+  assign next_cd_src2_tag_out = next_cd_src2_tag;
+  assign next_cd_dst_valid_out = next_cd_dst_valid;
+  assign next_cd_dst_tag_out = next_cd_dst_tag;
+  assign next_cd_class_out = next_cd_class;
+  assign next_cd_age_out = next_cd_age;
+  assign next_cd_payload_out = next_cd_payload;
+  assign next_cr_free_out = next_cr_free;
 
   // Reset, registered once more inside the tile
   always_ff @(posedge clk) begin
