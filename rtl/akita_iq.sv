@@ -519,4 +519,16 @@ module akita_iq
     );
   end
 
+  // Checks
+
+  // A carried tile sees its own nets, bit for bit
+  // The case equality lets a four-state run pass an unknown value through a
+  // feedthrough before the first reset.
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_carry_check
+    if (tile_feed(tile) >= 0) begin : gen_carried
+      assert property (@(posedge clk_root) pin_nets_in[tile] === top_nets_in[tile]);
+      assert property (@(posedge clk_root) top_nets_out[tile] === pin_nets_out[tile]);
+    end
+  end
+
 endmodule
