@@ -7,6 +7,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -69,6 +70,20 @@ def write_cells():
     return path
 
 
+def apply_patch(files, patch):
+    """Copy the design files under the build folder and patch the copies."""
+    folder = os.path.join(BUILD, "sources")
+    for name in files:
+        target = os.path.join(folder, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(os.path.join(ROOT, name), target)
+    result = subprocess.run(["patch", "--fuzz=0", "--silent", "-p0", "-d", folder, "-i", os.path.abspath(patch)])
+    if result.returncode != 0:
+        sys.exit("patch: %s does not apply to the design files" % patch)
+    print("patch: %s applied to copies under %s" % (patch, folder), flush=True)
+    return [os.path.join(folder, name) for name in files]
+
+
 def build(files, inc, bench_files, bench_inc):
     os.makedirs(BUILD, exist_ok=True)
     cells = write_cells()
@@ -117,12 +132,19 @@ def run_one(binary, plusargs):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description="Build the testbench with Verilator and run its runs.")
     parser.add_argument("--only", nargs="*", help="run only these runs, by plusargs text such as test=flush")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
+    parser.add_argument("--patch", help="build from copies of the design files with this patch applied, in a "
+                        "folder of its own, to show a check failing")
     args = parser.parse_args()
 
     files, inc, bench_files, bench_inc, plusargs = load_design()
+    if args.patch:
+        BUILD = os.path.join(BUILD, "patched")
+        if not args.no_build:
+            files = apply_patch(files, args.patch)
     binary = os.path.join(BUILD, "obj", "akita_iq_tb")
     if not args.no_build:
         binary = build(files, inc, bench_files, bench_inc)
