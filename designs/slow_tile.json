@@ -39,7 +39,7 @@
     "inc": [
       "tb"
     ],
-    "instance": "dut.gen_tile[0].u_slow_tile",
+    "instance": "dut.gen_tile[1].u_slow_tile",
     "seconds": 40,
     "plusargs": [
       "+test=intra_group +seed=1",
