@@ -465,9 +465,10 @@ Tile ports
 
 Each slow tile (``slow_tile``) holds ``ENTRIES`` entries. The shared inputs
 (``rst_n``, ``scan_en``, ``wk_*``, ``fl_*``) enter on its west edge, their
-forwarded copies (``*_out``) leave on its east edge, and every other port is on
-its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
-``[W*c +: W]``.
+forwarded copies (``*_out``) leave on its east edge, and the feedthroughs of
+the next tile's nets (``next_*``) enter and leave on the same two edges. Every
+other port is on its south edge. Candidate slot *c* (0 or 1) of a field
+occupies bits ``[W*c +: W]``.
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +549,42 @@ its south edge. Candidate slot *c* (0 or 1) of a field occupies bits
      - 1, 9
      - out
      - ``fl_valid`` and ``fl_age`` passed through, driven anew
+   * - ``next_wr_valid``, ``next_wr_src1_valid``, ``next_wr_src1_tag``,
+       ``next_wr_src1_ready``, ``next_wr_src2_valid``, ``next_wr_src2_tag``,
+       ``next_wr_src2_ready``, ``next_wr_dst_valid``, ``next_wr_dst_tag``,
+       ``next_wr_class``, ``next_wr_age``, ``next_wr_payload``
+     - as ``wr_*``, 105 in all
+     - in
+     - the next tile's write, from the top, on the west edge
+   * - ``next_gr_valid``, ``next_gr_accept``
+     - 1, 2
+     - in
+     - the next tile's grant, from the top, on the west edge
+   * - ``next_wr_*_out``, ``next_gr_*_out``
+     - as their inputs, 108 in all
+     - out
+     - the next tile's write and grant passed through, driven anew on the east
+       edge
+   * - ``next_cd_valid``, ``next_cd_src1_tag``, ``next_cd_src2_tag``,
+       ``next_cd_dst_valid``, ``next_cd_dst_tag``, ``next_cd_class``,
+       ``next_cd_age``, ``next_cd_payload``
+     - as ``cd_*``, 202 in all
+     - in
+     - the next tile's candidates, on the east edge
+   * - ``next_cr_free``
+     - 5
+     - in
+     - the next tile's free entries, on the east edge
+   * - ``next_cd_*_out``, ``next_cr_free_out``
+     - as their inputs, 207 in all
+     - out
+     - the next tile's candidates and free entries passed through, driven
+       anew on the west edge
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` come from top
-registers, directly or through the forwarded copies of the tiles before it in
-its row, and the tile registers every output but the forwarded copies. The
+registers, directly, through the forwarded copies of the tiles before it in
+its row or through the feedthroughs of the tile before it. The tile registers
+every output but the forwarded copies and the feedthroughs. The
 wakeup buses are copies of the top's wakeup values, registered one cycle later.
 The tiles of one arm share one copy of the wakeup, flush and reset registers
 (T0 and T7 in the short arm, T1 to T6 in the long arm), so every tile sees the
@@ -560,6 +593,20 @@ the first tile of each row (T1 and T4), and each tile's forwarded copies drive
 the next tile of its row (T1 to T2 to T3, T4 to T5 to T6). A forwarded copy
 is the input itself through buffers, with no register, so it changes in the
 same cycle. The forwarded copies of T0, T3, T6 and T7 are not connected.
+
+Each tile of the long arm but the last of a row also carries the per-tile
+nets of the next tile in its row: T1 those of T2, T2 those of T3, T4 those of
+T5 and T5 those of T6. The top drives the next tile's write and grant on the
+carrying tile's ``next_wr_*`` and ``next_gr_*`` pins, and their copies drive
+the next tile's ``wr_*`` and ``gr_*`` pins. The next tile's ``cd_*`` and
+``cr_free`` drive the carrying tile's ``next_cd_*`` and ``next_cr_free``
+pins, and their copies reach the top. A feedthrough is combinational from pin
+to pin: each ``next_*_out`` bit is its input bit through buffers, with no
+register and no logic, so a carried net changes in the same cycle as the
+register that drives it, and every cycle below holds for a carried tile as
+for the others. The top reaches T0, T1, T4 and T7 directly. The feedthroughs
+of T0, T3, T6 and T7 carry nothing, so the top ties their inputs low and
+leaves their outputs open.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
   never writes a full tile, and each write is younger than every valid entry
