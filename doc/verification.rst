@@ -369,7 +369,9 @@ It builds with Verilator (``--binary --timing``, four build jobs) under
 ``build/tb/``, runs each plusargs entry of ``design.json``'s bench list (its
 own list until that file exists), four at a time, and prints each verdict and
 its time. It exits with 1 when a run fails. ``--only test=flush`` picks runs and
-``--no-build`` reuses the last build. The kit models of
+``--no-build`` reuses the last build. ``--patch FILE`` builds from copies of
+the design files with the patch applied, under ``build/tb/patched/``, to show
+a check failing. The kit models of
 ``INVx1_ASAP7_75t_L``, ``AO22x2_ASAP7_75t_L`` and ``ICGx1_ASAP7_75t_L`` that
 the clock wrappers instantiate are copied at build time from the platform's
 RVT models, renamed, into ``build/tb/kit_cells.v``. They are not part of the
@@ -500,6 +502,17 @@ issuing three cycles before their tile cycle in ``long_producers`` and
 commit c1d7a3e, fails on both checks of the credit at full tiles: the level
 fill of every entry took 55 cycles for 50 groups, and the waiting group was
 accepted three cycles after the fourth tile's first issue.
+
+The top's RTL asserts that every tile that the tile before it carries sees
+the top's own write and grant values on its pins, and that the top receives
+that tile's candidates and free count unchanged. The case
+``tests/cases/slow_tile_feedthrough_bit.patch`` drops bit 4 of the free count
+that a tile carries for the next one. With it every run failed on that
+assertion at its first clock edge (``python3 tb/run.py --patch
+tests/cases/slow_tile_feedthrough_bit.patch`` at commit 008ee65). The same
+fault with the assertions taken out failed 4 of the 12 runs on the bench's
+own checks: the watchdog in ``chains``, ``flush`` and ``oldest_first``, and
+the credit stalls in ``full_tiles``.
 
 Sign-off function checks
 ------------------------
