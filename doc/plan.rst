@@ -445,8 +445,9 @@ blockage on every layer, kept for the register file.
 
 The tile's pins are on its south edge in R0, on M5, so a mirrored tile has
 them on its north edge. The shared inputs enter on its west edge and leave
-again, driven anew, on its east edge, on M4. The south or north pins of every
-tile thus face the top slot or the middle channel, which runs between rows 0
+again, driven anew, on its east edge, on M4, and the feedthroughs of the next
+tile's nets cross the tile between the same two edges. The south or north
+pins of every tile thus face the top slot or the middle channel, which runs between rows 0
 and 1 from the top slot to the far end of the long arm. The top fills the slot at the elbow, which touches the notch
 corner, so the issue registers sit next to the issue pins. Column 0 is wider
 than a tile. T0 and T7 sit against column 1, and the strips that they leave
@@ -639,20 +640,32 @@ A tile's budgets follow from the top's path to or from each port.
      - Other end, in the top
      - Budget in func
    * - ``wr_*``, ``gr_*``
-     - per-tile registers
+     - per-tile registers, directly or through the feedthroughs of the tile
+       before it in the row
      - input at 40% (500 ps)
    * - ``wk_*``, ``fl_*``, ``rst_n``
      - one copy register for each arm, through the tiles before it in the
        row
      - input at 40% (500 ps), and within 250 ps at T1 and T4
-   * - ``*_out``
+   * - ``rst_n_out``, ``scan_en_out``, ``wk_*_out``, ``fl_*_out``
      - the shared inputs of the next tile in the row
      - within 110 ps of the input (output delay 605 ps)
+   * - ``next_wr_*``, ``next_gr_*``
+     - the next tile's per-tile registers
+     - input at 40% (500 ps), and within 370 ps at the carrying tile
+   * - ``next_cd_*``, ``next_cr_free``
+     - the next tile's candidates and free count
+     - input at 40% (500 ps)
+   * - ``next_*_out``
+     - the next tile's ``wr_*`` and ``gr_*``, or the top's candidate stage and
+       dispatch
+     - within 110 ps of the input (output delay 605 ps), into 25 fF
    * - ``cd_*``
-     - candidate stage
+     - candidate stage, directly or through the feedthroughs of the tile
+       before it in the row
      - output within 40% (output delay 60%)
    * - ``cr_free``
-     - dispatch's free-count registers
+     - dispatch's free-count registers, likewise
      - output within 40% (output delay 60%)
    * - ``scan_in``, ``scan_out``
      - top pins
@@ -853,14 +866,12 @@ sized for the wire back, a load of 70 fF at a transition of at most 110 ps,
 which only a BUFx12f-class driver meets. A lumped load alone would pass a
 BUFx4f, which reaches only about 170 µm.
 
-A forwarding hop of every per-tile net through the nearer tiles was counted and
-set aside. Each tile would need 323 more nets through it (112 inputs and 211
-outputs of the tile beyond), so 407 pins on each of its west and east edges,
-407 of its about 1,500 M4 tracks (27%) and about 650 more buffers (5% of the
-tile's cell area). Forwarding the shared inputs alone takes 84 pins on each of
-the two edges, 84 M4 tracks (6%) and 84 output buffers (about 1% of the area),
-and it takes 168 of the about 2,100 nets off the top's M6 and M7 over the long
-arm.
+Forwarding the shared inputs takes 84 pins on each of the west and east edges,
+84 M4 tracks (6%) and 84 output buffers (about 1% of the area), and it takes
+168 of the about 2,100 nets off the top's M6 and M7 over the long arm.
+Carrying the per-tile nets as well was first set aside. Run 019 shows that
+the far tiles' per-tile nets still miss, so the feedthroughs below take them
+up for the next tile of each row.
 
 Timing of the forwarded inputs. A tile passes its input to its copy within
 110 ps at SS (its output delay on the copies is 605 ps after an input delay
@@ -879,6 +890,179 @@ Every tile carries the 84 buffers of its copies, because the tile is hardened
 once and placed eight times. Those of T0, T3, T6 and T7 drive no wire. The wakeup in I+1 of
 the slow path keeps its cycle. The top's timing through the tiles' timing
 models and the flat timing across both levels check the chain as a whole.
+
+Feedthroughs of the next tile's nets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 019 leaves 188 pins over the slew limit at SS in sign-off. The flow's own
+report of that layout counts 192, and 174 of them lie on the write, grant,
+candidate and free-count nets of T2, T3, T5 and T6, routed 350 to 470 µm
+round the other nets of their row.
+Every tile therefore carries the per-tile nets of the next tile in its row
+through feedthroughs. The next tile's inputs enter on the west edge and leave,
+driven anew, on the east edge. Its outputs enter on the east edge and leave,
+driven anew, on the west edge. T1 carries the nets of T2 and T2 those of T3,
+and T4 and T5 carry those of T5 and T6. The top's wires for T2 and T5 then
+end at the west edges of T1 and T4, beside column 0, and those for T3 and T6
+at the west edges of T2 and T5. The feedthroughs of T0, T3, T6 and T7 carry
+nothing, so the top ties their inputs low and leaves their outputs open.
+
+A feedthrough is a pin pair at one height on M4, like a forwarded pair, with
+one buffer and no register. These are the nets that a tile carries.
+
+=================================  =====================  =====================
+Nets of the next tile              Enter                  Leave
+=================================  =====================  =====================
+``wr_*`` (105), ``gr_*`` (3)       108 on the west edge   108 on the east edge
+``cd_*`` (202), ``cr_free`` (5)    207 on the east edge   207 on the west edge
+=================================  =====================  =====================
+
+The change does not touch the other 18 pins of that report. They are the scan
+inputs of T2, T3, T5 and T6, three of T1's and T4's own nets, seven shared
+inputs of T0 and T7, and four of the top's own pins. The scan nets are not
+carried, and carrying them too would take 8 more pairs a tile.
+
+The alternative carries every per-tile net of every farther tile, so that T1
+carries the nets of both T2 and T3 and the top reaches T1 alone. Because the
+tile is identical in every slot, each tile would need twice the
+feedthroughs.
+
+=====================================  =========================  ======================
+Figure, per tile                       Next tile only             Every farther tile
+=====================================  =========================  ======================
+nets carried                           315                        630
+pins gained on each of the west and    315                        630
+east edges
+pins on each of those edges, with the  399                        714
+84 forwarded pairs
+share of the 502 pin places at the     79%                        142%, does not fit
+least spacing of 0.144 µm on the
+72.36 µm edge
+buffers                                315                        630
+buffer area, BUFx2 to BUFx6f           23 to 46 µm², 0.9 to 1.8%  46 to 92 µm²
+                                       of 2,544.1 µm²
+M4 inside the tile, 72.1 µm a net      22.7 mm, 20.9% of the      45.5 mm, 41.8%, and
+                                       1,507 tracks, and 26.5%    47.4% with the pairs
+                                       with the forwarded pairs
+=====================================  =========================  ======================
+
+The 399 pairs stand 0.144 µm apart and take 57.3 µm of the 70.2 µm core
+height. Synthesis of the RTL of commit 691ea4e (``make synth-tile`` and
+``make synth-top``) takes the tile from 14,225 to 14,595 cells and from
+2,234.6 to 2,261.2 µm², of which the feedthroughs are 315 BUFx2. The top's
+own logic is unchanged, its count moves from 44,132 to 44,485 cells in the
+mapping, and one tie cell drives the 1,260 tied pins. The placed block gains
+the 2,520 buffers of the eight tiles. With BUFx6f the tile's cells raise the
+starting utilization of run 019's outline from 50.8% to at most 51.7%, within
+the 52% start.
+
+The wires after the change are these, for the slots of run 019.
+
+=====================================  ================================  ==============
+Wire                                   Runs                              Span
+=====================================  ================================  ==============
+top to a far tile's carrying tile      from the top's east edge to the   about 170 µm
+                                       west edge of T2 or T5, 92 µm
+                                       across and up to 75 µm along
+top to a near tile's carrying tile     to the west edge of T1 or T4      up to 90 µm
+hop                                    from the carrying tile's east     up to 115 µm
+                                       edge to the next tile's pins in
+                                       the west 39 µm of its pin edge
+=====================================  ================================  ==============
+
+The longest of the top's wires is about 170 µm against the reach of about
+280 µm from a BUFx12f, so it keeps its slew as long as its route stays within
+1.6 times its span. In run 019 the nets that missed were routed 1.6 to 2.1
+times their span, round the about 650 nets of T2 and T3 (or T5 and T6) over
+T1 and T4. After the change only the 315 nets of T3 or T6 cross T1 or T4 on
+M6, a quarter of a row's 1,240 tracks. A hop lies within the 170 µm reach of
+a BUFx4f.
+
+Timing of the feedthroughs. A feedthrough has the budget of a forwarded
+copy: its output follows its input within 110 ps at SS (input delay 500 ps,
+output delay 605 ps), about 30 ps of which is the clock difference of the
+budgets' reference, and it drives 25 fF, a hop of 115 µm and a pin. The
+budgets of a carried tile then add up as follows.
+
+=====================================  ==========================  ==========================
+Segment                                Inputs (``wr_``, ``gr_``)   Outputs (``cd_``,
+                                                                   ``cr_free``)
+=====================================  ==========================  ==========================
+carried tile                           pins within 500 ps          pins within 465 ps
+                                                                   (output delay 750 ps)
+hop                                    20 ps                       20 ps
+feedthrough                            110 ps                      110 ps
+top                                    to the carrying tile        from the carrying tile
+                                       within 370 ps               to its register, 620 ps
+=====================================  ==========================  ==========================
+
+The top keeps 620 ps for a carried tile's candidates, against 750 ps for a
+tile that it reaches directly. Its candidate stage took 553 to 560 ps from
+the receiver of T3's and T6's candidates to its register in run 019, so the
+budgets of the two levels close with little to spare, and the flat timing
+decides.
+
+The flat timing of run 019 at SS (the layout of commit f983fdd), queried pin
+by pin, gives for every per-tile pin of T2, T3, T5 and T6 the slack of its worst path and the delay of the wire that the change
+replaces, from the top's driver to the tile pin or from the tile's last cell
+to the top's receiver. Their sum is the room for the new segment. The cells at
+both ends keep their delays of run 019, which the sharper transitions after
+the change can only shorten. The new segment is an estimate. A wire takes
+0.38 *rc* *L*\ :sup:`2` + 0.69 *rL* *C*\ :sub:`L` with the figures above,
+counted 10 µm longer for the driver inside column 0, so 14 ps to the west
+edge of T1 or T4, 41 ps (a transition of 154 ps) to that of T2 or T5, and
+18 ps for the hop. The feedthrough takes 80 ps, its budget less the clock
+difference. The new segment is then 112 ps for T2 and T5 and 139 ps for T3
+and T6.
+
+=====================  ====  ==============  ========  ===============
+Path                   Tile  Slack, run 019  Room      Slack, estimate
+=====================  ====  ==============  ========  ===============
+dispatch write         T2    242.0 ps        328.5 ps  216.5 ps
+(``wr_``)              T3    109.2 ps        236.7 ps  97.7 ps
+                       T5    277.6 ps        335.4 ps  223.4 ps
+                       T6    162.9 ps        227.3 ps  88.3 ps
+grant (``gr_``)        T2    243.9 ps        291.9 ps  179.9 ps
+                       T3    143.1 ps        265.6 ps  126.6 ps
+                       T5    203.0 ps        292.3 ps  180.3 ps
+                       T6    131.2 ps        260.5 ps  121.5 ps
+candidates to the      T2    107.4 ps        153.4 ps  41.4 ps
+top's select           T3    163.1 ps        251.7 ps  112.7 ps
+(``cd_``)              T5    70.2 ps         110.2 ps  −1.8 ps
+                       T6    73.4 ps         206.0 ps  67.0 ps
+free count             T2    710.6 ps        770.1 ps  658.1 ps
+(``cr_free``)          T3    690.7 ps        785.5 ps  646.5 ps
+                       T5    586.8 ps        650.5 ps  538.5 ps
+                       T6    621.2 ps        732.3 ps  593.3 ps
+=====================  ====  ==============  ========  ===============
+
+The binding path is T5's candidates through T4, because T5's direct wire to
+the top was short. With every wire at its longest it misses by about 2 ps.
+If the 207 output pairs take the places nearest the middle channel, T5's hop
+shortens to about 86 µm and the top's wire from T4 to about 20 µm, and the
+estimate rises to about 18 ps. One LVT BUFx6f by the input pin drives the
+72 µm of M4 and the hop, about 40 fF, in 64 to 78 ps at SS in the kit's
+Liberty for input transitions of 65 to 175 ps, and the M4 adds about 8 ps.
+The tile therefore needs a buffer of that strength there, not the RVT BUFx3
+of the forwarded copies, and its hold at FF must be checked as theirs is. If
+the tile cannot keep the candidates' feedthroughs within 80 ps, the
+candidates and free counts of T2 and T5 go back to direct wires, which kept
+their slew in run 019, and only the top's RTL changes.
+
+The feedthroughs hold no register, so every per-tile net keeps its cycle. A
+write is on the ``wr_`` pins in *A* + 3, the candidates leave the tile's
+registers in *I* + 2 for the top's candidate stage in *I* + 3, the grant is
+on the ``gr_`` pins in *I* + 5, and ``cr_free`` follows the state a cycle
+later. The five cycles of the slow path and the wakeup's forwarded copies are
+unchanged.
+
+A feedthrough switches with the carried tile's nets. In the burst of the
+workload run (``+test=workload +seed=12`` on the RTL of commit 691ea4e, with
+the tiles' ports traced), the carried inputs of T1, T2, T4 and T5 toggle 0.10
+to 0.13 times a bit a cycle and the carried outputs 0.17 to 0.18 times. With
+about 40 fF a net that is about 0.4 mW (0.6 mA) of wire switching at the two
+edges of each carrying tile, which the tile's IR checks have to see. The tile's sign-off takes its power from T1, whose
+feedthroughs carry T2's nets, because those of T0 carry nothing.
 
 Routing across the corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -961,7 +1145,10 @@ the dispatch credit by the tiles' room (commit 9f5bf5d, for the occupancy
 goal, review C5 and K1 to K4). The RTL is frozen again from commit 1cc64fc,
 the last change of ``rtl/``. From then on an RTL change needs a reason from a
 report, a review or a failing test, and coverage is among the checks of
-every landing.
+every landing. The feedthroughs of the next tile's nets (commits 8f08621 and
+691ea4e, for the slew misses of run 019) are such a change, and the freeze
+moves to them once they are reviewed. The frozen values below are those of
+run 019 and hold until the tile's next floorplan.
 
 ===========================  ==============================================
 Item                         Frozen value
