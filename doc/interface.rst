@@ -465,7 +465,8 @@ Tile ports
 
 Each slow tile (``slow_tile``) holds ``ENTRIES`` entries. The shared inputs
 (``rst_n``, ``scan_en``, ``wk_*``, ``fl_*``) enter on its west edge, their
-forwarded copies (``*_out``) leave on its east edge, and the feedthroughs of
+forwarded copies (``rst_n_out``, ``scan_en_out``, ``wk_*_out``,
+``fl_*_out``) leave on its east edge, and the feedthroughs of
 the next tile's nets (``next_*``) enter and leave on the same two edges. Every
 other port is on its south edge. Candidate slot *c* (0 or 1) of a field
 occupies bits ``[W*c +: W]``.
@@ -604,7 +605,8 @@ pins, and their copies reach the top. A feedthrough is combinational from pin
 to pin: each ``next_*_out`` bit is its input bit through buffers, with no
 register and no logic, so a carried net changes in the same cycle as the
 register that drives it, and every cycle below holds for a carried tile as
-for the others. The top reaches T0, T1, T4 and T7 directly. The feedthroughs
+for the others. The top reaches the per-tile pins of T0, T1, T4 and T7
+directly. The feedthroughs
 of T0, T3, T6 and T7 carry nothing, so the top ties their inputs low and
 leaves their outputs open.
 
