@@ -418,10 +418,19 @@ module akita_iq
 
     // Feed the tile's feedthroughs with the next tile's nets. The
     // feedthroughs of the last tile of a row and of the short arm carry
-    // nothing, so their inputs are tied low and their outputs left open.
+    // nothing. The last tile of a row takes its own per-tile inputs on its
+    // west edge too, straight across the channel from the tile before it,
+    // and a tile of the short arm takes tied inputs from the strip beside
+    // it. The east edge of either faces the die's edge or the notch, where no
+    // tie can stand, so its carried outputs enter from its carried inputs
+    // that leave that edge. Their outputs on the west edge are left open.
     if (tile_carried(tile) < 0) begin : gen_unused
-      assign carried_inputs_west[tile] = '0;
-      assign carried_outputs_east[tile] = '0;
+      if (tile_feed(tile) >= 0) begin : gen_last
+        assign carried_inputs_west[tile] = pin_nets_in[tile];
+      end else begin : gen_short_arm
+        assign carried_inputs_west[tile] = '0;
+      end
+      assign carried_outputs_east[tile] = spread_carried(carried_inputs_east[tile]);
     end else begin : gen_carrier
       localparam int CARRIED = tile_carried(tile);
       assign carried_inputs_west[tile] = top_nets_in[CARRIED];
