@@ -28,6 +28,13 @@ set_load 70 $tile_outputs
 set_load 5 $forward_outputs
 set_max_transition 110 $tile_outputs
 
+# A carried net of the next tile drives a hop of up to 115 um to that
+# tile's pins, or up to about 170 um back to the top's receiver, about 25 fF.
+set carried_east [get_ports {next_wr_*_out next_gr_*_out}]
+set carried_west [get_ports {next_cd_*_out next_cr_free_out*}]
+set_load 25 [concat $carried_east $carried_west]
+set_max_transition 110 [concat $carried_east $carried_west]
+
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view
 if {![info exists ::timing_view] || !$::timing_view} {
@@ -95,3 +102,12 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 set forward_budget [expr {$period - $input_budget - 110 - 35}]
 set_output_delay {*}$outside -max $forward_budget $forward_outputs
 set_output_delay {*}$outside -min 0 $forward_outputs
+
+# Carried nets
+# A carried net crosses the tile within 110 ps of its input, as a forwarded
+# copy does, in either direction.
+set carried_input_ports [get_ports -filter "direction == input" {next_*}]
+set_input_delay {*}$outside -max $input_budget $carried_input_ports
+set_input_delay {*}$outside -min 0 $carried_input_ports
+set_output_delay {*}$outside -max $forward_budget [concat $carried_east $carried_west]
+set_output_delay {*}$outside -min 0 [concat $carried_east $carried_west]

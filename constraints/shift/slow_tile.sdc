@@ -28,6 +28,13 @@ set_load 70 $tile_outputs
 set_load 5 $forward_outputs
 set_max_transition 110 $tile_outputs
 
+# A carried net of the next tile drives a hop of up to 115 um to that
+# tile's pins, or up to about 170 um back to the top's receiver, about 25 fF.
+set carried_east [get_ports {next_wr_*_out next_gr_*_out}]
+set carried_west [get_ports {next_cd_*_out next_cr_free_out*}]
+set_load 25 [concat $carried_east $carried_west]
+set_max_transition 110 [concat $carried_east $carried_west]
+
 # Leave the driver out where timing views are written, because there it
 # would be counted into every arc of the view
 if {![info exists ::timing_view] || !$::timing_view} {
@@ -40,11 +47,11 @@ set outside [at_mean_arrival scan_clk]
 set port_budget [expr {0.4 * $period}]
 
 # Every input
-set shift_inputs [get_ports -filter "direction == input" {rst_n scan_en scan_in* wr_* wk_* fl_* gr_*}]
+set shift_inputs [get_ports -filter "direction == input" {rst_n scan_en scan_in* wr_* wk_* fl_* gr_* next_*}]
 set_input_delay {*}$outside -max $port_budget $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 
 # Every output
-set shift_outputs [concat [get_ports {scan_out* cd_* cr_free*}] $forward_outputs]
+set shift_outputs [concat [get_ports {scan_out* cd_* cr_free*}] $forward_outputs $carried_east $carried_west]
 set_output_delay {*}$outside -max $port_budget $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs

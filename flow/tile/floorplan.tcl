@@ -101,20 +101,68 @@ proc ports_in_order {patterns} {
   return $names
 }
 
-# Forwarded inputs on the west edge, their copies level on the east edge
-# The copies feed the next tile of the row straight across one channel, so
-# each pair shares one M4 track height. The pairs spread evenly over the core.
-set forward_pins [lsearch -all -inline -not -glob [ports_in_order $forward_inputs] "*${forward_suffix}*"]
-set forward_step [expr {int(floor($core_height / [llength $forward_pins] / 0.048)) * 0.048}]
-set forward_y [expr {$core_margin + ($core_height - ([llength $forward_pins] - 1) * $forward_step) / 2.0}]
-set forward_y [expr {0.012 + round(($forward_y - 0.012) / 0.048) * 0.048}]
-foreach name $forward_pins {
-  set copy [regsub {^([a-z_]+)} $name "\\1$forward_suffix"]
-  place_pin -pin_name $name -layer $forward_layer -location [list 0.042 $forward_y] -pin_size {0.084 0.024} -force_to_die_boundary
-  place_pin -pin_name $copy -layer $forward_layer -location [list [expr {$die_width - 0.042}] $forward_y] -pin_size {0.084 0.024} -force_to_die_boundary
-  set forward_y [expr {$forward_y + $forward_step}]
+# Pairs of pins level across the tile on M4
+# A forwarded input enters on the west edge and its copy leaves on the east
+# edge. The next tile's carried inputs pass the same way, and its carried
+# outputs enter on the east edge and leave on the west. Each pair shares one
+# M4 track height, so it crosses a channel straight to the next tile. The
+# carried pairs stand nearest the pin edge, where the next tile's pins and
+# the top's drivers lie, and the forwarded pairs above them. Every carried
+# input pair stands beside the two carried output pairs that the top feeds
+# from it where the tile carries nothing.
+proc copy_name {name suffix} {
+  regsub {^([^\[]+)} $name "\\1$suffix"
 }
-puts [format "pins: %d forwarded pairs on %s, %.3f um apart" [llength $forward_pins] $forward_layer $forward_step]
+proc field_bits {fields} {
+  set bits {}
+  foreach field [lreverse $fields] {
+    set names {}
+    foreach port [get_ports -quiet "${field}*"] {
+      set name [get_full_name $port]
+      if {[regexp "^${field}(\\\[(\\d+)\\\])?\$" $name -> - index]} {
+        lappend names [list [expr {$index eq "" ? 0 : $index}] $name]
+      }
+    }
+    if {[llength $names] == 0} {
+      error "pins: no port of the carried field $field"
+    }
+    foreach entry [lsort -integer -index 0 $names] {
+      lappend bits [lindex $entry 1]
+    }
+  }
+  return $bits
+}
+set output_bits [field_bits $carried_output_fields]
+set input_bits [field_bits $carried_input_fields]
+set pairs {}
+for {set group 0} {2 * $group < [llength $output_bits] || $group < [llength $input_bits]} {incr group} {
+  foreach name [lrange $output_bits [expr {2 * $group}] [expr {2 * $group + 1}]] {
+    lappend pairs [list [copy_name $name $forward_suffix] $name]
+  }
+  if {$group < [llength $input_bits]} {
+    set name [lindex $input_bits $group]
+    lappend pairs [list $name [copy_name $name $forward_suffix]]
+  }
+}
+set carried_count [llength $pairs]
+if {$carried_count != [llength $output_bits] + [llength $input_bits]} {
+  error "pins: $carried_count carried pairs placed of [expr {[llength $output_bits] + [llength $input_bits]}]"
+}
+foreach name [ports_in_order $forward_inputs] {
+  if {[get_property [get_ports $name] direction] eq "input"} {
+    lappend pairs [list $name [copy_name $name $forward_suffix]]
+  }
+}
+set pair_step [expr {max(0.144, int(floor(($core_height - 2.0) / [llength $pairs] / 0.048)) * 0.048)}]
+set pair_y [expr {0.012 + round(($core_margin + 1.0 - 0.012) / 0.048) * 0.048}]
+foreach pair $pairs {
+  lassign $pair west east
+  place_pin -pin_name $west -layer $forward_layer -location [list 0.042 $pair_y] -pin_size {0.084 0.024} -force_to_die_boundary
+  place_pin -pin_name $east -layer $forward_layer -location [list [expr {$die_width - 0.042}] $pair_y] -pin_size {0.084 0.024} -force_to_die_boundary
+  set pair_y [expr {$pair_y + $pair_step}]
+}
+puts [format "pins: %d carried and %d forwarded pairs on %s, %.3f um apart, up to %.2f um" \
+  $carried_count [expr {[llength $pairs] - $carried_count}] $forward_layer $pair_step [expr {$pair_y - $pair_step}]]
 
 # Pin groups along the south edge, from the west end
 # The per-tile nets of the far tiles run about 200 um from the top, so the

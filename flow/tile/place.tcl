@@ -27,19 +27,39 @@ buffer_ports -buffer_cell $port_buffer
 # ps. Its output buffer now takes the input pin's own net, and the buffer that
 # synthesis put between the two is removed. Repair then shrank the buffer to
 # a BUFx2 of 49 ps and moved others, and some copies were 1 to 3 ps short of
-# hold at FF. The buffer is an RVT BUFx3, whose delay fits between the
+# hold at FF. The buffer is an RVT one, whose delay fits between the
 # copy's setup budget at SS and its hold at FF, and repair leaves it. It stands by the input pin, so that
-# the wire across the tile loads the copy and not the input's own logic.
+# the wire across the tile loads the copy and not the input's own logic. With
+# the carried pairs on M4 beside them, a BUFx3 took 82 ps with its wire and
+# missed by 7 ps at SS, and a BUFx6f met hold at FF by 0.3 ps, so the
+# copies take a BUFx4f.
+# The next tile's carried nets pass the same way, each through one LVT
+# BUFx12f by the pin that it leaves from. By the pin that they enter, 72 um
+# of wire inside the tile stood between the buffer and its load, and the
+# carried nets missed their 110 ps by 15 to 48 ps at SS; left to repair, the
+# buffer became a chain of four cells, and a BUFx6f missed by 6 ps.
 set block [ord::get_db_block]
-set forwarded 0
-set forward_names {}
-foreach pattern $forward_inputs {
-  foreach port [get_ports -filter "direction == input" $pattern] {
-    lappend forward_names [get_full_name $port]
-  }
+set dbu [$block getDbUnitsPerMicron]
+proc copy_name {name suffix} {
+  regsub {^([^\[]+)} $name "\\1$suffix"
 }
-foreach name $forward_names {
-  set copy [regsub {^([a-z_]+)} $name "\\1$forward_suffix"]
+proc input_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -filter "direction == input" $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set forward_names [input_names $forward_inputs]
+set westward_names [input_names $carried_outputs]
+set carried_names [concat [input_names $carried_inputs] $westward_names]
+set forwarded 0
+set carried 0
+foreach name [concat $forward_names $carried_names] {
+  set is_forwarded [expr {$name in $forward_names}]
+  set copy [copy_name $name $forward_suffix]
   set input_net [[$block findBTerm $name] getNet]
   set output_net [[$block findBTerm $copy] getNet]
   set output_buffer ""
@@ -55,12 +75,22 @@ foreach name $forward_names {
     }
   }
   set between_net [$buffer_input getNet]
+  $output_buffer setDoNotTouch 0
   $buffer_input disconnect
   $buffer_input connect $input_net
-  replace_cell [$output_buffer getName] $forward_buffer
+  if {$is_forwarded} {
+    replace_cell [$output_buffer getName] $forward_buffer
+  } else {
+    replace_cell [$output_buffer getName] $carried_buffer
+  }
   set_dont_touch [$output_buffer getName]
-  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  $output_buffer setLocation [expr {[$pin_box xMax] + [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+  set pin_name [expr {$is_forwarded ? $name : $copy}]
+  set pin_box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+  if {[$pin_box xMin] < [[$block getDieArea] xMax] / 2} {
+    $output_buffer setLocation [expr {[$pin_box xMax] + $dbu}] [$pin_box yMin]
+  } else {
+    $output_buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
+  }
   $output_buffer setPlacementStatus PLACED
   if {[llength [$between_net getITerms]] == 1 && [llength [$between_net getBTerms]] == 0} {
     set synthesis_buffer [[lindex [$between_net getITerms] 0] getInst]
@@ -69,9 +99,13 @@ foreach name $forward_names {
       odb::dbNet_destroy $between_net
     }
   }
-  incr forwarded
+  if {$is_forwarded} {
+    incr forwarded
+  } else {
+    incr carried
+  }
 }
-puts "place: $forwarded forwarded copies driven from their input pins"
+puts "place: $forwarded forwarded copies driven from their input pins, $carried carried nets driven by their output pins, [llength $westward_names] of them westward"
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]

@@ -20,6 +20,19 @@ set forward_layer M4
 set forward_inputs {rst_n scan_en wk_valid* wk_tag* fl_valid fl_age*}
 set forward_suffix _out
 
+# The next tile's inputs pass from west to east, its outputs from east to west
+# The fields stand in the order of the top's packed structures of the
+# per-tile nets, whose bits the top spreads two outputs to an input at the
+# tiles that carry nothing.
+set carried_inputs {next_wr_* next_gr_*}
+set carried_outputs {next_cd_* next_cr_free*}
+set carried_input_fields {next_wr_valid next_wr_src1_valid next_wr_src1_tag next_wr_src1_ready
+  next_wr_src2_valid next_wr_src2_tag next_wr_src2_ready next_wr_dst_valid next_wr_dst_tag
+  next_wr_class next_wr_age next_wr_payload next_gr_valid next_gr_accept}
+set carried_output_fields {next_cd_valid next_cd_src1_tag next_cd_src2_tag next_cd_dst_valid
+  next_cd_dst_tag next_cd_class next_cd_age next_cd_payload next_cr_free}
+set carried_buffer BUFx12f_ASAP7_75t_L
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -40,4 +53,4 @@ set scan_enable scan_en
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
-set forward_buffer BUFx3_ASAP7_75t_R
+set forward_buffer BUFx4f_ASAP7_75t_R
