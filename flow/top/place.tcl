@@ -19,17 +19,19 @@ set block [ord::get_db_block]
 # A net to a far tile runs about 300 um over the tiles on M6 and M7 with no
 # cell on the way, because the channels hold none. The wakeup, flush and reset
 # nets are shared by the tiles of an arm. One buffer drives the pins of such a
-# net in the short arm, and one in each row of the long arm, because a single
-# wire to all six tiles of the long arm reached 406 ps of slew at T3 from a
-# BUFx12f. Repair must neither remove the drivers nor add repeaters behind
-# them, which could only stand in the top's own area. The clock is left to
-# the tree.
+# net at each tile of the short arm, and one in each row of the long arm,
+# because a single wire to all six tiles of the long arm reached 406 ps of
+# slew at T3 from a BUFx12f, and one wire to both T0 and T7 340 ps at T0.
+# Repair must neither remove the drivers nor add repeaters behind them,
+# which could only stand in the top's own area. The clock is left to the
+# tree.
 # The shared inputs of the long arm's second and third tiles come from the
-# tile before them in the row, across one channel, and get no driver here.
+# tile before them in the row, across one channel, and get no driver here,
+# and neither do the tied inputs of the feedthroughs that carry nothing.
 set tiles [get_cells -filter "ref_name == $::env(DESIGN_TILE)"]
-proc driven_by_tile {net tiles} {
+proc driven_from_tile_or_tie {net tiles} {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    if {[get_cells -of_objects $driver] in $tiles} {
+    if {[get_cells -of_objects $driver] in $tiles || [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
       return 1
     }
   }
@@ -40,13 +42,13 @@ set tile_inputs [dict create]
 foreach tile $tiles {
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_property $pin lib_pin_name] eq "clk" || [driven_by_tile $net $tiles]} {
+    if {$net eq "" || [get_property $pin lib_pin_name] eq "clk" || [driven_from_tile_or_tie $net $tiles]} {
       continue
     }
     if {![regexp {gen_tile\W*(\d+)\W} [get_full_name $tile] -> index]} {
       error "place: no tile index in [get_full_name $tile]"
     }
-    set row [expr {$index in $short_arm_tiles ? "short" : ($index in $lower_row_tiles ? "lower" : "upper")}]
+    set row [expr {$index in $short_arm_tiles ? "short$index" : ($index in $lower_row_tiles ? "lower" : "upper")}]
     dict lappend tile_inputs [list [get_full_name $net] $row] $pin
   }
 }
@@ -135,7 +137,16 @@ set dbu [$block getDbUnitsPerMicron]
 set fenced [dict create]
 set fenced_area [dict create upper 0.0 lower 0.0]
 set tile_area [dict create]
-foreach line [split [string trim [read [open $build_dir/tile_nets.txt]]] \n] {
+# A far tile whose nets the tile before it carries keeps only its scan
+# inputs here, a handful of cells, and they join the fence of that tile.
+set tile_lines [split [string trim [read [open $build_dir/tile_nets.txt]]] \n]
+set drivers_of [dict create]
+foreach line $tile_lines {
+  if {[llength $line] == 3 && [regexp {gen_tile\W*(\d+)\W} [lindex $line 0] -> index]} {
+    dict lappend drivers_of $index [lindex $line 2]
+  }
+}
+foreach line $tile_lines {
   if {[llength $line] != 3} {
     continue
   }
@@ -143,6 +154,9 @@ foreach line [split [string trim [read [open $build_dir/tile_nets.txt]]] \n] {
   regexp {gen_tile\W*(\d+)\W} $pin -> index
   if {$index in $short_arm_tiles} {
     continue
+  }
+  if {[llength [lsort -unique [dict get $drivers_of $index]]] < $fence_least_cells && ($index - 1) ni $short_arm_tiles} {
+    incr index -1
   }
   set side [expr {$index in $lower_row_tiles ? "lower" : "upper"}]
   if {![dict exists $fenced $index] || $driver ni [dict get $fenced $index]} {

@@ -25,6 +25,7 @@ set tile_driver BUFx12f_ASAP7_75t_L
 set tile_driver_padding 4
 set tile_receiver BUFx4f_ASAP7_75t_L
 set fence_density 0.3
+set fence_least_cells 16
 
 # Tile nets that span more than a slot are held to their span plus this, in um
 set long_net_span 82.0
