@@ -430,7 +430,9 @@ module akita_iq
       end else begin : gen_short_arm
         assign carried_inputs_west[tile] = '0;
       end
-      assign carried_outputs_east[tile] = spread_carried(carried_inputs_east[tile]);
+      for (genvar bit_index = 0; bit_index < $bits(tile_nets_out_t); bit_index++) begin : gen_spread
+        assign carried_outputs_east[tile][bit_index] = carried_inputs_east[tile][bit_index / 2];
+      end
     end else begin : gen_carrier
       localparam int CARRIED = tile_carried(tile);
       assign carried_inputs_west[tile] = top_nets_in[CARRIED];

@@ -83,16 +83,6 @@ package akita_pkg;
     logic [4:0]             cr_free;
   } tile_nets_out_t;
 
-  // Spread a tile's carried inputs over its carried outputs, two outputs to an input
-  // A tile that carries nothing feeds the carried outputs that enter its east
-  // edge from the carried inputs that leave that edge, each from the pin
-  // beside it, so that no tie net has to reach that edge.
-  function automatic tile_nets_out_t spread_carried(input tile_nets_in_t inputs);
-    for (int bit_index = 0; bit_index < $bits(tile_nets_out_t); bit_index++) begin
-      spread_carried[bit_index] = inputs[bit_index / 2];
-    end
-  endfunction
-
   // port classes
   localparam logic [CLASS_W-1:0] CLASS_ALU = 2'd0;
   localparam logic [CLASS_W-1:0] CLASS_BRANCH = 2'd1;
