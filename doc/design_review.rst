@@ -491,3 +491,166 @@ groups still in flight. The faults were in the text around it.
        whatever its mix.
      - The full-tiles run
      - passed, full-tiles run
+
+Review of the feedthroughs
+--------------------------
+
+The change that makes every tile carry the per-tile nets of the next tile of
+its row (plan, Feedthroughs of the next tile's nets) was reviewed by a reader
+who had no part in it and was given only the requirements and the changed
+plan. The reader found the counts of nets, pins and M4 tracks, the wire
+estimates and the cycles right, and the slow wakeup unchanged. Its faults are
+listed below with the fixes taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - The tied inputs of the idle feedthroughs cannot be reached
+     - The east edges of T3, T6 and T7 face the die's edge or the notch, so
+       621 tied pins have no tie cell near them, and one tie net of 1,260
+       pins breaks fanout and capacitance.
+     - serious
+     - An idle tile feeds the carried outputs entering its east edge from
+       its own carried inputs leaving that edge, pin beside pin. T3 and T6
+       take their own per-tile inputs on their west edges, across the
+       channel, and only T0 and T7 take tied inputs, from the strips beside
+       them.
+     - The top's route and LVS (run 023)
+     - NSTATUS1
+   * - N2
+     - The far return path is driven by the tile's buffer over 250 µm
+     - T3's candidates leave T2's west edge for the top's receivers through
+       the feedthrough's own buffer, which a BUFx6f drives to a transition
+       of 330 to 345 ps.
+     - serious
+     - Every feedthrough is an LVT BUFx12f by the pin that it leaves from,
+       held against repair, so the tile's 72 µm of M4 loads the driver
+       outside the tile and not the buffer.
+     - Slew at the top's receivers in the top's sign-off (run 023)
+     - NSTATUS2
+   * - N3
+     - The binding path fails in the plan's own estimate
+     - T5's candidates through T4 miss by about 2 ps with the wires at their
+       longest, and by 20 to 40 ps with the terms that the estimate leaves
+       out.
+     - serious
+     - The carried pairs stand nearest the pin edge, so the hops and the
+       top's wires from T1 and T4 are short. The flat timing decides.
+     - Flat timing at SS (run 023, ``make check-flat-timing``)
+     - NSTATUS3
+   * - N4
+     - The tile's start rises above 52%
+     - At run 019's outline the feedthroughs' buffers take the start to
+       52.2 to 52.7%.
+     - serious
+     - The floorplan keeps 52% and the outline grows to 73.278 × 73.440 µm,
+       the top's die to 361.632 × 246.240 µm. Both outline goals stand in
+       signoff/pending.
+     - The floorplan and ``make check-utilization`` (run 023)
+     - NSTATUS4
+   * - N5
+     - A third of the tile's M4 is taken in the pin band
+     - 399 pairs in a 57 µm band take 33% of its M4 tracks across the tile.
+     - serious
+     - The tile's route decides.
+     - The tile's route (run 023)
+     - NSTATUS5
+   * - N6
+     - The column channels carry five times the pins
+     - Up to 399 pins face each other at the same heights across a column
+       channel, about 630 via stacks in 9.9 × 57 µm.
+     - serious
+     - The top's route decides. The pins stay level, because a jog inside
+       the tile would take a second M4 track from every pair.
+     - The top's global and detailed route (run 023)
+     - NSTATUS6
+   * - N7
+     - The synthesized BUFx2 misses the slew limit
+     - A BUFx2 by the input pin drives 187 µm to a transition of about
+       435 ps.
+     - minor
+     - The flow replaces it with an LVT BUFx12f by the output pin (N2).
+     - The tile's electrical check (run 023)
+     - NSTATUS7
+   * - N8
+     - Port buffering would put three buffers in series
+     - With the flow's port buffers each feedthrough would pass an input
+       buffer, its own buffer and an output buffer.
+     - minor
+     - As for the forwarded copies, the output buffer takes the input pin's
+       net and the input's buffer is removed, so one cell stands between
+       the pins.
+     - The tile's placement log counts 315 carried nets driven so (run 023)
+     - passed
+   * - N9
+     - The feedthroughs' current gathers at the tile's edges
+     - About 0.42 mA in a 1 µm strip along the east edge could push the edge
+       stripe's drop over the tile's share.
+     - serious
+     - The tile's sign-off takes its power from T1, whose feedthroughs
+       carry T2's nets, and the project's check feeds every placement.
+     - The tile's sign-off IR and ``make check-ir`` (run 023)
+     - NSTATUS9
+   * - N10
+     - The new ports have no hold budgets
+     - Fast LVT buffers could miss hold and take hold buffers inside the
+       feedthroughs.
+     - minor
+     - Every carried port has a minimum budget of 0, as the forwarded
+       copies do, and the buffers are held against repair.
+     - The tile's hold at FF (run 023)
+     - NSTATUS10
+   * - N11
+     - Eighteen misses of run 019 have no fix
+     - The far tiles' scan inputs and a few shared inputs of T0 and T7 are
+       not carried.
+     - minor
+     - The shared inputs of the short arm get a driver at each tile. The
+       scan inputs keep their direct wires over the lighter M6.
+     - The top's electrical check (run 023)
+     - NSTATUS11
+   * - N12
+     - Nothing says how a broken feedthrough bit is caught
+     - Equivalence and LVS pass a wrong connection in the top's RTL, and no
+       drawn mutant falls on a plain assign.
+     - minor
+     - An assertion in the top compares every carried tile's pins with the
+       nets that the top meant for it, bit by bit, and a fault case breaks
+       one feedthrough bit.
+     - ``python3 tb/run.py --patch tests/cases/slow_tile_feedthrough_bit.patch``
+       fails all twelve runs
+     - passed
+   * - N13
+     - Cell counts are not explained
+     - The tile gains 370 cells for 315 feedthroughs, and the top 353.
+     - minor
+     - The counts of the built layout stand in runs/023.
+     - runs/023
+     - NSTATUS13
+   * - N14
+     - Stale passages in the plan
+     - Routing across the corner, Channels, Sizes and the frozen values
+       still describe run 019.
+     - text
+     - Updated with the figures of run 023.
+     - None
+     - NSTATUS14
+   * - N15
+     - Wording of the timing passages
+     - The 30 ps of the budgets' reference is called a clock difference on a
+       path without a clock.
+     - text
+     - The 30 ps are the early and late clocks of the budgets' reference
+       register, which both ends of a carried path count from, as the
+       copies' F1 states.
+     - None
+     - passed

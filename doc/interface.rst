@@ -607,8 +607,12 @@ register and no logic, so a carried net changes in the same cycle as the
 register that drives it, and every cycle below holds for a carried tile as
 for the others. The top reaches the per-tile pins of T0, T1, T4 and T7
 directly. The feedthroughs
-of T0, T3, T6 and T7 carry nothing, so the top ties their inputs low and
-leaves their outputs open.
+of T0, T3, T6 and T7 carry nothing, and their outputs on the west edge are
+left open. Each of these tiles feeds the ``next_cd_*`` and ``next_cr_free``
+pins of its east edge from its own ``next_wr_*_out`` and ``next_gr_*_out``
+pins beside them, two inputs from each output. T3 and T6 take their own
+per-tile inputs on their ``next_wr_*`` and ``next_gr_*`` pins too, and T0
+and T7 take them tied low.
 
 * A write in cycle *w* fills the lowest free entry at the end of *w*. The top
   never writes a full tile, and each write is younger than every valid entry

@@ -905,7 +905,16 @@ driven anew, on the west edge. T1 carries the nets of T2 and T2 those of T3,
 and T4 and T5 carry those of T5 and T6. The top's wires for T2 and T5 then
 end at the west edges of T1 and T4, beside column 0, and those for T3 and T6
 at the west edges of T2 and T5. The feedthroughs of T0, T3, T6 and T7 carry
-nothing, so the top ties their inputs low and leaves their outputs open.
+nothing. Their outputs on the west edge are left open. The east edges of T3,
+T6 and T7 face the die's edge or the notch, where no tie cell can stand, so
+each of these tiles feeds the carried outputs that enter its east edge from
+its own carried inputs leaving that edge, two outputs from each input, pin
+beside pin. T3 and T6 take their own per-tile inputs on their west edges
+too, straight across the channel from T2's and T5's copies, and T0 and T7
+take tied inputs on their west edges from the strips beside them. A first
+build that tied every idle input low (run 023 a) left 1,260 pins on one tie
+net, which repair split into 1,261 buffers in the top's rows and wires of up
+to 300 µm to the east edges, the worst nets of its global route (890 ps).
 
 A feedthrough is a pin pair at one height on M4, like a forwarded pair, with
 one buffer and no register. These are the nets that a tile carries.
@@ -952,9 +961,14 @@ height. Synthesis of the RTL of commit 691ea4e (``make synth-tile`` and
 2,234.6 to 2,261.2 µm², of which the feedthroughs are 315 BUFx2. The top's
 own logic is unchanged, its count moves from 44,132 to 44,485 cells in the
 mapping, and one tie cell drives the 1,260 tied pins. The placed block gains
-the 2,520 buffers of the eight tiles. With BUFx6f the tile's cells raise the
-starting utilization of run 019's outline from 50.8% to at most 51.7%, within
-the 52% start.
+the 2,520 buffers of the eight tiles. As built, each feedthrough is one LVT
+BUFx12f by the pin that it leaves from (below), and the floorplan's count
+with its port buffers rises from 2,544.1 to 2,635.6 µm². At the 52% start
+the tile's outline grows from 71.874 × 72.360 µm to 73.278 × 73.440 µm
+(5,381.5 µm² against the outline goal of 5,209 µm²), and the top's die from
+357.456 × 246.240 µm to 361.632 × 246.240 µm (89,048 µm² against 88,381
+µm²), with 8.640 µm channels between the rows. Both outline goals then stand
+open in signoff/pending with these figures.
 
 The wires after the change are these, for the slots of run 019.
 
@@ -1040,14 +1054,21 @@ The binding path is T5's candidates through T4, because T5's direct wire to
 the top was short. With every wire at its longest it misses by about 2 ps.
 If the 207 output pairs take the places nearest the middle channel, T5's hop
 shortens to about 86 µm and the top's wire from T4 to about 20 µm, and the
-estimate rises to about 18 ps. One LVT BUFx6f by the input pin drives the
-72 µm of M4 and the hop, about 40 fF, in 64 to 78 ps at SS in the kit's
-Liberty for input transitions of 65 to 175 ps, and the M4 adds about 8 ps.
-The tile therefore needs a buffer of that strength there, not the RVT BUFx3
-of the forwarded copies, and its hold at FF must be checked as theirs is. If
-the tile cannot keep the candidates' feedthroughs within 80 ps, the
-candidates and free counts of T2 and T5 go back to direct wires, which kept
-their slew in run 019, and only the top's RTL changes.
+estimate rises to about 18 ps. The carried pairs therefore stand nearest
+the pin edge, below the forwarded pairs, with each carried input pair
+beside the two carried output pairs that it feeds at an idle tile.
+
+The tile's layout settled the buffer (run 023). Standing by the pin that a
+carried net enters, a buffer drives the 72 µm of M4 across the tile as well
+as its load beyond, and the carried nets missed their 110 ps by 15 to 48 ps
+at SS; left to repair, such a buffer became a chain of four cells. Each
+feedthrough is therefore one LVT BUFx12f, placed by the pin that the net
+leaves from and held against repair, and the 72 µm of M4 loads the driver
+outside the tile. The tile meets the feedthroughs' 110 ps at SS with 2.3 ps
+to spare and their hold at FF, into 25 fF. The forwarded copies beside them
+take an RVT BUFx4f: a BUFx3 with its wire missed setup by 7 ps, and a
+BUFx6f met hold at FF by 0.3 ps. Whether the budgets of the two levels
+close is decided by the flat timing of run 023 (runs/023).
 
 The feedthroughs hold no register, so every per-tile net keeps its cycle. A
 write is on the ``wr_`` pins in *A* + 3, the candidates leave the tile's
