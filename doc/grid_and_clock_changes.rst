@@ -299,14 +299,74 @@ but its pin arrives 72 ps before T1's, so its registers lead by 55 ps. The
 wire estimate alone does not explain it (M5's 19.3 Ω/µm against the routed
 15.5 Ω/µm changes the Elmore delay of 230 µm by about 7 ps). The tree builder
 plans a far sink's branch with buffers along the way, which no row over the
-tiles can hold. The next change is a scripted clock step on the routed
-database that adds delay ahead of the far tiles' leaf drivers until their
-registers fall in the others' window. It was not built in this run.
+tiles can hold. Run 022 added delay ahead of the early tiles' leaf drivers
+after the global route (below).
+
+Changes of run 022
+------------------
+
+Run 022 rebuilt both levels with the three changes below (commits ae9091c to
+a08d73c) and is described in runs/022. The three went into one build, so the
+figures after them are the build's. Timing and skew are from the flow's final
+timing and ``make -k checks``, the IR figures at 1.2 times from ``make
+check-ir`` and at the virus power from the sign-off runs.
+
+Top: M6 pairs five to a slot on the tiles' middle rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 112521e. The top's sign-off run of run 019 read 2.83% on VDD at T7.
+Solving its IR again with the M5 resistance near zero gave 4.0 mV at T7
+against 19.8 mV: the solver puts a tile's whole current on its M5 stripes
+along the tile's middle row, which lay midway between two landings of the
+pairs four to a slot. The pairs now stand at a fifth of the slot (16.416 µm),
+one centred on every tile's middle row, so each tile has five landings, the
+outer ones 3.4 µm inside its stripes' ends. The fifth pair takes about 11 of
+each slot's 1,282 M6 tracks from the broadcast buses, and the M6 capacity of
+the global route fell from 1,785,171 to 1,763,968 track segments, with the
+narrower die.
+
+Top: M5 stripes at 2.7 µm in the top's rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 112521e. The project's check read 26.02 mV at the top's own cells by
+the clock's root buffer, and the same sign-off solutions put about 8.8 of the
+18.0 mV there in the top's M5 stripes and 4.5 mV in the rails between them.
+The stripes stand at 2.7 µm from 5.4 µm, at the same width. They run only in
+the top's rows, where the broadcast buses run on M6 and M7, and take about 7
+of each 56 M5 tracks of column 0.
+
+Top: delay ahead of the leaf clock buffers of early tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit a08d73c. The tiles' mean register arrivals spread 63.8 ps at SS in run
+019 against the plan's 60 ps, because the tree, which estimates clock wires
+on M5, clocked the far tiles early. After the global route the flow measures
+each tile's mean at SS through the tile's view and puts a BUFx4 ahead of the
+leaf clock buffer of each tile that comes more than 30 ps before the latest
+tile, beside that buffer, in up to three rounds. In run 022 it put seven, on
+T0, T1, T2, T3, T6 (two) and T7. The buffers stand in the top's rows and take
+no track from the buses.
+
+==================================  ==================  ==================
+Figure                              Before (run 019)    After (run 022)
+==================================  ==================  ==================
+setup WNS, func SS (ps)             +9.0                +14.1
+hold WNS, func FF (ps)              +8.5                +8.0
+tiles' register means, SS / FF      63.8 / 36.6         44.8 / 19.2
+(ps)
+skew over all registers, SS / FF    82.5 / 48.8         71.3 / 35.6
+(ps)
+latest insertion, SS / FF (ps)      517.5 / 330.4       526.5 / 323.3
+IR at 1.2 times, worst tile (mV)    16.67 (T6, VSS)     14.90 (T6, VSS)
+IR at 1.2 times, top's cells (mV)   26.02 (VDD)         17.59 (VSS)
+sign-off IR at the virus power      2.83% VDD,          1.37% VDD,
+                                    2.88% VSS           1.71% VSS
+==================================  ==================  ==================
 
 Changes of the coming runs
 --------------------------
 
-This section is kept for the grid and clock changes after run 019. Enter
+This section is kept for the grid and clock changes after run 022. Enter
 each change as above, with its commit, the report that asked for it, the
 tracks it takes from the broadcast buses or gives back, and a table of the
 figures before and after it from the runs that measured them.

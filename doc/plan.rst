@@ -492,10 +492,13 @@ M9      a mesh of 2 µm straps, a VDD and a VSS strap in every 6 µm (2 µm is
         its rail under its pad
 M8      the same mesh across
 M7      pairs of 0.544 µm straps every 25 µm carrying the supply down
-M6      pairs every 20 µm, 4 to 6 µm inside each tile's edges, to leave
-        tracks for the top's nets and feed the tile's stripes near its pins
+M6      pairs five to a slot (16.416 µm), one centred on each tile's middle
+        row and the outer ones 3.4 µm inside the tile's stripes' ends, to
+        leave tracks for the top's nets and feed every part of a tile's
+        stripes within 8.2 µm
 M5      tile stripes, which are the tile's power pins and take the top's M6
-        drops (the top's own area has the same stripes)
+        drops; the top's own area has stripes of the same width at half the
+        tile's pitch (2.7 µm)
 M2, M1  cell rails
 ======  =======================================================================
 
@@ -604,9 +607,14 @@ the budget is set on the tiles' register arrivals and the pin window is
 reported without a bound. In run 019 the pins spread 71.9 ps at SS, the
 tiles' means 63.8 ps at SS and 36.6 ps at FF, each tile's own spread is
 18.7 ps at SS and 12.2 ps at FF, and the skew over all registers is 82.5 ps at
-SS and 48.8 ps at FF. The tiles' means miss their 60 ps at SS by 3.8 ps,
-because T3's registers lead, while the skew limit is met with 17.5 ps to
-spare.
+SS and 48.8 ps at FF. The tiles' means missed their 60 ps at SS by 3.8 ps,
+because T3's registers led. The route now measures the tiles' means on the
+global routes and puts a BUFx4 ahead of the leaf clock buffer of each tile
+whose registers come more than 30 ps before the latest tile's, in up to
+three rounds. In run 022 it placed seven, and the tiles' means spread
+44.8 ps at SS and 19.2 ps at FF, each tile's own spread is 26.4 ps at SS and
+16.5 ps at FF, and the skew over all registers is 71.3 ps at SS and 35.6 ps
+at FF (make check-clock).
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
@@ -704,12 +712,16 @@ synthesis, 25 entries         14,164 cells, 2,225.1 µm²
 core at 52%                   69.7 × 70.2 µm (4,279 µm² of rows)
 die with the pin margin       71.9 × 72.4 µm
 with the forwarded copies     2,544.1 µm² with scan flops and port buffers,
-                              core 70.0 × 70.2 µm, die 72.144 × 72.360 µm
-                              (run 019)
+                              core 69.714 × 70.200 µm, die 71.874 × 72.360
+                              µm, 5,200.8 µm² (run 022)
 ============================  =============================================
 
 The tile is about 60% of its estimate, so the outline is set from the
-synthesized area and not from the estimate (runs 001 and 006).
+synthesized area and not from the estimate (runs 001 and 006). The rows come
+first, an even count up to the square's side, and the width is the area at
+52% over their height. Taken from the square's side, the width counted the
+rows' rounding twice and gave 72.144 µm (5,220 µm², run 019), over the
+outline goal of 5,209 µm².
 
 Column 0
 ~~~~~~~~
@@ -767,12 +779,12 @@ With an edge margin *e* for the pins and the boundary cells, the box is
 
     height = 2 *e* + 3 *h* + 2 *c*
 
-With the tile of 25 entries and its forwarded copies (*w* = 72.144 µm, *h* =
+With the tile of 25 entries and its forwarded copies (*w* = 71.874 µm, *h* =
 72.360 µm) and *W*\ :sub:`0` held at 112.080 µm, the slots snap to the M5
 track pitch across and to 2.16 µm upward, the common multiple of the row
 height and the M4 pitch on which the forwarded pins lie. The channels are
-then 9.936 µm between columns and 9.720 µm between rows, and the placed
-top's die is 358.320 × 246.240 µm (run 019). The
+then 9.918 µm between columns and 9.720 µm between rows, and the placed
+top's die is 357.456 × 246.240 µm, 88,020 µm² (run 022). The
 notch is the upper right three slots, about 22% of the box. Seven bump
 columns and five bump rows cross the die, and 25 bumps lie over the L.
 
@@ -967,11 +979,11 @@ every landing.
 Item                         Frozen value
 ===========================  ==============================================
 ``ENTRIES``                  25
-tile outline                 72.144 × 72.360 µm, shared inputs on the west
+tile outline                 71.874 × 72.360 µm, shared inputs on the west
                              edge, their copies on the east edge, the other
                              pins on the south edge
 column 0                     112.080 µm, held since the first freeze
-die                          358.320 × 246.240 µm, slots 82.080 × 82.080 µm
+die                          357.456 × 246.240 µm, slots 81.792 × 82.080 µm
 ===========================  ==============================================
 
 Integration

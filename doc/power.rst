@@ -3,7 +3,7 @@ Akita-IQ power and static IR drop
 
 Supply reaches Akita-IQ only from the package's bump array at a 50 µm pitch.
 The top's grid carries it down through a mesh of straps on M9 and M8, M7
-straps, and M6 straps in pairs every 20 µm. Over each tile
+straps, and M6 straps in pairs five to a slot, 16.4 µm apart. Over each tile
 the M6 straps land on the tile's M5 stripes, which are the tile's power pins,
 and the tile's own M1 and M2 rails feed its cells. The limit is a static drop
 of 3% of 0.7 V (21 mV) on each rail at 1.2 times the power-virus power, in each
@@ -158,8 +158,8 @@ The top's file holds the tiles' cells too, because power takes a net's
 activity from its driver, and the top's receivers of the tile outputs are
 driven from inside the tiles.
 
-The run on the final netlists of run 019 (``make virus-activity`` on the
-layouts of commit f983fdd) gave these figures:
+The run on the final netlists of run 022 (``make virus-activity`` on the
+layouts of commit a08d73c) gave these figures:
 
 ==============================  ===============================================
 Figure                          Value
@@ -168,11 +168,11 @@ window                          4,444 to 4,470 ns, 26 ns, 20.8 cycles of 1.25 ns
 occupancy                       80% of the 208 entries, mean over the burst
 Hamming distance, buses 0 to 7  7.53 bits between successive tags, 7.47 on
                                 bus 3
-tile copy taken                 T2, 606,655 toggles in the window (T6, the
-                                quietest, 589,375)
-block                           970,262 pins and ports, 0.180 toggles per pin
+tile copy taken                 T2, 606,796 toggles in the window (T6, the
+                                quietest, 589,115)
+block                           968,860 pins and ports, 0.180 toggles per pin
                                 and cycle
-tile copy                       86,353 pins and ports, 0.184 toggles per pin
+tile copy                       86,038 pins and ports, 0.185 toggles per pin
                                 and cycle
 ==============================  ===============================================
 
@@ -192,15 +192,16 @@ clock.
 Level, in the virus burst       Internal   Switching  Leakage  Total    Pins from
                                 (mW)       (mW)       (mW)     (mW)     the SAIF
 ==============================  =========  =========  =======  =======  =========
-``slow_tile``, copy T2          2.784      3.096      0.041    5.921    100%
-``akita_iq``, own cells         9.944      12.676     0.104    22.723   100%
-block, each copy its own        32.3       35.0       0.4      67.66
+``slow_tile``, copy T2          2.751      3.039      0.039    5.830    100%
+``akita_iq``, own cells         10.200     12.816     0.087    23.103   100%
+block, each copy its own        32.2       34.6       0.4      67.23
 ==============================  =========  =========  =======  =======  =========
 
-These are the figures of run 019. On the layouts of runs 015 and 016 the same
-check read 5.097 mW for the tile and 22.990 mW for the top's own cells; the
-tile's forwarded copies, its BUFx12f-class output drivers and the fuller
-burst (80% of the entries against 76%) raise the tile's share.
+These are the figures of run 022. Run 019 read 5.921 mW for the tile and
+22.723 mW for the top's own cells, and the layouts of runs 015 and 016 read
+5.097 mW and 22.990 mW. The tile's forwarded copies, its BUFx12f-class output
+drivers and the fuller burst (80% of the entries against 76%) raised the
+tile's share after run 016.
 
 Scaling to 1.2 times
 ~~~~~~~~~~~~~~~~~~~~
@@ -208,14 +209,14 @@ Scaling to 1.2 times
 The check scales every instance's power by 1.2 and draws power divided by
 0.7 V from each rail. Each tile placement takes the table of the copy
 above, so the check's block power is eight times the tile's plus the
-top's, 2.4 mW more than the block with each copy at its own activity.
+top's, 2.5 mW more than the block with each copy at its own activity.
 
 ======================  ====================  =====================  ==============
 Level                   Virus power (mW)      At 1.2 times (mW)      Per rail (mA)
 ======================  ====================  =====================  ==============
-``slow_tile``, each     5.921                 7.105                  10.15
-``akita_iq`` own cells  22.723                27.268                 38.95
-block                   70.09                 84.11                  120.2
+``slow_tile``, each     5.830                 6.996                  9.99
+``akita_iq`` own cells  23.103                27.724                 39.61
+block                   69.74                 83.69                  119.6
 ======================  ====================  =====================  ==============
 
 The uniform rate of ``IR_POWER=estimate`` put the tile at 17.63 mW and the
@@ -226,57 +227,53 @@ Results
 -------
 
 These figures come from ``make check-ir`` on the routed top and tile of run
-019 (commit f983fdd: forwarded tile inputs, M6 pairs four to a slot at
-20.48 µm from 10.24 µm, the mesh on M8 and M9) and the activity above. Drops
-are in mV at 1.2 times the power, and each location is the worst powered
-cell's centre in die coordinates.
+022 (commit a08d73c: M6 pairs five to a slot on the tiles' middle rows, the
+top's M5 stripes at 2.7 µm, the mesh on M8 and M9) and the activity above.
+Drops are in mV at 1.2 times the power, and each location is the worst
+powered cell's centre in die coordinates.
 
 =========  ======  ========  =====  ==============  ========  =====  ==============
 Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
 =========  ======  ========  =====  ==============  ========  =====  ==============
-T0         FS      16.23     2.32   (64.3, 20.1)    16.04     2.29   (47.3, 16.9)
-T1         FS      15.29     2.18   (146.3, 20.1)   15.11     2.16   (146.7, 16.6)
-T2         FS      14.52     2.07   (228.4, 20.1)   15.16     2.17   (228.4, 20.1)
-T3         FS      15.35     2.19   (310.5, 20.1)   15.99     2.28   (313.4, 20.1)
-T4         N       16.06     2.29   (146.3, 144.0)  16.08     2.30   (146.7, 147.5)
-T5         N       15.07     2.15   (228.4, 144.0)  15.68     2.24   (228.8, 147.5)
-T6         N       15.83     2.26   (310.5, 144.0)  16.67     2.38   (313.4, 144.0)
-T7         N       16.62     2.37   (64.3, 226.1)   15.59     2.23   (64.6, 229.6)
-top cells  N       26.02     3.72   (29.3, 57.9)    25.45     3.64   (29.3, 57.9)
+T0         FS      13.47     1.92   (68.1, 17.4)    14.08     2.01   (62.8, 17.4)
+T1         FS      12.44     1.78   (149.9, 17.4)   13.36     1.91   (144.6, 17.4)
+T2         FS      11.74     1.68   (220.2, 16.6)   13.40     1.91   (226.4, 17.4)
+T3         FS      12.31     1.76   (313.5, 17.4)   14.11     2.02   (313.5, 17.4)
+T4         N       13.40     1.91   (144.7, 147.5)  14.41     2.06   (144.6, 146.7)
+T5         N       12.61     1.80   (220.2, 147.5)  14.02     2.00   (226.4, 146.7)
+T6         N       13.04     1.86   (313.5, 146.7)  14.90     2.13   (313.5, 146.7)
+T7         N       14.30     2.04   (68.1, 228.8)   13.09     1.87   (62.8, 228.8)
+top cells  N       14.17     2.02   (47.0, 163.8)   17.59     2.51   (29.4, 52.0)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-Every tile placement meets the 21 mV limit, and the top's own cells miss it.
-On the layouts of runs 015 and 016 the same check had read 26.31 mV at T7 and
-47.10 mV at the top's cells, by the fenced drivers next to the notch corner.
-The maps of each placement and of the whole block are in doc/images/ir/,
-made by ``make doc-pictures`` from the check's output of this run.
+Every placement and the top's own cells meet the 21 mV limit. Run 019 had
+read 14.5 to 16.7 mV at the tiles and 26.02 mV at the top's cells, in the
+strip beside T0 by the clock's root buffer, and the layouts of runs 015 and
+016 26.31 mV at T7 and 47.10 mV at the top's cells. The maps of each
+placement and of the whole block are in doc/images/ir/, made by ``make
+doc-pictures`` from the check's output of this run.
 
-T7 now meets the limit because the M6 pairs stand four to a slot, a quarter
-of the slot height apart from an eighth, so every tile has the same four
-landings about 4.3 µm inside its stripes' ends. At 20 µm from 10 µm the
-lowest pair over T7 had fallen below its stripes' ends.
-
-The band of fenced drivers by the notch corner no longer stands out. With the
-shared inputs forwarded through the tiles, its drivers of the wakeup, flush
-and reset nets drive one short wire to T4 instead of three tiles' worth. The
-top's cells now miss in the strip beside T0, where the clock's root buffer
-and the top's own logic stand. The strip is 30 µm wide and has one M7 strap
-of each rail and the four M6 pairs of its slot, so its current reaches the
-rails through few via stacks. A denser M6 and M7 grid over column 0, where
-no tile net runs, is the next change. It was not built in this run.
+Two grid changes closed the top's cells (doc/grid_and_clock_changes.rst). The
+top's M5 stripes stand at 2.7 µm, half the tile's pitch: in the sign-off
+solution of run 019 about 8.8 of the 18.0 mV at the clock's root buffer lay
+in those stripes and 4.5 mV in the rails between them. The M6 pairs stand
+five to a slot, one of them centred on each tile's middle row, so every
+tile has five landings 16.4 µm apart, the outer ones 3.4 µm inside its
+stripes' ends, and no point of a stripe lies more than 8.2 µm from one.
 
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         10.70    6.96      16.23     10.82    6.55      16.04
-T4         10.65    6.94      16.06     10.83    6.69      16.08
-T7         11.28    6.94      16.62     10.48    6.64      15.59
+T0         10.72    5.12      13.47     10.80    5.44      14.08
+T4         10.17    5.17      13.40     10.98    5.35      14.41
+T7         11.33    5.17      14.30     10.16    5.35      13.09
 =========  =======  ========  ========  =======  ========  ========
 
-The split between the levels misses even where the sum passes. Fed at its
-landings the tile drops 6.6 to 7.0 mV, against its 3.36 mV share at 1.2
+The split between the levels still misses where the sum passes. Fed at its
+landings the tile drops 5.1 to 5.4 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
-it drops 2.5 mV on VDD and 3.0 mV on VSS.
+it drops 2.55 mV on VDD and 2.63 mV on VSS. With four landings (run 019) it
+dropped 6.6 to 7.0 mV.
 
 Sign-off IR at the top
 ----------------------
@@ -291,9 +288,19 @@ configuration names the tile's GDS too, which makes it a hardened block:
 each tile copy then counts with the power of the tile's own sign-off run, its
 current goes through the top's mesh, and the top's ``levels`` check holds
 the tile's run to the same GDS and RTL. On the layout of run 019 the top's
-sign-off run reads 2.83% on VDD at T7 and 2.88% on VSS at T6 against 2.1%.
-The project's check above, which solves the bumps to every cell of both
-levels at 1.2 times the power, remains the measure of the sum.
+sign-off run read 2.83% on VDD at T7 and 2.88% on VSS at T6 against 2.1%.
+
+The sign-off solution puts each tile copy's whole current on the nodes of
+its M5 stripes along the tile's middle row. Solved again with the M5
+resistance near zero, the solution of run 019 read 4.0 mV at T7 against
+19.8 mV, so four fifths of that drop lay in the tile's own stripes between
+the middle row and the two M6 landings 10 µm on either side of it. Since run
+022 an M6 pair stands centred on every tile's middle row, and the top's
+sign-off run reads 1.37% on VDD and 1.71% on VSS, within the top's share. The
+tile's own stripes still carry its current to the landings, which the
+project's check above counts with the current spread over the tile's cells.
+That check, which solves the bumps to every cell of both levels at 1.2 times
+the power, remains the measure of the sum.
 
 What is not covered
 -------------------

@@ -65,3 +65,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 019-forwarded-tile-inputs,akita_iq,f: final func FF,260.5,0.0,8.5,0,0,,f983fdd
 019-forwarded-tile-inputs,slow_tile,sign-off on the tile of run 019 (OPEN),32.4,,5.5,0,0,3006.8,62bb738
 019-forwarded-tile-inputs,akita_iq,sign-off on the top of run 019 (OPEN),9.7,,8.2,0,0,8424.4,62bb738
+022-grid-clock-outline,akita_iq,global route of run 019's clock tree with long nets held to 250 um or more (not taken),,,,0,,,93ecea9
+022-grid-clock-outline,slow_tile,final func SS with the width from the area over the rows,4.2,0.0,2.7,0,0,2987.9,a08d73c
+022-grid-clock-outline,akita_iq,final func SS with M6 pairs on the tiles' middle rows and tile clock delays,14.1,0.0,28.8,0,0,8481.6,a08d73c
+022-grid-clock-outline,akita_iq,final func FF,260.1,0.0,8.0,0,0,8481.6,a08d73c
+022-grid-clock-outline,slow_tile,sign-off on the tile of run 022 (PASS),22.8,,5.7,0,0,2987.9,a08d73c
+022-grid-clock-outline,akita_iq,sign-off on the top of run 022 (OPEN),26.6,,7.6,0,0,8481.6,a08d73c
