@@ -783,6 +783,12 @@ the detailed route of the top left its last violations at 8 µm, and at
 9.9 µm, just under the 10 µm limit, the global route had 4,219 tracks over
 115% of what detailed routing fills, against 7,154 at 8 µm (run 016).
 
+Since run 023 a column channel also holds the carried and forwarded pin
+pairs, 399 on each facing edge at the same heights, and the tile's outline
+of 73.440 µm leaves 8.640 µm between the rows in the slot of 82.080 µm. The
+top's global route of run 023 has no overflow and its detailed route no
+violation, with M6 at 24.5% of its capacity against 32.4% in run 022.
+
 Bounding box
 ~~~~~~~~~~~~
 
@@ -1100,14 +1106,16 @@ feedthroughs carry T2's nets, because those of T0 carry nothing.
 Routing across the corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every per-tile net of T1 to T6 leaves the top eastward on M6, the only
-horizontal layer free over the tiles, about 6 × 323 = 1,940 nets. The shared
-inputs reach only T1 and T4 from the top, 168 short nets. Below the notch the
-two rows of slots are 2 × 82.08 µm high, 2,565 M6 tracks, of which the eight
-rows of M6 supply pairs take about 84. Each row of the long arm thus puts
-about 970 nets on some 1,240 tracks, 78% of them, and the nets of a far tile
-find free tracks only away from its pin edge. The top's global route shows
-the M6 and M7 use (run 019).
+Until run 022 every per-tile net of T1 to T6 left the top eastward on M6,
+the only horizontal layer free over the tiles, about 6 × 323 = 1,940 nets.
+Below the notch the two rows of slots are 2 × 82.08 µm high, 2,565 M6
+tracks, of which the supply pairs take about 105. Each row of the long arm
+put about 970 nets on some 1,240 tracks, 78% of them, and the nets of a far
+tile found free tracks only away from its pin edge. With the feedthroughs
+(run 023) the nets of T1 and T2 (T4 and T5) end beside column 0 at the near
+tile's pins and west edge, and only the 315 carried nets of T3 (T6) and the
+far tiles' scan inputs cross the near tile on M6. The top's global route puts
+436,295 track segments on M6 against 571,852 in run 022.
 
 Sizes
 ~~~~~
@@ -1143,6 +1151,9 @@ Sizes
 Placed counts include taps and the buffers of placement. ``ENTRIES`` is 25,
 the size that brings the placed total nearest 193,000 (run 006). The clock
 tree and hold repair add about 2,500 cells to each tile after placement.
+With the forwarded copies and the feedthroughs, synthesis gives 14,624 tile
+cells and 44,668 top cells, and the placed block of run 023 holds 202,328
+instances (8 × 18,081 + 57,680).
 
 The first synthesis decides. The figures here are corrected to it, and the
 design is neither cut nor padded to meet them.
@@ -1175,23 +1186,26 @@ and reset copies among the tiles of each arm. Two reviewed changes followed,
 each with a reason from a report: the forwarded copies of the shared tile
 inputs (commit e217052, for the slew misses of run 017, review F1 to F9) and
 the dispatch credit by the tiles' room (commit 9f5bf5d, for the occupancy
-goal, review C5 and K1 to K4). The RTL is frozen again from commit 1cc64fc,
-the last change of ``rtl/``. From then on an RTL change needs a reason from a
-report, a review or a failing test, and coverage is among the checks of
-every landing. The feedthroughs of the next tile's nets (commits 8f08621 and
-691ea4e, for the slew misses of run 019) are such a change, and the freeze
-moves to them once they are reviewed. The frozen values below are those of
-run 019 and hold until the tile's next floorplan.
+goal, review C5 and K1 to K4). The RTL was frozen again from commit 1cc64fc.
+A third reviewed change followed for the slew misses of runs 019 and 022:
+every tile carries the per-tile nets of the next tile of its row (commits
+8f08621 to 8b7b274, review N1 to N15). The RTL is frozen again from commit
+8b7b274, the last change of ``rtl/``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and coverage is among the
+checks of every landing. The frozen values below are those of run 023.
 
 ===========================  ==============================================
 Item                         Frozen value
 ===========================  ==============================================
 ``ENTRIES``                  25
-tile outline                 71.874 × 72.360 µm, shared inputs on the west
-                             edge, their copies on the east edge, the other
-                             pins on the south edge
+tile outline                 73.278 × 73.440 µm, the shared inputs and the
+                             next tile's carried inputs on the west edge
+                             with their copies on the east edge, the next
+                             tile's carried outputs on the east edge with
+                             their copies on the west edge, the other pins
+                             on the south edge
 column 0                     112.080 µm, held since the first freeze
-die                          357.456 × 246.240 µm, slots 81.792 × 82.080 µm
+die                          361.632 × 246.240 µm, slots 83.184 × 82.080 µm
 ===========================  ==============================================
 
 Integration
