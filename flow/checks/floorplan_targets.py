@@ -6,7 +6,9 @@ import re
 import sys
 
 # Allow the planned 52% two points either way, because the core is rounded up
-# to whole rows and sites and the port buffers join only at placement
+# to whole rows and sites. The start counts a buffer at every signal port
+# but the clock, as the floorplan does, because the buffers join only at
+# placement and the feedthroughs' 630 ports alone weigh 1.3% of the core.
 START_UTILIZATION = (50.0, 54.0)
 CHANNEL_LIMIT_UM = 10.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -43,6 +45,15 @@ def read_def(path):
     return rows, components, masters
 
 
+def signal_ports(path):
+    text = open(path).read()
+    block = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, flags=re.M | re.S)
+    if not block:
+        return 0
+    ports = re.findall(r"^\s*-\s+\S+.*?;", block.group(1), flags=re.M | re.S)
+    return sum(1 for port in ports if re.search(r"\+\s+USE\s+SIGNAL\b", port))
+
+
 def box(sizes, master, x, y, orient):
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -72,15 +83,23 @@ def utilization(args):
         if not core or unknown:
             results.append(report(False, f"{label} utilization", f"{path}: core {core:.1f} um2, cells without a size {unknown[:3]}"))
             continue
-        figures[label] = 100.0 * logic / core
+        ports = 0.0
+        if label == "start":
+            count = signal_ports(path)
+            if args.port_buffer not in sizes:
+                results.append(report(False, "start utilization", f"{path}: no size of the port buffer {args.port_buffer}"))
+                continue
+            ports = count * sizes[args.port_buffer][0] * sizes[args.port_buffer][1]
+        figures[label] = 100.0 * (logic + ports) / core
         print(f"      {label}: {path}, core {core:.1f} um2, {len(masters)} cells of which {len(components)} placed, "
-              f"logic {logic:.1f} um2 ({100.0 * logic / core:.1f}%), taps {physical:.1f} um2 ({100.0 * physical / core:.1f}%)")
+              f"logic {logic:.1f} um2 ({100.0 * logic / core:.1f}%), port buffers {ports:.1f} um2, "
+              f"taps {physical:.1f} um2 ({100.0 * physical / core:.1f}%)")
 
     # Judge the start and report the placement
     if "start" in figures:
         low, high = START_UTILIZATION
         results.append(report(low <= figures["start"] <= high, "starting utilization",
-                              f"{figures['start']:.1f}% of the core in logic cells, target 52% ({low:.0f} to {high:.0f}%)"))
+                              f"{figures['start']:.1f}% of the core in logic cells and port buffers, target 52% ({low:.0f} to {high:.0f}%)"))
     if "placed" in figures:
         results.append(report(True, "placed utilization", f"{figures['placed']:.1f}% of the core in logic cells (reported, not judged)"))
     return results
@@ -133,6 +152,7 @@ def main():
     tile.add_argument("--floorplan", required=True, help="DEF before placement")
     tile.add_argument("--placed", required=True, help="DEF after placement")
     tile.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
+    tile.add_argument("--port-buffer", required=True, help="cell that placement puts at every signal port")
     top = commands.add_parser("channels", help="channel widths and contents of the placed top")
     top.add_argument("--placed", required=True, help="placed DEF of the top")
     top.add_argument("--tile", default="slow_tile")
