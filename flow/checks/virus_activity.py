@@ -18,7 +18,8 @@ import saif_window  # noqa: E402
 BENCH_TOP = "akita_iq_tb"
 DUT = "dut"
 WINDOW_TOP = "activity_window"
-TILE_COPY = re.compile(r"gen_tile\[(\d+)\]")
+# Only the tile instance itself: the repair names tie cells beside a tile after it
+TILE_COPY = re.compile(r"gen_tile\[(\d+)\]\.u_slow_tile")
 REPORT = "virus_activity.txt"
 
 # Window module, a second top beside the bench
@@ -163,7 +164,7 @@ def run(args):
     # Choose the tile copy
     copies = {}
     for name, scope in dut.children.items():
-        found = TILE_COPY.match(name)
+        found = TILE_COPY.fullmatch(name)
         if found:
             copies[int(found[1])] = (name, saif_window.toggles_below(scope, activity))
     if len(copies) != 8:
