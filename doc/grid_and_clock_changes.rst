@@ -363,10 +363,39 @@ sign-off IR at the virus power      2.83% VDD,          1.37% VDD,
                                     2.88% VSS           1.71% VSS
 ==================================  ==================  ==================
 
+Run 023
+-------
+
+Run 023 (the feedthroughs, runs/023) changed neither the grid nor the clock
+structure. The tile's outline grew to 73.278 × 73.440 µm, and the M6 pairs,
+still at a fifth of the slot, stand within 0.024 µm of each tile's middle
+row. The clock step after the global route put two delay buffers, on T3 and
+T6.
+With the per-tile nets of the far tiles ending at the near tiles, the far
+tiles' clock wires found straighter routes.
+
+==================================  ==================  ==================
+Figure                              Run 022             Run 023
+==================================  ==================  ==================
+setup WNS, func SS (ps)             +14.1               +10.1
+hold WNS, func FF (ps)              +8.0                +8.6
+clock slew at T3 / T6 pins, SS      182.7 / 187.1       166.6 / 158.3
+(ps)
+tiles' register means, SS / FF      44.8 / 19.2         23.9 / 24.9
+(ps)
+skew over all registers, SS / FF    71.3 / 35.6         66.2 / 39.0
+(ps)
+latest insertion, SS / FF (ps)      526.5 / 323.3       512.8 / 313.5
+IR at 1.2 times, worst tile (mV)    14.90 (T6, VSS)     14.46 (T6, VSS)
+IR at 1.2 times, top's cells (mV)   17.59 (VSS)         17.82 (VDD)
+sign-off IR at the virus power      1.37% VDD,          SIGNOFF_IR
+                                    1.71% VSS
+==================================  ==================  ==================
+
 Changes of the coming runs
 --------------------------
 
-This section is kept for the grid and clock changes after run 022. Enter
+This section is kept for the grid and clock changes after run 023. Enter
 each change as above, with its commit, the report that asked for it, the
 tracks it takes from the broadcast buses or gives back, and a table of the
 figures before and after it from the runs that measured them.

@@ -1,7 +1,7 @@
 Akita-IQ integration guide
 ==========================
 
-Akita-IQ is a hard block of 358.320 × 246.240 µm that you place around the
+Akita-IQ is a hard block of 361.632 × 246.240 µm that you place around the
 core's integer register file. Its cells stand in an L of eight slow tiles
 and the top partition at the elbow, and the three slots at the upper right
 of its bounding box, the notch, are left free for the register file. This
@@ -9,8 +9,8 @@ guide gives what you need to place, feed, clock and test the block, and the
 rules that the core must keep at its ports. The hand-off views come from
 ``make handoff``, described at the end.
 
-The figures below come from the routed top and tile of run 019 (commit
-f983fdd), the layouts that the current views are built from, unless a figure
+The figures below come from the routed top and tile of run 023 (commit
+f598328), the layouts that the current views are built from, unless a figure
 names another run.
 
 Outline and notch
@@ -29,21 +29,21 @@ T0 and T7.
      y=82.08 +--------+--------+--------+--------+
              |   T0   |   T1   |   T2   |   T3   |
        y=0   +--------+--------+--------+--------+
-            x=0    112.08   194.16   276.24   358.32
+            x=0    112.08   195.26   278.45   361.63
 
 =======================  ======================================================
 Item                     Value
 =======================  ======================================================
-die                      358.320 × 246.240 µm, 88,233 µm² of bounding box
-slots                    82.080 × 82.080 µm, a tile of 72.144 × 72.360 µm in
-                         each, with channels of 9.936 µm between columns and
-                         9.720 µm between rows
+die                      361.632 × 246.240 µm, 89,048 µm² of bounding box
+slots                    83.184 × 82.080 µm, a tile of 73.278 × 73.440 µm in
+                         each, with channels of 9.906 µm between columns and
+                         8.640 µm between rows
 column 0                 112.080 µm wide
-notch                    x from 112.080 to 358.320 µm, y from 164.160 to
-                         246.240 µm, 20,213 µm²
+notch                    x from 112.080 to 361.632 µm, y from 164.160 to
+                         246.240 µm, 20,483 µm²
 =======================  ======================================================
 
-These are the figures of the layout of run 019 (commit f983fdd).
+These are the figures of the layout of run 023 (commit f598328).
 
 The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
@@ -81,7 +81,9 @@ nets land in the channels.
 Each tile passes its shared inputs (``rst_n``, ``scan_en``, ``wk_*``,
 ``fl_*``), which enter on its west edge, to copies on its east edge at the
 same heights on M4, so that the tiles of a row of the long arm feed one
-another across the channels between them. These pins are internal to the
+another across the channels between them. Each tile also carries the
+per-tile nets of the next tile of its row on M4 pin pairs between the same
+two edges (``next_*``, doc/interface.rst). These pins are internal to the
 block.
 
 Supply
@@ -103,14 +105,15 @@ bumps over the notch     none used by the block
 =======================  ======================================================
 
 M9 and M8 carry a mesh of 2 µm straps, a VDD and a VSS strap in each
-6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 20 µm that land
-on the tiles' M5 stripes, and the cell rails. In the block's LEF the supply
+6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 16.4 µm that
+land on the tiles' M5 stripes, one on each tile's middle row, and the cell
+rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
 
-The supply is 0.7 V. In the virus burst the block draws 62.4 mW at TT
-(doc/power.rst), and the IR limit is 3% of the supply on each rail at 1.2
-times that power. The limit is not yet met at T7 and at the top's drivers
-next to the notch corner (doc/power.rst, signoff/pending).
+The supply is 0.7 V. In the virus burst the block draws BLOCK_POWER mW at TT
+(the top's sign-off run of run 023, doc/power.rst), and the IR limit is 3%
+of the supply on each rail at 1.2 times that power, which every placement
+and the top's own cells meet (doc/power.rst).
 
 Clocks
 ------
@@ -129,21 +132,21 @@ registers of the block, the tiles' included, are clocked from that root.
 The insertion from the ``clk`` pin to the tile pins comes from the top's
 final stage timing on its extracted wires, and the arrivals at the registers
 and the skew from ``make check-clock`` on the extracted wires of both
-levels, both of run 019:
+levels, both of run 023:
 
 =================================  ==============  ==============
 Figure                             SS              FF
 =================================  ==============  ==============
-tile ``clk`` pins                  227.0–298.9 ps  164.0–201.1 ps
-tiles' registers                   435.0–517.5 ps  281.5–330.4 ps
-top's registers                    494.3–512.0 ps  292.6–313.6 ps
-latest register                    517.5 ps        330.4 ps
-skew over all registers            82.5 ps         48.8 ps
+tile ``clk`` pins                  246.5–285.5 ps  161.9–180.5 ps
+tiles' registers                   446.6–492.4 ps  274.5–309.5 ps
+top's registers                    494.1–512.8 ps  298.6–313.5 ps
+latest register                    512.8 ps        313.5 ps
+skew over all registers            66.2 ps         39.0 ps
 =================================  ==============  ==============
 
 The budget of the insertion is 600 ps, to match the execution clusters. The
 ``scan_clk`` insertion was not measured on its own. Shift timing passes with
-+5,345.3 ps of setup slack at SS in the flat timing of run 019.
++5,274.8 ps of setup slack at SS in the flat timing of run 023.
 
 Port budgets
 ------------
@@ -165,10 +168,10 @@ every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
 every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
-The block's flow times setup at +9.0 ps at SS on its own extraction, and
-the sign-off run passes with +9.7 ps of setup and +8.2 ps of hold slack (run
-019). The top's timing views and abstract were written from this layout
-(``make views-top``), and the whole ``make handoff`` was not run on it.
+The block's flow times setup at +10.1 ps at SS on its own extraction, and
+the sign-off run passes with TOP_SETUP ps of setup and TOP_HOLD ps of hold
+slack (run 023). The top's timing views and abstract are written from this
+layout by ``make handoff``.
 
 Scan and test modes
 -------------------
@@ -186,7 +189,7 @@ Chains              Where                   Flops       At ``scan_out``
 ==================  ======================  ==========  =====================
 
 A full shift takes 1,423 cycles of ``scan_clk``. The project's scan check
-shifts a pattern through all 36 chains of the final netlists (run 019).
+shifts a pattern through all 36 chains of the final netlists (run 023).
 
 =====  =============  ===========  =======================
 Mode   ``test_mode``  ``scan_en``  Clock on every register

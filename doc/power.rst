@@ -158,8 +158,8 @@ The top's file holds the tiles' cells too, because power takes a net's
 activity from its driver, and the top's receivers of the tile outputs are
 driven from inside the tiles.
 
-The run on the final netlists of run 022 (``make virus-activity`` on the
-layouts of commit a08d73c) gave these figures:
+The run on the final netlists of run 023 (``make virus-activity`` on the
+layouts of commit f598328) gave these figures:
 
 ==============================  ===============================================
 Figure                          Value
@@ -168,11 +168,11 @@ window                          4,444 to 4,470 ns, 26 ns, 20.8 cycles of 1.25 ns
 occupancy                       80% of the 208 entries, mean over the burst
 Hamming distance, buses 0 to 7  7.53 bits between successive tags, 7.47 on
                                 bus 3
-tile copy taken                 T2, 606,796 toggles in the window (T6, the
-                                quietest, 589,115)
-block                           968,860 pins and ports, 0.180 toggles per pin
+tile copy taken                 T2, 613,738 toggles in the window (T7, the
+                                quietest, 593,988)
+block                           976,660 pins and ports, 0.181 toggles per pin
                                 and cycle
-tile copy                       86,038 pins and ports, 0.185 toggles per pin
+tile copy                       87,242 pins and ports, 0.186 toggles per pin
                                 and cycle
 ==============================  ===============================================
 
@@ -192,16 +192,17 @@ clock.
 Level, in the virus burst       Internal   Switching  Leakage  Total    Pins from
                                 (mW)       (mW)       (mW)     (mW)     the SAIF
 ==============================  =========  =========  =======  =======  =========
-``slow_tile``, copy T2          2.751      3.039      0.039    5.830    100%
-``akita_iq``, own cells         10.200     12.816     0.087    23.103   100%
-block, each copy its own        32.2       34.6       0.4      67.23
+``slow_tile``, copy T2          2.823      3.374      0.036    6.233    100%
+``akita_iq``, own cells         10.012     12.056     0.085    22.152   100%
+block, each copy its own        35.8       37.8       0.4      73.98
 ==============================  =========  =========  =======  =======  =========
 
-These are the figures of run 022. Run 019 read 5.921 mW for the tile and
-22.723 mW for the top's own cells, and the layouts of runs 015 and 016 read
-5.097 mW and 22.990 mW. The tile's forwarded copies, its BUFx12f-class output
-drivers and the fuller burst (80% of the entries against 76%) raised the
-tile's share after run 016.
+These are the figures of run 023. T2 now carries T3's per-tile nets through
+its feedthroughs, which raise its power from 5.830 mW (run 022). Run 019 read
+5.921 mW for the tile and 22.723 mW for the top's own cells, and the layouts
+of runs 015 and 016 read 5.097 mW and 22.990 mW. The tile's forwarded copies,
+its BUFx12f-class output drivers and the fuller burst (80% of the entries
+against 76%) raised the tile's share after run 016.
 
 Scaling to 1.2 times
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,14 +210,15 @@ Scaling to 1.2 times
 The check scales every instance's power by 1.2 and draws power divided by
 0.7 V from each rail. Each tile placement takes the table of the copy
 above, so the check's block power is eight times the tile's plus the
-top's, 2.5 mW more than the block with each copy at its own activity.
+top's, 1.9 mW less than the block with each copy at its own activity, whose
+busiest copies also drive the feedthroughs' loads outside the tile.
 
 ======================  ====================  =====================  ==============
 Level                   Virus power (mW)      At 1.2 times (mW)      Per rail (mA)
 ======================  ====================  =====================  ==============
-``slow_tile``, each     5.830                 6.996                  9.99
-``akita_iq`` own cells  23.103                27.724                 39.61
-block                   69.74                 83.69                  119.6
+``slow_tile``, each     6.233                 7.480                  10.69
+``akita_iq`` own cells  22.152                26.582                 37.97
+block                   72.02                 86.42                  123.5
 ======================  ====================  =====================  ==============
 
 The uniform rate of ``IR_POWER=estimate`` put the tile at 17.63 mW and the
@@ -227,34 +229,35 @@ Results
 -------
 
 These figures come from ``make check-ir`` on the routed top and tile of run
-022 (commit a08d73c: M6 pairs five to a slot on the tiles' middle rows, the
-top's M5 stripes at 2.7 µm, the mesh on M8 and M9) and the activity above.
-Drops are in mV at 1.2 times the power, and each location is the worst
-powered cell's centre in die coordinates.
+023 (commit f598328: the feedthroughs, M6 pairs five to a slot on the tiles'
+middle rows, the top's M5 stripes at 2.7 µm, the mesh on M8 and M9) and the
+activity above. Drops are in mV at 1.2 times the power, and each location is
+the worst powered cell's centre in die coordinates.
 
 =========  ======  ========  =====  ==============  ========  =====  ==============
 Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
 =========  ======  ========  =====  ==============  ========  =====  ==============
-T0         FS      13.47     1.92   (68.1, 17.4)    14.08     2.01   (62.8, 17.4)
-T1         FS      12.44     1.78   (149.9, 17.4)   13.36     1.91   (144.6, 17.4)
-T2         FS      11.74     1.68   (220.2, 16.6)   13.40     1.91   (226.4, 17.4)
-T3         FS      12.31     1.76   (313.5, 17.4)   14.11     2.02   (313.5, 17.4)
-T4         N       13.40     1.91   (144.7, 147.5)  14.41     2.06   (144.6, 146.7)
-T5         N       12.61     1.80   (220.2, 147.5)  14.02     2.00   (226.4, 146.7)
-T6         N       13.04     1.86   (313.5, 146.7)  14.90     2.13   (313.5, 146.7)
-T7         N       14.30     2.04   (68.1, 228.8)   13.09     1.87   (62.8, 228.8)
-top cells  N       14.17     2.02   (47.0, 163.8)   17.59     2.51   (29.4, 52.0)
+T0         FS      13.07     1.87   (60.9, 16.6)    13.60     1.94   (44.0, 16.6)
+T1         FS      12.06     1.72   (144.1, 16.6)   12.72     1.82   (144.0, 15.8)
+T2         FS      11.46     1.64   (227.3, 16.6)   12.71     1.82   (227.2, 15.8)
+T3         FS      12.03     1.72   (310.5, 16.6)   13.61     1.94   (313.2, 17.4)
+T4         N       13.07     1.87   (144.1, 147.6)  13.80     1.97   (144.0, 148.4)
+T5         N       12.40     1.77   (227.3, 147.6)  13.44     1.92   (227.2, 148.4)
+T6         N       12.81     1.83   (310.5, 147.6)  14.46     2.07   (313.2, 146.7)
+T7         N       13.78     1.97   (63.9, 229.9)   12.42     1.77   (60.8, 230.4)
+top cells  N       17.82     2.55   (28.7, 52.2)    17.34     2.48   (28.7, 53.1)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-Every placement and the top's own cells meet the 21 mV limit. Run 019 had
-read 14.5 to 16.7 mV at the tiles and 26.02 mV at the top's cells, in the
-strip beside T0 by the clock's root buffer, and the layouts of runs 015 and
-016 26.31 mV at T7 and 47.10 mV at the top's cells. The maps of each
-placement and of the whole block are in doc/images/ir/, made by ``make
-doc-pictures`` from the check's output of this run.
+Every placement and the top's own cells meet the 21 mV limit. Run 022 read
+11.7 to 14.9 mV at the tiles and 17.59 mV at the top's cells, run 019 14.5 to
+16.7 mV and 26.02 mV, in the strip beside T0 by the clock's root buffer, and
+the layouts of runs 015 and 016 26.31 mV at T7 and 47.10 mV at the top's
+cells. The maps of each placement and of the whole block are in
+doc/images/ir/, made by ``make doc-pictures`` from the check's output of
+this run.
 
-Two grid changes closed the top's cells (doc/grid_and_clock_changes.rst). The
-top's M5 stripes stand at 2.7 µm, half the tile's pitch: in the sign-off
+Two grid changes of run 022 closed the top's cells (doc/grid_and_clock_changes.rst).
+The top's M5 stripes stand at 2.7 µm, half the tile's pitch: in the sign-off
 solution of run 019 about 8.8 of the 18.0 mV at the clock's root buffer lay
 in those stripes and 4.5 mV in the rails between them. The M6 pairs stand
 five to a slot, one of them centred on each tile's middle row, so every
@@ -264,15 +267,15 @@ stripes' ends, and no point of a stripe lies more than 8.2 µm from one.
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         10.72    5.12      13.47     10.80    5.44      14.08
-T4         10.17    5.17      13.40     10.98    5.35      14.41
-T7         11.33    5.17      14.30     10.16    5.35      13.09
+T0         9.85     4.58      13.07     11.44    4.63      13.60
+T4         9.48     4.59      13.07     10.37    4.65      13.80
+T7         10.43    4.59      13.78     10.23    4.65      12.42
 =========  =======  ========  ========  =======  ========  ========
 
 The split between the levels still misses where the sum passes. Fed at its
-landings the tile drops 5.1 to 5.4 mV, against its 3.36 mV share at 1.2
+landings the tile drops 4.6 to 4.7 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
-it drops 2.55 mV on VDD and 2.63 mV on VSS. With four landings (run 019) it
+it drops 2.41 mV on VDD and 2.35 mV on VSS. With four landings (run 019) it
 dropped 6.6 to 7.0 mV.
 
 Sign-off IR at the top
