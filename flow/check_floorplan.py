@@ -9,11 +9,9 @@ import sys
 
 def read_settings(path):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            value = match.group(2).strip("{}").split()
-            settings[match.group(1)] = value if len(value) > 1 else value[0]
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", open(path).read(), flags=re.M):
+        value = match.group(2).strip("{}").split()
+        settings[match.group(1)] = value if len(value) > 1 else value[0]
     return settings
 
 
@@ -202,28 +200,44 @@ def main():
     check.report(not outside, "inside the core", f"{len(outside)} cells outside {outside[:3]}")
 
     # Signal pins on their edge and layer
-    # Forwarded inputs lie on the west edge and their copies on the east edge,
-    # each copy at the height of its input; every other pin on the pin edge.
+    # Forwarded inputs and the next tile's carried inputs lie on the west edge
+    # and their copies on the east edge, the next tile's carried outputs on the
+    # east edge and their copies on the west edge, each copy at the height of
+    # its input; every other pin on the pin edge.
     die = design["die"]
     edge_coordinate = {"bottom": (1, die[1]), "top": (3, die[3]), "left": (0, die[0]), "right": (2, die[2])}
-    patterns = settings.get("forward_inputs", [])
-    patterns = [patterns] if isinstance(patterns, str) else patterns
+
+    def pattern_list(key):
+        value = settings.get(key, [])
+        return [value] if isinstance(value, str) else value
+
+    patterns = pattern_list("forward_inputs") + pattern_list("carried_inputs")
+    westward = pattern_list("carried_outputs")
     suffix = settings.get("forward_suffix", "_out")
 
     def base_name(name):
         return re.sub(r"\[\d+\]$", "", name)
 
-    def forwarded(name):
+    def matches(name, group):
         if base_name(name).endswith(suffix):
             return False
-        return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in group)
+
+    def forwarded(name):
+        return matches(name, patterns) or matches(name, westward)
 
     def placement(name):
         core_name = base_name(name)
-        if patterns and forwarded(name):
+        if matches(name, patterns):
             return "left", settings["forward_layer"]
-        if patterns and core_name.endswith(suffix) and forwarded(core_name[:-len(suffix)] + name[len(core_name):]):
+        if matches(name, westward):
             return "right", settings["forward_layer"]
+        if core_name.endswith(suffix):
+            input_name = core_name[:-len(suffix)] + name[len(core_name):]
+            if matches(input_name, patterns):
+                return "right", settings["forward_layer"]
+            if matches(input_name, westward):
+                return "left", settings["forward_layer"]
         return settings["pin_edge"], settings["pin_layer"]
 
     signal_pins = [pin for pin in design["pins"] if pin[1] not in ("POWER", "GROUND")]
@@ -246,7 +260,7 @@ def main():
     missing = [copy for name, copy in pairs if copy not in heights]
     uneven = [name for name, copy in pairs if copy in heights and abs(heights[name] - heights[copy]) > 1e-6]
     check.report(not missing and not uneven, "forwarded copies",
-                 f"{len(pairs)} forwarded inputs, {len(missing)} without a copy {missing[:3]}, {len(uneven)} not level with their copy {uneven[:3]}")
+                 f"{len(pairs)} forwarded and carried inputs, {len(missing)} without a copy {missing[:3]}, {len(uneven)} not level with their copy {uneven[:3]}")
 
     # Routing layers
     limit = layers.index(args.layer_limit)
