@@ -525,7 +525,7 @@ listed below with the fixes taken.
        channel, and only T0 and T7 take tied inputs, from the strips beside
        them.
      - The top's route and LVS (run 023)
-     - NSTATUS1
+     - passed: the top routes with no violation and passes LVS (run 023)
    * - N2
      - The far return path is driven by the tile's buffer over 250 µm
      - T3's candidates leave T2's west edge for the top's receivers through
@@ -536,7 +536,7 @@ listed below with the fixes taken.
        held against repair, so the tile's 72 µm of M4 loads the driver
        outside the tile and not the buffer.
      - Slew at the top's receivers in the top's sign-off (run 023)
-     - NSTATUS2
+     - passed: no pin over the slew limit, the worst 0.279 ns (run 023)
    * - N3
      - The binding path fails in the plan's own estimate
      - T5's candidates through T4 miss by about 2 ps with the wires at their
@@ -546,7 +546,7 @@ listed below with the fixes taken.
      - The carried pairs stand nearest the pin edge, so the hops and the
        top's wires from T1 and T4 are short. The flat timing decides.
      - Flat timing at SS (run 023, ``make check-flat-timing``)
-     - NSTATUS3
+     - passed: flat +10.1 ps at SS, sign-off +15.8 ps (run 023)
    * - N4
      - The tile's start rises above 52%
      - At run 019's outline the feedthroughs' buffers take the start to
@@ -556,14 +556,14 @@ listed below with the fixes taken.
        the top's die to 361.632 × 246.240 µm. Both outline goals stand in
        signoff/pending.
      - The floorplan and ``make check-utilization`` (run 023)
-     - NSTATUS4
+     - fixed, both outline goals open (run 023)
    * - N5
      - A third of the tile's M4 is taken in the pin band
      - 399 pairs in a 57 µm band take 33% of its M4 tracks across the tile.
      - serious
      - The tile's route decides.
      - The tile's route (run 023)
-     - NSTATUS5
+     - passed: M4 at 53.3% in the global route, no overflow and no violation (run 023)
    * - N6
      - The column channels carry five times the pins
      - Up to 399 pins face each other at the same heights across a column
@@ -572,7 +572,7 @@ listed below with the fixes taken.
      - The top's route decides. The pins stay level, because a jog inside
        the tile would take a second M4 track from every pair.
      - The top's global and detailed route (run 023)
-     - NSTATUS6
+     - passed: no overflow, M6 at 24.5%, no violation (run 023)
    * - N7
      - The synthesized BUFx2 misses the slew limit
      - A BUFx2 by the input pin drives 187 µm to a transition of about
@@ -580,7 +580,7 @@ listed below with the fixes taken.
      - minor
      - The flow replaces it with an LVT BUFx12f by the output pin (N2).
      - The tile's electrical check (run 023)
-     - NSTATUS7
+     - passed: the tile's electrical check (run 023)
    * - N8
      - Port buffering would put three buffers in series
      - With the flow's port buffers each feedthrough would pass an input
@@ -599,7 +599,7 @@ listed below with the fixes taken.
      - The tile's sign-off takes its power from T1, whose feedthroughs
        carry T2's nets, and the project's check feeds every placement.
      - The tile's sign-off IR and ``make check-ir`` (run 023)
-     - NSTATUS9
+     - passed: tile 0.23%, every placement within 14.5 mV at 1.2 times (run 023)
    * - N10
      - The new ports have no hold budgets
      - Fast LVT buffers could miss hold and take hold buffers inside the
@@ -608,7 +608,7 @@ listed below with the fixes taken.
      - Every carried port has a minimum budget of 0, as the forwarded
        copies do, and the buffers are held against repair.
      - The tile's hold at FF (run 023)
-     - NSTATUS10
+     - passed: tile hold +6.5 ps at FF, no hold buffer in a feedthrough (run 023)
    * - N11
      - Eighteen misses of run 019 have no fix
      - The far tiles' scan inputs and a few shared inputs of T0 and T7 are
@@ -617,7 +617,7 @@ listed below with the fixes taken.
      - The shared inputs of the short arm get a driver at each tile. The
        scan inputs keep their direct wires over the lighter M6.
      - The top's electrical check (run 023)
-     - NSTATUS11
+     - passed: no pin over the slew limit (run 023)
    * - N12
      - Nothing says how a broken feedthrough bit is caught
      - Equivalence and LVS pass a wrong connection in the top's RTL, and no
@@ -635,7 +635,7 @@ listed below with the fixes taken.
      - minor
      - The counts of the built layout stand in runs/023.
      - runs/023
-     - NSTATUS13
+     - passed
    * - N14
      - Stale passages in the plan
      - Routing across the corner, Channels, Sizes and the frozen values
@@ -643,7 +643,7 @@ listed below with the fixes taken.
      - text
      - Updated with the figures of run 023.
      - None
-     - NSTATUS14
+     - passed
    * - N15
      - Wording of the timing passages
      - The 30 ps of the budgets' reference is called a clock difference on a

@@ -388,8 +388,8 @@ skew over all registers, SS / FF    71.3 / 35.6         66.2 / 39.0
 latest insertion, SS / FF (ps)      526.5 / 323.3       512.8 / 313.5
 IR at 1.2 times, worst tile (mV)    14.90 (T6, VSS)     14.46 (T6, VSS)
 IR at 1.2 times, top's cells (mV)   17.59 (VSS)         17.82 (VDD)
-sign-off IR at the virus power      1.37% VDD,          SIGNOFF_IR
-                                    1.71% VSS
+sign-off IR at the virus power      1.37% VDD,          1.69% VDD,
+                                    1.71% VSS           1.65% VSS
 ==================================  ==================  ==================
 
 Changes of the coming runs

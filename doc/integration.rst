@@ -110,7 +110,7 @@ land on the tiles' M5 stripes, one on each tile's middle row, and the cell
 rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
 
-The supply is 0.7 V. In the virus burst the block draws BLOCK_POWER mW at TT
+The supply is 0.7 V. In the virus burst the block draws 70.6 mW at TT
 (the top's sign-off run of run 023, doc/power.rst), and the IR limit is 3%
 of the supply on each rail at 1.2 times that power, which every placement
 and the top's own cells meet (doc/power.rst).
@@ -169,7 +169,7 @@ every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
 The block's flow times setup at +10.1 ps at SS on its own extraction, and
-the sign-off run passes with TOP_SETUP ps of setup and TOP_HOLD ps of hold
+the sign-off run passes with +15.8 ps of setup and +8.5 ps of hold
 slack (run 023). The top's timing views and abstract are written from this
 layout by ``make handoff``.
 

@@ -299,7 +299,8 @@ resistance near zero, the solution of run 019 read 4.0 mV at T7 against
 19.8 mV, so four fifths of that drop lay in the tile's own stripes between
 the middle row and the two M6 landings 10 µm on either side of it. Since run
 022 an M6 pair stands centred on every tile's middle row, and the top's
-sign-off run reads 1.37% on VDD and 1.71% on VSS, within the top's share. The
+sign-off run of run 022 read 1.37% on VDD and 1.71% on VSS, and that of run
+023 reads 1.69% on VDD and 1.65% on VSS, both within the top's share. The
 tile's own stripes still carry its current to the landings, which the
 project's check above counts with the current spread over the tile's cells.
 That check, which solves the bumps to every cell of both levels at 1.2 times

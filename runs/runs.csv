@@ -71,3 +71,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 022-grid-clock-outline,akita_iq,final func FF,260.1,0.0,8.0,0,0,8481.6,a08d73c
 022-grid-clock-outline,slow_tile,sign-off on the tile of run 022 (PASS),22.8,,5.7,0,0,2987.9,a08d73c
 022-grid-clock-outline,akita_iq,sign-off on the top of run 022 (OPEN),26.6,,7.6,0,0,8481.6,a08d73c
+023-feedthroughs,akita_iq,a: global route with the idle feedthroughs tied low,,,,0,,,a505d5e
+023-feedthroughs,akita_iq,b: final func SS with idle feedthroughs fed beside them,15.7,0.0,27.4,0,0,,0138506
+023-feedthroughs,slow_tile,final func SS with LVT BUFx12f feedthroughs and BUFx4f copies,2.3,0.0,3.2,0,0,3058.9,051b122
+023-feedthroughs,akita_iq,c: final func SS with a driver per short-arm tile,10.1,0.0,28.6,0,0,8319.0,f598328
+023-feedthroughs,akita_iq,c: final func FF,263.8,0.0,8.6,0,0,8319.0,f598328
+023-feedthroughs,slow_tile,sign-off on the tile of run 023 (OPEN on the outline goal),20.9,,6.5,0,0,3058.9,8b7b274
+023-feedthroughs,akita_iq,sign-off on the top of run 023 (OPEN on the outline goal and levels),15.8,,8.5,0,0,8319.0,8b7b274

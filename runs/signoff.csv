@@ -12,18 +12,18 @@ akita_iq,bench_occupancy_pct,80
 akita_iq,bench_uops_per_cycle,4
 akita_iq,bench_virus_end_ns,4470
 akita_iq,bench_virus_start_ns,4444
-akita_iq,cell_area_um2,8481.61
+akita_iq,cell_area_um2,8319.04
 akita_iq,core_area_um2,27591.2
-akita_iq,die_area_um2,88020
+akita_iq,die_area_um2,89048.3
 akita_iq,excepted_endpoints,0
 akita_iq,exceptions,6
-akita_iq,hold_slack_ns,0.007584
+akita_iq,hold_slack_ns,0.00849
 akita_iq,period_ns,1.25
-akita_iq,power_mw,68.43
-akita_iq,setup_slack_ns,0.02658
-akita_iq,synth_cells,44132
+akita_iq,power_mw,70.6259
+akita_iq,setup_slack_ns,0.01576
+akita_iq,synth_cells,44668
 akita_iq,timed_endpoints,27242
-akita_iq,wire_length_um,1.2316e+06
+akita_iq,wire_length_um,1.05256e+06
 slow_tile,bench_cycles,3615
 slow_tile,bench_hamming_bus0,7.53
 slow_tile,bench_hamming_bus1,7.53
@@ -37,15 +37,15 @@ slow_tile,bench_occupancy_pct,80
 slow_tile,bench_uops_per_cycle,4
 slow_tile,bench_virus_end_ns,4470
 slow_tile,bench_virus_start_ns,4444
-slow_tile,cell_area_um2,2987.86
-slow_tile,core_area_um2,4893.92
-slow_tile,die_area_um2,5200.8
+slow_tile,cell_area_um2,3058.88
+slow_tile,core_area_um2,5069.29
+slow_tile,die_area_um2,5381.54
 slow_tile,excepted_endpoints,0
 slow_tile,exceptions,2
-slow_tile,hold_slack_ns,0.005707
+slow_tile,hold_slack_ns,0.006481
 slow_tile,period_ns,1.25
-slow_tile,power_mw,5.73965
-slow_tile,setup_slack_ns,0.022829
-slow_tile,synth_cells,14225
-slow_tile,timed_endpoints,14870
-slow_tile,wire_length_um,130989
+slow_tile,power_mw,6.1272
+slow_tile,setup_slack_ns,0.020899
+slow_tile,synth_cells,14624
+slow_tile,timed_endpoints,15500
+slow_tile,wire_length_um,156980
