@@ -727,6 +727,9 @@ die with the pin margin       71.9 × 72.4 µm
 with the forwarded copies     2,544.1 µm² with scan flops and port buffers,
                               core 69.714 × 70.200 µm, die 71.874 × 72.360
                               µm, 5,200.8 µm² (run 022)
+with the feedthroughs         2,594.2 µm² with one BUFx6f a carried net,
+                              core 70.578 × 70.740 µm, die 71.658 × 71.820
+                              µm at a 0.54 µm margin, 5,146.5 µm² (run 024)
 ============================  =============================================
 
 The tile is about 60% of its estimate, so the outline is set from the
@@ -735,6 +738,18 @@ first, an even count up to the square's side, and the width is the area at
 52% over their height. Taken from the square's side, the width counted the
 rows' rounding twice and gave 72.144 µm (5,220 µm², run 019), over the
 outline goal of 5,209 µm².
+
+The count takes each cell that placement builds at the start. A carried net
+of the next tile is one buffer between its two pins and gets no port
+buffer, so the floorplan gives synthesis' buffer on that net the carried
+buffer's size and counts no port buffer at its pins. Every other port but
+the clock counts one BUFx4.
+
+The core stands 0.54 µm, two rows, inside the die on every side. Outside
+the rows lie only the pins, 0.084 µm deep on the die's edge, and the wires
+that reach them on the pin's own layer, so the margin has to keep the end
+cells of the rows clear of the pins and no more. Until run 023 it was 1.08
+µm, which took 155 µm² of the outline for nothing.
 
 Column 0
 ~~~~~~~~
@@ -784,10 +799,11 @@ the detailed route of the top left its last violations at 8 µm, and at
 115% of what detailed routing fills, against 7,154 at 8 µm (run 016).
 
 Since run 023 a column channel also holds the carried and forwarded pin
-pairs, 399 on each facing edge at the same heights, and the tile's outline
-of 73.440 µm leaves 8.640 µm between the rows in the slot of 82.080 µm. The
-top's global route of run 023 has no overflow and its detailed route no
-violation, with M6 at 24.5% of its capacity against 32.4% in run 022.
+pairs, 399 on each facing edge at the same heights. The top's global route
+of run 023 has no overflow and its detailed route no violation, with M6 at
+24.5% of its capacity against 32.4% in run 022. The tile's outline of
+71.820 µm leaves 8.088 µm between the rows in the slot of 79.920 µm (run
+024).
 
 Bounding box
 ~~~~~~~~~~~~
@@ -798,13 +814,13 @@ With an edge margin *e* for the pins and the boundary cells, the box is
 
     height = 2 *e* + 3 *h* + 2 *c*
 
-With the tile of 25 entries and its forwarded copies (*w* = 71.874 µm, *h* =
-72.360 µm) and *W*\ :sub:`0` held at 112.080 µm, the slots snap to the M5
+With the tile of 25 entries and its feedthroughs (*w* = 71.658 µm, *h* =
+71.820 µm) and *W*\ :sub:`0` held at 112.080 µm, the slots snap to the M5
 track pitch across and to 2.16 µm upward, the common multiple of the row
 height and the M4 pitch on which the forwarded pins lie. The channels are
-then 9.918 µm between columns and 9.720 µm between rows, and the placed
-top's die is 357.456 × 246.240 µm, 88,020 µm² (run 022). The
-notch is the upper right three slots, about 22% of the box. Seven bump
+then 9.942 µm between columns and 8.088 µm between rows, and the placed
+top's die is 356.880 × 239.760 µm, 85,566 µm² (run 024). The
+notch is the upper right three slots, about 23% of the box. Seven bump
 columns and five bump rows cross the die, and 25 bumps lie over the L.
 
 Tile nets along the long arm
@@ -979,14 +995,15 @@ height. Synthesis of the RTL of commit 691ea4e (``make synth-tile`` and
 2,234.6 to 2,261.2 µm², of which the feedthroughs are 315 BUFx2. The top's
 own logic is unchanged, its count moves from 44,132 to 44,485 cells in the
 mapping, and one tie cell drives the 1,260 tied pins. The placed block gains
-the 2,520 buffers of the eight tiles. As built, each feedthrough is one LVT
-BUFx12f by the pin that it leaves from (below), and the floorplan's count
-with its port buffers rises from 2,544.1 to 2,635.6 µm². At the 52% start
-the tile's outline grows from 71.874 × 72.360 µm to 73.278 × 73.440 µm
-(5,381.5 µm² against the outline goal of 5,209 µm²), and the top's die from
-357.456 × 246.240 µm to 361.632 × 246.240 µm (89,048 µm² against 88,381
-µm²), with 8.640 µm channels between the rows. Both outline goals then stand
-open in signoff/pending with these figures.
+the 2,520 buffers of the eight tiles. Built first with one LVT BUFx12f a
+feedthrough and counted as synthesis' BUFx2 with two port buffers, the
+floorplan's count rose from 2,544.1 to 2,635.6 µm², and at the 52% start the
+tile grew to 73.278 × 73.440 µm (5,381.5 µm² against the outline goal of
+5,209 µm²) and the top's die to 361.632 × 246.240 µm (89,048 µm² against
+88,381 µm², run 023). With one LVT BUFx6f a feedthrough, counted as built,
+and the edge margin of two rows (Tile outline), the count is 2,594.2 µm²,
+the tile 71.658 × 71.820 µm (5,146.5 µm²) and the top's die 356.880 ×
+239.760 µm (85,566 µm²), both within their goals (run 024).
 
 The wires after the change are these, for the slots of run 019.
 
@@ -1080,10 +1097,14 @@ The tile's layout settled the buffer (run 023). Standing by the pin that a
 carried net enters, a buffer drives the 72 µm of M4 across the tile as well
 as its load beyond, and the carried nets missed their 110 ps by 15 to 48 ps
 at SS; left to repair, such a buffer became a chain of four cells. Each
-feedthrough is therefore one LVT BUFx12f, placed by the pin that the net
+feedthrough is therefore one LVT buffer, placed by the pin that the net
 leaves from and held against repair, and the 72 µm of M4 loads the driver
-outside the tile. The tile meets the feedthroughs' 110 ps at SS with 2.3 ps
-to spare and their hold at FF, into 25 fF. The forwarded copies beside them
+outside the tile. A BUFx12f there met the 110 ps at SS with 2.3 ps to spare
+in the flow's timing (run 023). A BUFx6f takes about 10 ps more and reads
+2.9 ps short in the flow, whose budgets take the reference register's clock
+late at the input and early at the output with no credit for the common
+path. Sign-off times both delays from the same clock path, and the BUFx6f
+keeps the smaller outline (run 024). The forwarded copies beside them
 take an RVT BUFx4f: a BUFx3 with its wire missed setup by 7 ps, and a
 BUFx6f met hold at FF by 0.3 ps. Whether the budgets of the two levels
 close is decided by the flat timing of run 023 (runs/023).
@@ -1192,20 +1213,21 @@ every tile carries the per-tile nets of the next tile of its row (commits
 8f08621 to 8b7b274, review N1 to N15). The RTL is frozen again from commit
 8b7b274, the last change of ``rtl/``. From then on an RTL change needs a
 reason from a report, a review or a failing test, and coverage is among the
-checks of every landing. The frozen values below are those of run 023.
+checks of every landing. The frozen values below are those of run 023, and
+the outline that of run 024, which changed the layout and not the RTL.
 
 ===========================  ==============================================
 Item                         Frozen value
 ===========================  ==============================================
 ``ENTRIES``                  25
-tile outline                 73.278 × 73.440 µm, the shared inputs and the
+tile outline                 71.658 × 71.820 µm, the shared inputs and the
                              next tile's carried inputs on the west edge
                              with their copies on the east edge, the next
                              tile's carried outputs on the east edge with
                              their copies on the west edge, the other pins
                              on the south edge
 column 0                     112.080 µm, held since the first freeze
-die                          361.632 × 246.240 µm, slots 83.184 × 82.080 µm
+die                          356.880 × 239.760 µm, slots 81.600 × 79.920 µm
 ===========================  ==============================================
 
 Integration

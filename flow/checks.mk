@@ -6,6 +6,7 @@ CHECKS_BUILD := build/checks
 
 # The cell that the tile's placement puts at every signal port
 TILE_PORT_BUFFER := $(shell sed -n 's/^set port_buffer //p' flow/tile/settings.tcl)
+TILE_CARRIED := $(shell sed -n 's/^set carried_\(inputs\|outputs\) {\(.*\)}/\2/p' flow/tile/settings.tcl)
 FAULTS_BUILD := $(CHECKS_BUILD)/faults
 
 # The latest netlist of each level, final once it exists
@@ -52,7 +53,7 @@ check-vt:
 # Starting and placed utilization of the tile
 check-utilization:
 	$(PYTHON) flow/checks/floorplan_targets.py utilization --floorplan $(TILE_BUILD)/floorplan.def --placed $(TILE_BUILD)/place.def --lef $(CELL_LEFS) \
-	  --port-buffer $(TILE_PORT_BUFFER)
+	  --port-buffer $(TILE_PORT_BUFFER) --carried $(foreach pattern,$(TILE_CARRIED),'$(pattern)')
 
 # Channel widths and contents of the placed top
 check-channels:
@@ -122,7 +123,7 @@ check-faults:
 	$(call expect_miss,vt_share_slvt_tile,$(PYTHON) flow/checks/vt_share.py --tile tests/cases/vt_share_slvt_tile.v --top $(CLOCK_CASE)/$(TOP).v); \
 	$(call expect_miss,tile_utilization_low,$(PYTHON) flow/checks/floorplan_targets.py utilization \
 	  --floorplan tests/cases/tile_utilization_low.def --placed tests/cases/tile_utilization_low.def --lef $(CELL_LEFS) \
-	  --port-buffer $(TILE_PORT_BUFFER)); \
+	  --port-buffer $(TILE_PORT_BUFFER) --carried $(foreach pattern,$(TILE_CARRIED),'$(pattern)')); \
 	$(call expect_miss,top_channels_wide,$(PYTHON) flow/checks/floorplan_targets.py channels \
 	  --placed tests/cases/top_channels_wide.def --tile $(TILE) --lef tests/cases/tile_outline_70um.lef $(CELL_LEFS)); \
 	$(call expect_miss,clock_skew,$(call clock_check,ss,$(SLOW_LIBS),$(CLOCK_CASE)/$(TOP).v,$(CLOCK_CASE)/$(TOP).spef,$(CLOCK_CASE)/$(TILE).v,$(CLOCK_CASE)/$(TILE).spef,$(CLOCK_CASE)/$(TOP).sdc,$(FAULTS_BUILD)/clock_skew_run.log)); \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Tile utilization and channel widths
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -45,13 +46,15 @@ def read_def(path):
     return rows, components, masters
 
 
-def signal_ports(path):
+def signal_ports(path, carried_patterns):
     text = open(path).read()
     block = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, flags=re.M | re.S)
     if not block:
-        return 0
-    ports = re.findall(r"^\s*-\s+\S+.*?;", block.group(1), flags=re.M | re.S)
-    return sum(1 for port in ports if re.search(r"\+\s+USE\s+SIGNAL\b", port))
+        return 0, 0
+    ports = re.findall(r"^\s*-\s+(\S+)(.*?);", block.group(1), flags=re.M | re.S)
+    signals = [name.replace("\\", "") for name, body in ports if re.search(r"\+\s+USE\s+SIGNAL\b", body)]
+    carried = [name for name in signals if any(fnmatch.fnmatchcase(name, pattern) for pattern in carried_patterns)]
+    return len(signals) - len(carried), len(carried)
 
 
 def box(sizes, master, x, y, orient):
@@ -85,14 +88,15 @@ def utilization(args):
             continue
         ports = 0.0
         if label == "start":
-            count = signal_ports(path)
+            count, carried = signal_ports(path, args.carried)
             if args.port_buffer not in sizes:
                 results.append(report(False, "start utilization", f"{path}: no size of the port buffer {args.port_buffer}"))
                 continue
             ports = count * sizes[args.port_buffer][0] * sizes[args.port_buffer][1]
         figures[label] = 100.0 * (logic + ports) / core
         print(f"      {label}: {path}, core {core:.1f} um2, {len(masters)} cells of which {len(components)} placed, "
-              f"logic {logic:.1f} um2 ({100.0 * logic / core:.1f}%), port buffers {ports:.1f} um2, "
+              f"logic {logic:.1f} um2 ({100.0 * logic / core:.1f}%), port buffers {ports:.1f} um2"
+              f"{f' (none at {carried} carried pins)' if label == 'start' else ''}, "
               f"taps {physical:.1f} um2 ({100.0 * physical / core:.1f}%)")
 
     # Judge the start and report the placement
@@ -153,6 +157,8 @@ def main():
     tile.add_argument("--placed", required=True, help="DEF after placement")
     tile.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     tile.add_argument("--port-buffer", required=True, help="cell that placement puts at every signal port")
+    tile.add_argument("--carried", nargs="*", default=[],
+                      help="ports of carried nets, which get no port buffer (their buffer stands in the DEF)")
     top = commands.add_parser("channels", help="channel widths and contents of the placed top")
     top.add_argument("--placed", required=True, help="placed DEF of the top")
     top.add_argument("--tile", default="slow_tile")

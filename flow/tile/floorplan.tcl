@@ -11,11 +11,39 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_constraints $::env(SDC)
 
-# Cell area, counting each flop as the scan flop that replaces it and a
-# buffer at every port but the clock
 set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+
+# Give each carried net the buffer that placement keeps
+# Placement drives a carried copy from its input pin through one buffer by
+# the output pin, and neither pin gets a port buffer. Synthesis' buffer
+# between the two takes that cell here, so that the count holds what is built.
+set carried_ports 0
+foreach pattern [concat $carried_inputs $carried_outputs] {
+  foreach port [get_ports -filter "direction == input" $pattern] {
+    set name [get_full_name $port]
+    set copy [regsub {^([^\[]+)} $name "\\1$forward_suffix"]
+    set input_net [[$block findBTerm $name] getNet]
+    set copy_net [[$block findBTerm $copy] getNet]
+    set buffer ""
+    foreach iterm [$copy_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match "BUF*" [[$buffer getMaster] getName]]
+        || [[$buffer findITerm A] getNet] ne $input_net} {
+      error "floorplan: $copy is not driven by a buffer from $name"
+    }
+    replace_cell [$buffer getName] $carried_buffer
+    incr carried_ports 2
+  }
+}
+puts "floorplan: $carried_ports carried pins, [expr {$carried_ports / 2}] carried buffers"
+
+# Cell area, counting each flop as the scan flop that replaces it and a
+# buffer at every other port but the clock
 proc master_area {master} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}
@@ -28,7 +56,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set port_count [expr {[llength [$block getBTerms]] - 1}]
+set port_count [expr {[llength [$block getBTerms]] - 1 - $carried_ports}]
 set cell_area [expr {$cell_area + $port_count * [master_area [$db findMaster $port_buffer]]}]
 
 # Square core at the target utilization, on the row and site grid

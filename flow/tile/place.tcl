@@ -34,10 +34,10 @@ buffer_ports -buffer_cell $port_buffer
 # missed by 7 ps at SS, and a BUFx6f met hold at FF by 0.3 ps, so the
 # copies take a BUFx4f.
 # The next tile's carried nets pass the same way, each through one LVT
-# BUFx12f by the pin that it leaves from. By the pin that they enter, 72 um
+# buffer by the pin that it leaves from. By the pin that they enter, 72 um
 # of wire inside the tile stood between the buffer and its load, and the
 # carried nets missed their 110 ps by 15 to 48 ps at SS; left to repair, the
-# buffer became a chain of four cells, and a BUFx6f missed by 6 ps.
+# buffer became a chain of four cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc copy_name {name suffix} {
@@ -92,12 +92,19 @@ foreach name [concat $forward_names $carried_names] {
     $output_buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
   }
   $output_buffer setPlacementStatus PLACED
-  if {[llength [$between_net getITerms]] == 1 && [llength [$between_net getBTerms]] == 0} {
-    set synthesis_buffer [[lindex [$between_net getITerms] 0] getInst]
-    if {[llength [$synthesis_buffer getITerms]] > 0 && [string match "BUF*" [[$synthesis_buffer getMaster] getName]]} {
-      odb::dbInst_destroy $synthesis_buffer
-      odb::dbNet_destroy $between_net
+  # Remove the buffers left without a load between the two pins
+  # Besides synthesis' buffer, timing-driven placement can put one of its own
+  # behind it, so the chain is followed back to the input pin's net.
+  set net $between_net
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set left_buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match "BUF*" [[$left_buffer getMaster] getName]]} {
+      break
     }
+    set upstream [[$left_buffer findITerm A] getNet]
+    odb::dbInst_destroy $left_buffer
+    odb::dbNet_destroy $net
+    set net $upstream
   }
   if {$is_forwarded} {
     incr forwarded

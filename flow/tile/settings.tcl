@@ -5,7 +5,8 @@ set utilization 0.52
 # Placed cells stand about five points above the start, most of it the
 # BUFx12f-class drivers of the outputs to the top and the buffers of repair
 set utilization_range {0.50 0.58}
-set core_margin 1.08
+# The margin only keeps the rows' end cells clear of the pins
+set core_margin 0.54
 set site asap7sc7p5t
 
 # Layers
@@ -31,7 +32,9 @@ set carried_input_fields {next_wr_valid next_wr_src1_valid next_wr_src1_tag next
   next_wr_class next_wr_age next_wr_payload next_gr_valid next_gr_accept}
 set carried_output_fields {next_cd_valid next_cd_src1_tag next_cd_src2_tag next_cd_dst_valid
   next_cd_dst_tag next_cd_class next_cd_age next_cd_payload next_cr_free}
-set carried_buffer BUFx12f_ASAP7_75t_L
+# A BUFx6f drives a hop of 115 um within the feedthrough's 110 ps, and a
+# BUFx12f would take 37 um2 more and grow the outline past its goal
+set carried_buffer BUFx6f_ASAP7_75t_L
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
