@@ -261,16 +261,18 @@ doc-pictures: $(TILE_BUILD)/final.png
 	done
 
 # Sign-off of every level
-# Each level is rebuilt to GDS and judged by the sign-off command. The virus
-# activity on the final netlists and the project's own checks follow. Every
-# step runs even after a failure, and the target fails if any did.
+# Each level is rebuilt to GDS and judged by the sign-off command, which
+# adds its figures to runs/signoff.csv. The virus activity on the final
+# netlists and the project's own checks follow. Every step runs even after a
+# failure, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) finish-tile views-tile || failed=1; \
-	$(SIGNOFF) run signoff/$(TILE).toml -j 4 || failed=1; \
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) finish-top check-bump-sources || failed=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 || failed=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) virus-activity || failed=1; \
 	$(MAKE) -k checks check-ir || failed=1; \
 	exit $$failed
