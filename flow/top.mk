@@ -54,7 +54,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	@grep -E "^(floorplan|power|scan):" $(TOP_BUILD)/floorplan.log
 
 # Top placement
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl $(TOP_LAYOUT_COMMON) $(TOP_FUNC_SDC) $(SHARED_SDC) tools/tools.mk FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb flow/top/place.tcl $(TOP_LAYOUT_COMMON) $(TILE_LEF) $(TILE_LIB) $(TOP_FUNC_SDC) $(SHARED_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
@@ -63,7 +63,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	@grep -E "^(place|scan):" $(TOP_BUILD)/place.log
 
 # Placed timing of the top by mode
-$(TOP_BUILD)/timing.inputs: $(TOP_BUILD)/place.odb flow/top/timing.tcl $(TOP_LAYOUT_COMMON) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SHARED_SDC) FORCE
+$(TOP_BUILD)/timing.inputs: $(TOP_BUILD)/place.odb flow/top/timing.tcl $(TOP_LAYOUT_COMMON) $(TILE_LEF) $(TILE_LIB) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(SHARED_SDC) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/timing_func.txt $(TOP_BUILD)/timing_shift.txt &: $(TOP_BUILD)/timing.inputs
@@ -171,7 +171,7 @@ $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.def &: $(TOP_BUILD)/route.inputs
 	@grep -E "^route:|^cells:" $(TOP_BUILD)/route.log
 
 # Route the nets of the violations left again, by ECO on the routed database
-$(TOP_BUILD)/route_fix.inputs: $(TOP_BUILD)/route.odb flow/top/route_fix.tcl $(TOP_LAYOUT_COMMON) FORCE
+$(TOP_BUILD)/route_fix.inputs: $(TOP_BUILD)/route.odb flow/top/route_fix.tcl $(TOP_LAYOUT_COMMON) $(TILE_LEF) $(TILE_LIB) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/route_fix.odb $(TOP_BUILD)/route_fix.def &: $(TOP_BUILD)/route_fix.inputs
