@@ -80,7 +80,7 @@ proc nearest_first {flops start} {
 # SDFH stores its scan input and drives the inverted value, so the data
 # alternate in polarity along a chain. The chain file records the order and
 # the polarity of each flop for the shift simulation.
-proc stitch_scan_chains {chain_count chain_file} {
+proc stitch_scan_chains {chain_count chain_file {keep_port_buffers 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -132,18 +132,42 @@ proc stitch_scan_chains {chain_count chain_file} {
       }
       incr position
     }
+    # Keep the port buffer of a scan output that ports were buffered for
+    # The last flop's output can feed logic too, and a port on that net
+    # fails sign-off's port buffer check, so the buffer takes the chain.
     set old_net [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
-    puts $report "chain $chain scan_out\[$chain\] [expr {[llength $order] % 2 ? {inverted} : {true}}]"
-    puts "scan: chain $chain of [llength $order] flops"
-
-    # Remove a tie cell left without loads
-    if {$old_net ne "NULL" && $old_net ne $net} {
-      remove_unloaded_tie $old_net
+    set port_buffer [expr {$keep_port_buffers ? [port_buffer_of $old_net] : ""}]
+    if {$port_buffer ne ""} {
+      set buffer_input [$port_buffer findITerm A]
+      set tied_net [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      if {$tied_net ne "NULL"} {
+        remove_unloaded_tie $tied_net
+      }
+    } else {
+      $scan_out disconnect
+      $scan_out connect $net
+      if {$old_net ne "NULL" && $old_net ne $net} {
+        remove_unloaded_tie $old_net
+      }
     }
+    puts $report "chain $chain scan_out\[$chain\] [expr {[llength $order] % 2 ? {inverted} : {true}}]"
+    puts "scan: chain $chain of [llength $order] flops[expr {$port_buffer ne {} ? {, port buffer kept} : {}}]"
   }
   close $report
+}
+
+# Buffer that drives a port's net and nothing else, or an empty string
+proc port_buffer_of {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match "BUF*" [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
 }
 
 # Remove the tie cell and net that once drove a scan output

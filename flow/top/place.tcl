@@ -218,8 +218,8 @@ foreach port {test_mode scan_en} {
 set_placement_padding -masters $tile_driver -left $tile_driver_padding -right $tile_driver_padding
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Stitch the top's scan chains by flop location
-stitch_scan_chains $scan_chains $build_dir/scan_chains.txt
+# Stitch the top's scan chains by flop location, keeping the scan outputs' port buffers
+stitch_scan_chains $scan_chains $build_dir/scan_chains.txt 1
 
 # Place again with the chains in
 global_placement -timing_driven -routability_driven -incremental -density $place_density

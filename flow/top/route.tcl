@@ -196,6 +196,19 @@ if {$round > $tile_clock_delay_rounds} {
 }
 puts "route: $delay_count delay buffers ahead of tile leaf clock buffers"
 
+# Mend slew on the global routes with the test inputs free
+# Case analysis holds the scan enable, so repair on the placed wires alone
+# buffered its tree, and the routed wires took eight clock gates' enables to
+# 336 ps against the 320 ps limit at sign-off. The margin covers the rest of
+# the way from the global to the extracted wires.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair hold on the global routes
 # Hold at both corners with the scan enable free, as after the tree, with
 # buffers alone. Setup waits for the routed wires, because each repair of
