@@ -532,11 +532,14 @@ listed below with the fixes taken.
        the feedthrough's own buffer, which a BUFx6f drives to a transition
        of 330 to 345 ps.
      - serious
-     - Every feedthrough is an LVT BUFx12f by the pin that it leaves from,
+     - Every feedthrough is one LVT buffer by the pin that it leaves from,
        held against repair, so the tile's 72 µm of M4 loads the driver
-       outside the tile and not the buffer.
-     - Slew at the top's receivers in the top's sign-off (run 023)
-     - passed: no pin over the slew limit, the worst 0.279 ns (run 023)
+       outside the tile and not the buffer. It was a BUFx12f in run 023
+       and is a BUFx6f from run 024.
+     - Slew at the top's receivers in the top's sign-off (runs 023 and 024)
+     - passed: no pin over the slew limit, the worst 0.279 ns (run 023);
+       with the BUFx6f the worst carried output reaches the top's receiver
+       at 148 ps in the flow's final timing at SS (run 024)
    * - N3
      - The binding path fails in the plan's own estimate
      - T5's candidates through T4 miss by about 2 ps with the wires at their
@@ -553,10 +556,12 @@ listed below with the fixes taken.
        52.2 to 52.7%.
      - serious
      - The floorplan keeps 52% and the outline grows to 73.278 × 73.440 µm,
-       the top's die to 361.632 × 246.240 µm. Both outline goals stand in
-       signoff/pending.
-     - The floorplan and ``make check-utilization`` (run 023)
-     - fixed, both outline goals open (run 023)
+       the top's die to 361.632 × 246.240 µm (run 023). Counting the
+       feedthroughs as built, with a BUFx6f each and a margin of 0.54 µm,
+       the tile is 71.658 × 71.820 µm and the die 356.880 × 239.760 µm
+       (run 024).
+     - The floorplan and ``make check-utilization`` (runs 023 and 024)
+     - fixed, both outline goals met (run 024)
    * - N5
      - A third of the tile's M4 is taken in the pin band
      - 399 pairs in a 57 µm band take 33% of its M4 tracks across the tile.
@@ -578,7 +583,7 @@ listed below with the fixes taken.
      - A BUFx2 by the input pin drives 187 µm to a transition of about
        435 ps.
      - minor
-     - The flow replaces it with an LVT BUFx12f by the output pin (N2).
+     - The flow replaces it with an LVT buffer by the output pin (N2).
      - The tile's electrical check (run 023)
      - passed: the tile's electrical check (run 023)
    * - N8

@@ -392,10 +392,39 @@ sign-off IR at the virus power      1.37% VDD,          1.69% VDD,
                                     1.71% VSS           1.65% VSS
 ==================================  ==================  ==================
 
+Run 024
+-------
+
+Run 024 (the outline within its goals, runs/024) moved the grid with the
+outline and changed no rule. The slots are 79.920 µm high, so the M6 pairs,
+five to a slot, stand every 15.984 µm in place of 16.416 µm, and the pair on
+each tile's middle row lies within 0.012 µm of it. The straps take the same
+five pairs a slot, and a slot's M6 tracks fall by 2.6% with its height. The
+top's global route uses 25.2% of M6 (24.5% in run 023). The clock step after the global
+route put six delay buffers, on T1, T2, T3 (two), T5 and T6.
+
+==================================  ==================  ==================
+Figure                              Run 023             Run 024
+==================================  ==================  ==================
+setup WNS, func SS (ps)             +10.1               +17.4
+hold WNS, func FF (ps)              +8.6                +7.2
+clock slew at T3 / T6 pins, SS      166.6 / 158.3       136.6 / 152.4
+(ps)
+tiles' register means, SS / FF      23.9 / 24.9         13.9 / 14.8
+(ps)
+skew over all registers, SS / FF    66.2 / 39.0         43.3 / 31.0
+(ps)
+latest insertion, SS / FF (ps)      512.8 / 313.5       510.1 / 317.6
+IR at 1.2 times, worst tile (mV)    14.46 (T6, VSS)     16.10 (T0, VSS)
+IR at 1.2 times, top's cells (mV)   17.82 (VDD)         15.18 (VSS)
+sign-off IR at the virus power      1.69% VDD,          1.36% VDD,
+                                    1.65% VSS           1.44% VSS
+==================================  ==================  ==================
+
 Changes of the coming runs
 --------------------------
 
-This section is kept for the grid and clock changes after run 023. Enter
+This section is kept for the grid and clock changes after run 024. Enter
 each change as above, with its commit, the report that asked for it, the
 tracks it takes from the broadcast buses or gives back, and a table of the
 figures before and after it from the runs that measured them.

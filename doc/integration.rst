@@ -1,7 +1,7 @@
 Akita-IQ integration guide
 ==========================
 
-Akita-IQ is a hard block of 361.632 × 246.240 µm that you place around the
+Akita-IQ is a hard block of 356.880 × 239.760 µm that you place around the
 core's integer register file. Its cells stand in an L of eight slow tiles
 and the top partition at the elbow, and the three slots at the upper right
 of its bounding box, the notch, are left free for the register file. This
@@ -9,9 +9,8 @@ guide gives what you need to place, feed, clock and test the block, and the
 rules that the core must keep at its ports. The hand-off views come from
 ``make handoff``, described at the end.
 
-The figures below come from the routed top and tile of run 023 (commit
-f598328), the layouts that the current views are built from, unless a figure
-names another run.
+The figures below come from the routed top and tile of run 024, the layouts
+that the current views are built from, unless a figure names another run.
 
 Outline and notch
 -----------------
@@ -22,28 +21,28 @@ T0 and T7.
 
 ::
 
-    y=246.24 +--------+
+    y=239.76 +--------+
              |   T7   |        notch (register file)
-    y=164.16 +--------+--------+--------+--------+
+    y=159.84 +--------+--------+--------+--------+
              |  TOP   |   T4   |   T5   |   T6   |
-     y=82.08 +--------+--------+--------+--------+
+     y=79.92 +--------+--------+--------+--------+
              |   T0   |   T1   |   T2   |   T3   |
        y=0   +--------+--------+--------+--------+
-            x=0    112.08   195.26   278.45   361.63
+            x=0    112.08   193.68   275.28   356.88
 
 =======================  ======================================================
 Item                     Value
 =======================  ======================================================
-die                      361.632 × 246.240 µm, 89,048 µm² of bounding box
-slots                    83.184 × 82.080 µm, a tile of 73.278 × 73.440 µm in
-                         each, with channels of 9.906 µm between columns and
-                         8.640 µm between rows
+die                      356.880 × 239.760 µm, 85,566 µm² of bounding box
+slots                    81.600 × 79.920 µm, a tile of 71.658 × 71.820 µm in
+                         each, with channels of 9.942 µm between columns and
+                         8.088 µm between rows
 column 0                 112.080 µm wide
-notch                    x from 112.080 to 361.632 µm, y from 164.160 to
-                         246.240 µm, 20,483 µm²
+notch                    x from 112.080 to 356.880 µm, y from 159.840 to
+                         239.760 µm, 19,564 µm²
 =======================  ======================================================
 
-These are the figures of the layout of run 023 (commit f598328).
+These are the figures of the layout of run 024.
 
 The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
@@ -105,13 +104,13 @@ bumps over the notch     none used by the block
 =======================  ======================================================
 
 M9 and M8 carry a mesh of 2 µm straps, a VDD and a VSS strap in each
-6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 16.4 µm that
+6 µm. The mesh reaches M7 pairs every 25 µm, M6 pairs every 16.0 µm that
 land on the tiles' M5 stripes, one on each tile's middle row, and the cell
 rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
 
-The supply is 0.7 V. In the virus burst the block draws 70.6 mW at TT
-(the top's sign-off run of run 023, doc/power.rst), and the IR limit is 3%
+The supply is 0.7 V. In the virus burst the block draws 70.3 mW at TT
+(the top's sign-off run of run 025, doc/power.rst), and the IR limit is 3%
 of the supply on each rail at 1.2 times that power, which every placement
 and the top's own cells meet (doc/power.rst).
 
@@ -132,21 +131,21 @@ registers of the block, the tiles' included, are clocked from that root.
 The insertion from the ``clk`` pin to the tile pins comes from the top's
 final stage timing on its extracted wires, and the arrivals at the registers
 and the skew from ``make check-clock`` on the extracted wires of both
-levels, both of run 023:
+levels, both of run 024:
 
 =================================  ==============  ==============
 Figure                             SS              FF
 =================================  ==============  ==============
-tile ``clk`` pins                  246.5–285.5 ps  161.9–180.5 ps
-tiles' registers                   446.6–492.4 ps  274.5–309.5 ps
-top's registers                    494.1–512.8 ps  298.6–313.5 ps
-latest register                    512.8 ps        313.5 ps
-skew over all registers            66.2 ps         39.0 ps
+tile ``clk`` pins                  263.2–298.5 ps  180.0–186.8 ps
+tiles' registers                   466.7–504.0 ps  286.5–317.6 ps
+top's registers                    493.2–510.1 ps  295.4–313.3 ps
+latest register                    510.1 ps        317.6 ps
+skew over all registers            43.3 ps         31.0 ps
 =================================  ==============  ==============
 
 The budget of the insertion is 600 ps, to match the execution clusters. The
 ``scan_clk`` insertion was not measured on its own. Shift timing passes with
-+5,274.8 ps of setup slack at SS in the flat timing of run 023.
++5,307.7 ps of setup slack at SS in the flat timing of run 024.
 
 Port budgets
 ------------
@@ -168,9 +167,9 @@ every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
 every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
-The block's flow times setup at +10.1 ps at SS on its own extraction, and
-the sign-off run passes with +15.8 ps of setup and +8.5 ps of hold
-slack (run 023). The top's timing views and abstract are written from this
+The block's flow times setup at +17.4 ps at SS on its own extraction, and
+the sign-off run passes with +20.1 ps of setup and +7.7 ps of hold
+slack (run 025). The top's timing views and abstract are written from this
 layout by ``make handoff``.
 
 Scan and test modes
@@ -189,7 +188,7 @@ Chains              Where                   Flops       At ``scan_out``
 ==================  ======================  ==========  =====================
 
 A full shift takes 1,423 cycles of ``scan_clk``. The project's scan check
-shifts a pattern through all 36 chains of the final netlists (run 023).
+shifts a pattern through all 36 chains of the final netlists (run 024).
 
 =====  =============  ===========  =======================
 Mode   ``test_mode``  ``scan_en``  Clock on every register

@@ -1106,8 +1106,10 @@ late at the input and early at the output with no credit for the common
 path. Sign-off times both delays from the same clock path, and the BUFx6f
 keeps the smaller outline (run 024). The forwarded copies beside them
 take an RVT BUFx4f: a BUFx3 with its wire missed setup by 7 ps, and a
-BUFx6f met hold at FF by 0.3 ps. Whether the budgets of the two levels
-close is decided by the flat timing of run 023 (runs/023).
+BUFx6f met hold at FF by 0.3 ps. The flat timing decides whether the
+budgets of the two levels close: +10.1 ps at SS in run 023 and +17.4 ps in
+run 024, whose worst path runs from the ``flush_age`` input to the global
+select, and +32.6 ps into the tiles.
 
 The feedthroughs hold no register, so every per-tile net keeps its cycle. A
 write is on the ``wr_`` pins in *A* + 3, the candidates leave the tile's
@@ -1173,8 +1175,8 @@ Placed counts include taps and the buffers of placement. ``ENTRIES`` is 25,
 the size that brings the placed total nearest 193,000 (run 006). The clock
 tree and hold repair add about 2,500 cells to each tile after placement.
 With the forwarded copies and the feedthroughs, synthesis gives 14,624 tile
-cells and 44,668 top cells, and the placed block of run 023 holds 202,328
-instances (8 × 18,081 + 57,680).
+cells and 44,668 top cells, and the placed block of run 024 holds 201,620
+instances (8 × 18,004 + 57,588).
 
 The first synthesis decides. The figures here are corrected to it, and the
 design is neither cut nor padded to meet them.

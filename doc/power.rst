@@ -158,8 +158,8 @@ The top's file holds the tiles' cells too, because power takes a net's
 activity from its driver, and the top's receivers of the tile outputs are
 driven from inside the tiles.
 
-The run on the final netlists of run 023 (``make virus-activity`` on the
-layouts of commit f598328) gave these figures:
+The run on the final netlists of run 024 (``make virus-activity`` on the
+layouts of that run) gave these figures:
 
 ==============================  ===============================================
 Figure                          Value
@@ -168,11 +168,11 @@ window                          4,444 to 4,470 ns, 26 ns, 20.8 cycles of 1.25 ns
 occupancy                       80% of the 208 entries, mean over the burst
 Hamming distance, buses 0 to 7  7.53 bits between successive tags, 7.47 on
                                 bus 3
-tile copy taken                 T2, 613,738 toggles in the window (T7, the
-                                quietest, 593,988)
-block                           976,660 pins and ports, 0.181 toggles per pin
+tile copy taken                 T2, 605,973 toggles in the window (T7, the
+                                quietest, 586,064)
+block                           978,887 pins and ports, 0.179 toggles per pin
                                 and cycle
-tile copy                       87,242 pins and ports, 0.186 toggles per pin
+tile copy                       86,996 pins and ports, 0.183 toggles per pin
                                 and cycle
 ==============================  ===============================================
 
@@ -192,17 +192,18 @@ clock.
 Level, in the virus burst       Internal   Switching  Leakage  Total    Pins from
                                 (mW)       (mW)       (mW)     (mW)     the SAIF
 ==============================  =========  =========  =======  =======  =========
-``slow_tile``, copy T2          2.823      3.374      0.036    6.233    100%
-``akita_iq``, own cells         10.012     12.056     0.085    22.152   100%
-block, each copy its own        35.8       37.8       0.4      73.98
+``slow_tile``, copy T2          2.720      3.364      0.034    6.118    100%
+``akita_iq``, own cells         10.384     12.303     0.097    22.784   100%
+block, each copy its own        31.9       34.6       0.4      66.89
 ==============================  =========  =========  =======  =======  =========
 
-These are the figures of run 023. T2 now carries T3's per-tile nets through
-its feedthroughs, which raise its power from 5.830 mW (run 022). Run 019 read
-5.921 mW for the tile and 22.723 mW for the top's own cells, and the layouts
-of runs 015 and 016 read 5.097 mW and 22.990 mW. The tile's forwarded copies,
-its BUFx12f-class output drivers and the fuller burst (80% of the entries
-against 76%) raised the tile's share after run 016.
+These are the figures of run 024. T2 carries T3's per-tile nets through its
+feedthroughs, which raised its power from 5.830 mW (run 022) to 6.233 mW
+with BUFx12f feedthroughs (run 023). Run 019 read 5.921 mW for the tile and
+22.723 mW for the top's own cells, and the layouts of runs 015 and 016 read
+5.097 mW and 22.990 mW. The tile's forwarded copies, its BUFx12f-class
+output drivers and the fuller burst (80% of the entries against 76%) raised
+the tile's share after run 016.
 
 Scaling to 1.2 times
 ~~~~~~~~~~~~~~~~~~~~
@@ -210,15 +211,14 @@ Scaling to 1.2 times
 The check scales every instance's power by 1.2 and draws power divided by
 0.7 V from each rail. Each tile placement takes the table of the copy
 above, so the check's block power is eight times the tile's plus the
-top's, 1.9 mW less than the block with each copy at its own activity, whose
-busiest copies also drive the feedthroughs' loads outside the tile.
+top's, 4.8 mW more than the block with each copy at its own activity.
 
 ======================  ====================  =====================  ==============
 Level                   Virus power (mW)      At 1.2 times (mW)      Per rail (mA)
 ======================  ====================  =====================  ==============
-``slow_tile``, each     6.233                 7.480                  10.69
-``akita_iq`` own cells  22.152                26.582                 37.97
-block                   72.02                 86.42                  123.5
+``slow_tile``, each     6.118                 7.342                  10.49
+``akita_iq`` own cells  22.784                27.341                 39.06
+block                   71.73                 86.07                  123.0
 ======================  ====================  =====================  ==============
 
 The uniform rate of ``IR_POWER=estimate`` put the tile at 17.63 mW and the
@@ -229,53 +229,55 @@ Results
 -------
 
 These figures come from ``make check-ir`` on the routed top and tile of run
-023 (commit f598328: the feedthroughs, M6 pairs five to a slot on the tiles'
-middle rows, the top's M5 stripes at 2.7 µm, the mesh on M8 and M9) and the
-activity above. Drops are in mV at 1.2 times the power, and each location is
+024 (the feedthroughs, M6 pairs five to a slot on the tiles' middle rows,
+the top's M5 stripes at 2.7 µm, the mesh on M8 and M9) and the activity
+above. Drops are in mV at 1.2 times the power, and each location is
 the worst powered cell's centre in die coordinates.
 
 =========  ======  ========  =====  ==============  ========  =====  ==============
 Placement  Orient  VDD (mV)  VDD %  Where (µm)      VSS (mV)  VSS %  Where (µm)
 =========  ======  ========  =====  ==============  ========  =====  ==============
-T0         FS      13.07     1.87   (60.9, 16.6)    13.60     1.94   (44.0, 16.6)
-T1         FS      12.06     1.72   (144.1, 16.6)   12.72     1.82   (144.0, 15.8)
-T2         FS      11.46     1.64   (227.3, 16.6)   12.71     1.82   (227.2, 15.8)
-T3         FS      12.03     1.72   (310.5, 16.6)   13.61     1.94   (313.2, 17.4)
-T4         N       13.07     1.87   (144.1, 147.6)  13.80     1.97   (144.0, 148.4)
-T5         N       12.40     1.77   (227.3, 147.6)  13.44     1.92   (227.2, 148.4)
-T6         N       12.81     1.83   (310.5, 147.6)  14.46     2.07   (313.2, 146.7)
-T7         N       13.78     1.97   (63.9, 229.9)   12.42     1.77   (60.8, 230.4)
-top cells  N       17.82     2.55   (28.7, 52.2)    17.34     2.48   (28.7, 53.1)
+T0         FS      14.27     2.04   (40.3, 20.6)    16.10     2.30   (39.7, 20.1)
+T1         FS      12.36     1.77   (121.9, 20.6)   13.76     1.97   (121.3, 20.1)
+T2         FS      11.46     1.64   (203.5, 20.6)   12.55     1.79   (202.9, 20.1)
+T3         FS      12.80     1.83   (285.1, 20.6)   12.32     1.76   (290.4, 19.8)
+T4         N       13.49     1.93   (121.9, 139.2)  14.37     2.05   (121.3, 139.7)
+T5         N       12.24     1.75   (203.5, 139.2)  12.41     1.77   (206.9, 144.3)
+T6         N       13.48     1.93   (285.1, 139.2)  12.57     1.80   (310.6, 143.8)
+T7         N       14.33     2.05   (40.3, 219.1)   14.43     2.06   (40.0, 219.4)
+top cells  N       14.26     2.04   (25.6, 79.5)    15.18     2.17   (29.5, 49.3)
 =========  ======  ========  =====  ==============  ========  =====  ==============
 
-Every placement and the top's own cells meet the 21 mV limit. Run 022 read
+Every placement and the top's own cells meet the 21 mV limit. Run 023 read
+11.5 to 14.5 mV at the tiles and 17.82 mV at the top's cells, run 022
 11.7 to 14.9 mV at the tiles and 17.59 mV at the top's cells, run 019 14.5 to
 16.7 mV and 26.02 mV, in the strip beside T0 by the clock's root buffer, and
 the layouts of runs 015 and 016 26.31 mV at T7 and 47.10 mV at the top's
 cells. The maps of each placement and of the whole block are in
 doc/images/ir/, made by ``make doc-pictures`` from the check's output of
-this run.
+run 024, on the layouts of commit 1bcde9c. Each map gives the worst drop of
+each rail and where it lies, as in the table above.
 
 Two grid changes of run 022 closed the top's cells (doc/grid_and_clock_changes.rst).
 The top's M5 stripes stand at 2.7 µm, half the tile's pitch: in the sign-off
 solution of run 019 about 8.8 of the 18.0 mV at the clock's root buffer lay
 in those stripes and 4.5 mV in the rails between them. The M6 pairs stand
 five to a slot, one of them centred on each tile's middle row, so every
-tile has five landings 16.4 µm apart, the outer ones 3.4 µm inside its
-stripes' ends, and no point of a stripe lies more than 8.2 µm from one.
+tile has five landings 16.0 µm apart (16.4 µm until run 023), and no point
+of a stripe lies more than 8 µm from one.
 
 =========  =======  ========  ========  =======  ========  ========
 Placement  VDD top  VDD tile  VDD flat  VSS top  VSS tile  VSS flat
 =========  =======  ========  ========  =======  ========  ========
-T0         9.85     4.58      13.07     11.44    4.63      13.60
-T4         9.48     4.59      13.07     10.37    4.65      13.80
-T7         10.43    4.59      13.78     10.23    4.65      12.42
+T0         11.19    4.68      14.27     12.79    4.93      16.10
+T4         9.78     4.70      13.49     10.89    4.87      14.37
+T7         11.03    4.70      14.33     11.45    4.87      14.43
 =========  =======  ========  ========  =======  ========  ========
 
 The split between the levels still misses where the sum passes. Fed at its
-landings the tile drops 4.6 to 4.7 mV, against its 3.36 mV share at 1.2
+landings the tile drops 4.7 to 4.9 mV, against its 3.36 mV share at 1.2
 times the power, while fed along its whole stripes, as sign-off feeds it,
-it drops 2.41 mV on VDD and 2.35 mV on VSS. With four landings (run 019) it
+it drops 2.83 mV on VDD and 2.60 mV on VSS (run 024). With four landings (run 019) it
 dropped 6.6 to 7.0 mV.
 
 Sign-off IR at the top
@@ -299,8 +301,9 @@ resistance near zero, the solution of run 019 read 4.0 mV at T7 against
 19.8 mV, so four fifths of that drop lay in the tile's own stripes between
 the middle row and the two M6 landings 10 µm on either side of it. Since run
 022 an M6 pair stands centred on every tile's middle row, and the top's
-sign-off run of run 022 read 1.37% on VDD and 1.71% on VSS, and that of run
-023 reads 1.69% on VDD and 1.65% on VSS, both within the top's share. The
+sign-off run of run 022 read 1.37% on VDD and 1.71% on VSS, that of run
+023 1.69% and 1.65%, and that of run 025 reads 1.36% on VDD and 1.44% on
+VSS, all within the top's share. The
 tile's own stripes still carry its current to the landings, which the
 project's check above counts with the current spread over the tile's cells.
 That check, which solves the bumps to every cell of both levels at 1.2 times

@@ -78,3 +78,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 023-feedthroughs,akita_iq,c: final func FF,263.8,0.0,8.6,0,0,8319.0,f598328
 023-feedthroughs,slow_tile,sign-off on the tile of run 023 (OPEN on the outline goal),20.9,,6.5,0,0,3058.9,8b7b274
 023-feedthroughs,akita_iq,sign-off on the top of run 023 (OPEN on the outline goal and levels),15.8,,8.5,0,0,8319.0,8b7b274
+024-outline,slow_tile,final func SS with a BUFx12f feedthrough and a 0.432 um margin,1.0,0.0,1.3,0,0,,10bb193 with the settings of the row
+024-outline,slow_tile,final func SS with a BUFx6f feedthrough at a 1.08 um margin,-7.1,-53.8,2.8,0,0,,10bb193 with the settings of the row
+024-outline,slow_tile,final func SS with a BUFx4f feedthrough at a 0.54 um margin,-17.4,-3119.4,4.2,0,0,,10bb193 with the settings of the row
+024-outline,slow_tile,final func SS with a BUFx8 feedthrough at a 0.54 um margin,-7.2,-558.9,1.1,0,0,,10bb193 with the settings of the row
+024-outline,slow_tile,final func SS with a BUFx10 feedthrough at a 0.54 um margin,-4.4,-67.2,2.4,0,0,,10bb193 with the settings of the row
+024-outline,slow_tile,final func SS with a BUFx6f feedthrough at a 0.54 um margin,-2.9,-24.6,2.1,0,0,3006.4,b949c5a
+024-outline,akita_iq,final func SS on the tile of run 024,16.8,0.0,24.4,0,0,8469.7,3327143
+024-outline,akita_iq,final func FF,267.7,0.0,6.9,0,0,8469.7,3327143
+024-outline,akita_iq,sign-off on the top of commit 3327143 (FAIL: electrical),,,,0,0,8469.7,3327143
+024-outline,akita_iq,final func SS with the scan outputs' port buffers and slew repair on global routes,17.4,0.0,20.3,0,0,8543.6,1bcde9c
+024-outline,akita_iq,final func FF,269.5,0.0,7.2,0,0,8543.6,1bcde9c
+024-outline,slow_tile,sign-off on the tile of run 024,22.3,,7.4,0,0,3006.4,b949c5a
+025-clean-signoff,slow_tile,make signoff from a clean checkout: SIGNOFF PASS,22.3,,7.4,0,0,3006.4,1bcde9c
+025-clean-signoff,akita_iq,make signoff from a clean checkout: SIGNOFF PASS,20.1,,7.7,0,0,8543.6,1bcde9c

@@ -12,18 +12,18 @@ akita_iq,bench_occupancy_pct,80
 akita_iq,bench_uops_per_cycle,4
 akita_iq,bench_virus_end_ns,4470
 akita_iq,bench_virus_start_ns,4444
-akita_iq,cell_area_um2,8319.04
-akita_iq,core_area_um2,27591.2
-akita_iq,die_area_um2,89048.3
+akita_iq,cell_area_um2,8543.62
+akita_iq,core_area_um2,26865.1
+akita_iq,die_area_um2,85565.5
 akita_iq,excepted_endpoints,0
 akita_iq,exceptions,6
-akita_iq,hold_slack_ns,0.00849
+akita_iq,hold_slack_ns,0.007709
 akita_iq,period_ns,1.25
-akita_iq,power_mw,70.6259
-akita_iq,setup_slack_ns,0.01576
+akita_iq,power_mw,70.2836
+akita_iq,setup_slack_ns,0.020093
 akita_iq,synth_cells,44668
 akita_iq,timed_endpoints,27242
-akita_iq,wire_length_um,1.05256e+06
+akita_iq,wire_length_um,1.04827e+06
 slow_tile,bench_cycles,3615
 slow_tile,bench_hamming_bus0,7.53
 slow_tile,bench_hamming_bus1,7.53
@@ -37,15 +37,15 @@ slow_tile,bench_occupancy_pct,80
 slow_tile,bench_uops_per_cycle,4
 slow_tile,bench_virus_end_ns,4470
 slow_tile,bench_virus_start_ns,4444
-slow_tile,cell_area_um2,3058.88
-slow_tile,core_area_um2,5069.29
-slow_tile,die_area_um2,5381.54
+slow_tile,cell_area_um2,3006.35
+slow_tile,core_area_um2,4992.69
+slow_tile,die_area_um2,5146.48
 slow_tile,excepted_endpoints,0
 slow_tile,exceptions,2
-slow_tile,hold_slack_ns,0.006481
+slow_tile,hold_slack_ns,0.007412
 slow_tile,period_ns,1.25
-slow_tile,power_mw,6.1272
-slow_tile,setup_slack_ns,0.020899
+slow_tile,power_mw,6.00594
+slow_tile,setup_slack_ns,0.022265
 slow_tile,synth_cells,14624
 slow_tile,timed_endpoints,15500
-slow_tile,wire_length_um,156980
+slow_tile,wire_length_um,155492
