@@ -38,7 +38,10 @@ ps of hold at FF in functional mode), and the IR drop of every placement at
 1.2 times the virus power (worst 16.10 mV, 2.30%, at T0's VSS).
 
 The final DEFs, netlists and SPEF of both levels are byte for byte those of
-run 024's last build, so the layout figures of run 024 stand. The record
+run 024's last build, so the layout figures of run 024 stand. ``make
+handoff`` then ran on a clean checkout of commit 3704267 with an empty home
+folder (4 threads, 11 minutes) and wrote the 27 views and their manifest,
+again from final DEFs, netlists and SPEF byte for byte those of this run. The record
 check is not applicable to a run with ``--record``, which writes the figures
 to runs/signoff.csv instead of comparing them.
 
