@@ -8,10 +8,25 @@ THREADS := 4
 include flow/common/kit.mk
 include tools/tools.mk
 
+# Speed grades
+# GRADE selects the grade, by its clock in MHz, and each grade builds in a
+# folder of its own. The constraints and sign-off take the grade's period
+# from AKITA_PERIOD_NS.
+GRADE ?= 800
+GRADE_PERIODS_NS := 800=1.25 900=1.111
+PERIOD_NS := $(patsubst $(GRADE)=%,%,$(filter $(GRADE)=%,$(GRADE_PERIODS_NS)))
+ifeq ($(PERIOD_NS),)
+$(error GRADE $(GRADE) is none of the speed grades $(GRADE_PERIODS_NS))
+endif
+export AKITA_PERIOD_NS := $(PERIOD_NS)
+BUILD := build/$(GRADE)
+# Sign-off reads the same configuration for every grade
+SIGNOFF_GRADE := -D grade=$(GRADE) -D period_ns=$(PERIOD_NS)
+
 TILE := slow_tile
 TOP := akita_iq
-TILE_BUILD := build/$(TILE)
-TOP_BUILD := build/$(TOP)
+TILE_BUILD := $(BUILD)/$(TILE)
+TOP_BUILD := $(BUILD)/$(TOP)
 PYTHON ?= python3
 
 TILE_RTL := $(shell $(PYTHON) flow/common/rtl_files.py $(TILE))
@@ -221,7 +236,7 @@ equiv-tile-fault: $(EQUIVALENCE_FAULT_INPUTS)
 # sign-off run has a folder of its own, because a run empties its folder.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 3
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-jobs ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
 ci:
@@ -230,21 +245,21 @@ ci:
 ci-jobs: ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
 
 ci-function-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
 
 ci-function-tile:
-	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
+	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
 
 # Both equivalence targets work in one folder, so they run in turn
 equiv-tile-fault: | equiv-tile
 ci-layout-tile: ci-tile equiv-tile equiv-tile-fault
 
 ci-early-tile: place-tile
-	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_early
+	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) --early $(TILE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_early
 
 # The top's early run reads views written from the placed tile
 ci-early-top: synth-top tile-views-placed
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early
 
 # Pictures for the documents
 # The committed pictures are scaled copies of the flow's own and of the IR
@@ -270,9 +285,9 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	@failed=0; \
 	$(MAKE) finish-tile views-tile || failed=1; \
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) finish-top check-bump-sources || failed=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) virus-activity || failed=1; \
 	$(MAKE) -k checks check-ir || failed=1; \
 	exit $$failed

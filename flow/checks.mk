@@ -2,7 +2,7 @@
 
 include tools/simulation.mk
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(BUILD)/checks
 
 # The cell that the tile's placement puts at every signal port
 TILE_PORT_BUFFER := $(shell sed -n 's/^set port_buffer //p' flow/tile/settings.tcl)

@@ -5,7 +5,7 @@
 # copy, gives the activity of the virus burst: a SAIF of the whole block and
 # one of a single tile copy, by default the copy with the most toggles. The
 # final netlists are built first where they are missing or out of date.
-ACTIVITY_BUILD := build/activity
+ACTIVITY_BUILD := $(BUILD)/activity
 ACTIVITY_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 ACTIVITY_TILE_NETLIST ?= $(TILE_BUILD)/final.v
 ACTIVITY_TILE_COPY ?= busiest
@@ -14,7 +14,7 @@ ACTIVITY_BENCH := design.json $(wildcard tb/*.sv tb/*.svh)
 ACTIVITY_SCRIPTS := flow/checks/virus_activity.py flow/checks/saif_window.py flow/checks/kit_models.py tools/simulation.mk
 # $(call activity,ACTION,FOLDER)
 activity = $(PYTHON) flow/checks/virus_activity.py $(1) --top $(TOP) --tile $(TILE) \
-  --top-netlist $(ACTIVITY_TOP_NETLIST) --tile-netlist $(ACTIVITY_TILE_NETLIST) --out $(2)
+  --top-netlist $(ACTIVITY_TOP_NETLIST) --tile-netlist $(ACTIVITY_TILE_NETLIST) --period-ns $(PERIOD_NS) --out $(2)
 
 $(ACTIVITY_REPORT): $(ACTIVITY_TOP_NETLIST) $(ACTIVITY_TILE_NETLIST) $(ACTIVITY_BENCH) $(ACTIVITY_SCRIPTS)
 	@$(call activity,run,$(ACTIVITY_BUILD)) --tile-copy $(ACTIVITY_TILE_COPY)
@@ -72,7 +72,7 @@ $(TOP_MODE_SDC) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) 
 # are then copied into build/handoff with a manifest of their sizes, hashes
 # and commit. The SPEF of every corner is the flow's one extraction, as the
 # kit's extraction rules hold a single corner.
-HANDOFF_BUILD := build/handoff
+HANDOFF_BUILD := $(BUILD)/handoff
 # $(call level_files,DESIGN,BUILD_DIR)
 level_files = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1).lef=$(2)/$(1).lef \
   $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib $(1)/$(1)_$(corner).spef=$(2)/final.spef) \

@@ -2,25 +2,32 @@
 # The bump feed points are written with the floorplan (make bump-sources)
 include = ["signoff/akita_iq.limits.toml", "signoff/akita_iq_bumps.toml"]
 design = "design.json"
+name = "akita_iq-$grade"
 patience = 4
 
 [files]
-synth = "build/akita_iq/synth.v"
+synth = "build/$grade/akita_iq/synth.v"
 def = "$top_layout"
-gds = "build/akita_iq/final.gds"
+gds = "build/$grade/akita_iq/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func/akita_iq.sdc"]
+vars = { AKITA_PERIOD_NS = "$period_ns" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift/akita_iq.sdc"]
+vars = { AKITA_PERIOD_NS = "$period_ns" }
 
+# Speed grade: its clock in MHz names the build folder, and the constraints
+# take its period (make signoff GRADE=900 gives -D grade=900 -D period_ns=1.111)
 # The hardened tile's views; an early run may point at views of the placed tile
 [vars]
-tile_views = "build/slow_tile"
-top_layout = "build/akita_iq/final.def"
+grade = "800"
+period_ns = "1.25"
+tile_views = "build/$grade/slow_tile"
+top_layout = "build/$grade/akita_iq/final.def"
 
 # With its GDS the tile is a hardened block: the top's power and IR count each
 # copy with the tile's own run, and that run must pass for the top to pass.
@@ -28,6 +35,7 @@ top_layout = "build/akita_iq/final.def"
 name = "slow_tile"
 lef = "$tile_views/slow_tile.lef"
 gds = "$tile_views/final.gds"
+report = "build/signoff/slow_tile-$grade/report.json"
 lib = { slow = "$tile_views/slow_tile_ss.lib", typical = "$tile_views/slow_tile_tt.lib", fast = "$tile_views/slow_tile_ff.lib" }
 
 # Scan flops are swapped in and stitched after synthesis.
@@ -43,6 +51,8 @@ figure = "bench_occupancy_pct"
 min = 80
 
 # Power and IR take the activity of the virus burst of the workload run
+# at the grade's period
 [power]
+workload = "+test=workload +seed=12 +period_ns=$period_ns"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"

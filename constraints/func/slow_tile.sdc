@@ -1,7 +1,7 @@
 # Slow tile, functional mode
 
 # Clock
-set period 1250
+source constraints/common/grade.sdc
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -80,12 +80,14 @@ def kit_pin_names(lef_files):
     return names
 
 
-def workload(design):
+def workload(design, period=None):
+    """The workload run's plusargs at the grade's period, by default the design's"""
     bench = design["bench"]
     runs = [plusargs for plusargs in bench["plusargs"] if "workload" in plusargs]
     if len(runs) != 1:
         raise ActivityError(f"design.json lists {len(runs)} workload runs, one expected")
-    period = design["clocks"][0]["period_ns"]
+    if period is None:
+        period = design["clocks"][0]["period_ns"]
     return runs[0].split() + [f"+period_ns={period:g}"], period, bench["files"]
 
 
@@ -113,7 +115,7 @@ def run(args):
     if not template:
         raise ActivityError("SIMULATE_ACTIVITY is not set (run through make)")
     design = json.loads(Path("design.json").read_text())
-    plusargs, period, bench_files = workload(design)
+    plusargs, period, bench_files = workload(design, args.period_ns)
     inputs = [args.top_netlist, args.tile_netlist, *bench_files, *args.cell_lef]
     missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
@@ -284,6 +286,8 @@ def main():
     parser.add_argument("--cell-lef", nargs="+", default=os.environ.get("CELL_LEFS", "").split())
     parser.add_argument("--tile-copy", default="busiest", help="busiest, or the index of a tile copy")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="clock period of the speed grade, by default the design's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     return run(args) if args.action == "run" else check(args)

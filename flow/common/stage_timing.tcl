@@ -53,6 +53,16 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 5 > $build_dir/timing_${name}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/timing_${name}_electrical.txt
 
+# Every failing setup end with its worst path's start, where asked
+if {[info exists ::env(FAILING_ENDS)]} {
+  set ends [open $::env(FAILING_ENDS) w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    puts $ends [format "%.1f %s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $ends
+}
+
 # Clock arrival at the registers, without derates
 # The mean is the one that the port budgets count from. Derates come off
 # for the spread, so that it shows the tree alone.
