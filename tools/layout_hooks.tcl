@@ -22,3 +22,14 @@ proc repair_on_routed_wires {setup_margin hold_margin extraction_rules drc_repor
 proc keep_net_length {length nets} {
   set_net_routing -max_length $length $nets
 }
+
+# Price a percent of the period in percent of area for the repairs, which
+# otherwise stop where a step gains less than its default price
+proc price_of_speed {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}
+
+# Effort of the repairs: normal, high or top
+proc repair_effort {level} {
+  set_effort $level
+}
