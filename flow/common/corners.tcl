@@ -3,6 +3,7 @@
 # Read the kit's technology and cells with the slow and the fast Liberty
 # Setup is repaired at the slow corner and hold at both.
 proc read_kit_corners {} {
+  set ::session_corners {slow fast}
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
     read_lef $lef
   }
