@@ -89,13 +89,14 @@ $(TILE_BUILD)/timing_func.txt $(TILE_BUILD)/timing_shift.txt &: $(TILE_BUILD)/ti
 	done
 
 # Tile clock tree, with setup repair at SS and hold repair at SS and FF
-TILE_BACKEND_COMMON := $(TILE_LAYOUT_COMMON) flow/common/corners.tcl flow/common/figures.tcl
+TILE_BACKEND_COMMON := $(TILE_LAYOUT_COMMON) flow/common/corners.tcl flow/common/figures.tcl tools/layout_hooks.tcl
+TILE_HOOKS := LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl
 $(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/place.odb flow/tile/cts.tcl $(TILE_BACKEND_COMMON) $(TILE_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 	@echo "clock tree: $(TILE)"
-	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
+	@$(TILE_HOOKS) BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/cts.tcl,$(TILE_BUILD)/cts.log)
 	@grep -E "^cells:|^worst slack|^tns" $(TILE_BUILD)/cts.log
 
 # Timing of a saved stage in each mode at SS and FF, one corner a session
@@ -121,7 +122,7 @@ $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_BAC
 
 $(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.inputs
 	@echo "routing: $(TILE)"
-	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/route.tcl,$(TILE_BUILD)/route.log)
+	@$(TILE_HOOKS) BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) SDC=$(TILE_FUNC_SDC) $(call layout_step,flow/tile/route.tcl,$(TILE_BUILD)/route.log)
 	@grep -E "^route:|^cells:" $(TILE_BUILD)/route.log
 
 $(TILE_BUILD)/timing_route.done: $(TILE_BUILD)/route.odb $(TILE_STAGE_TIMING)
@@ -132,10 +133,18 @@ $(TILE_BUILD)/timing_route.done: $(TILE_BUILD)/route.odb $(TILE_STAGE_TIMING)
 $(TILE_BUILD)/final.inputs: $(TILE_BUILD)/route.odb flow/tile/finish.tcl $(TILE_BACKEND_COMMON) tools/tools.mk FORCE
 	$(content_stamp)
 
-$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef &: $(TILE_BUILD)/final.inputs
+$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v &: $(TILE_BUILD)/final.inputs
 	@echo "finish: $(TILE)"
 	@BUILD_DIR=$(TILE_BUILD) DESIGN=$(TILE) $(call layout_step,flow/tile/finish.tcl,$(TILE_BUILD)/finish.log)
 	@grep -E "^finish:|^cells:" $(TILE_BUILD)/finish.log
+
+# Parasitics of the final layout, extracted from its DEF as sign-off does
+# $(call extract_final,DEF,SPEF,EXTRA_LEFS,LOG)
+extract_final = DEF=$(1) SPEF=$(2) EXTRA_LEFS="$(3)" $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+  flow/common/extract.tcl > $(4) 2>&1 || { tail -n 20 $(4); false; }
+$(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.def flow/common/extract.tcl
+	@echo "extraction: $(TILE)"
+	@$(call extract_final,$<,$@,,$(TILE_BUILD)/extract.log)
 
 # Tile GDS, the routed DEF merged with the kit's cell layouts by KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -147,8 +156,8 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/common/def_to_gds.py
 	  || { tail -n 20 $(TILE_BUILD)/gds.log; false; }
 	@tail -n 1 $(TILE_BUILD)/gds.log
 
-$(TILE_BUILD)/timing_final.done: $(TILE_BUILD)/final.odb $(TILE_STAGE_TIMING)
-	@$(call stage_timing,final,extracted)
+$(TILE_BUILD)/timing_final.done: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_STAGE_TIMING)
+	@$(call stage_timing,final,$(TILE_BUILD)/final.spef)
 	@touch $@
 
 # Tile views for the top: the abstract and one timing view a corner, each

@@ -146,7 +146,7 @@ $(TOP_BUILD)/cts.options: FORCE
 	@echo '$(CLOCK_TREE_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.options flow/top/cts.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.options flow/top/cts.tcl tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def &: $(TOP_BUILD)/cts.inputs
@@ -187,13 +187,18 @@ $(TOP_BUILD)/timing_route_fix.done: $(TOP_BUILD)/route_fix.odb $(TOP_STAGE_TIMIN
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route_fix.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) tools/tools.mk FORCE
 	$(content_stamp)
 
-$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/final.inputs
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.inputs
 	@echo "finish: $(TOP)"
 	@$(TOP_LAYOUT_ENV) $(call layout_step,flow/top/finish.tcl,$(TOP_BUILD)/finish.log)
 	@grep -E "^finish:|^cells:" $(TOP_BUILD)/finish.log
 
-$(TOP_BUILD)/timing_final.done: $(TOP_BUILD)/final.odb $(TOP_STAGE_TIMING)
-	@$(call top_stage_timing,final,extracted)
+# Parasitics of the final layout, extracted from its DEF as sign-off does
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def $(TILE_LEF) flow/common/extract.tcl
+	@echo "extraction: $(TOP)"
+	@$(call extract_final,$<,$@,$(TILE_LEF),$(TOP_BUILD)/extract.log)
+
+$(TOP_BUILD)/timing_final.done: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_STAGE_TIMING)
+	@$(call top_stage_timing,final,$(TOP_BUILD)/final.spef)
 	@touch $@
 
 # Top GDS, with the eight tiles filled from the hardened tile's layout

@@ -4,6 +4,7 @@ source flow/common/read_design.tcl
 source flow/common/corners.tcl
 source flow/common/figures.tcl
 source flow/tile/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set build_dir $::env(BUILD_DIR)
 set sdc $::env(SDC)
 
@@ -34,6 +35,7 @@ report_clock_latency -clocks clk -scenes fast
 # The margin keeps slack in hand for the routed wires and for flat timing
 # at the top.
 set setup_margin 25
+price_of_speed $area_per_period
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # Repair hold at both corners with the scan enable free

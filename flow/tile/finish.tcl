@@ -45,6 +45,4 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
-# Parasitics for the hand-off, after the database and DEF are written
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# The parasitics follow from the DEF by flow/common/extract.tcl

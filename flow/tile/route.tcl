@@ -4,6 +4,7 @@ source flow/common/read_design.tcl
 source flow/common/corners.tcl
 source flow/common/figures.tcl
 source flow/tile/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set build_dir $::env(BUILD_DIR)
 set sdc $::env(SDC)
 
@@ -37,6 +38,7 @@ read_constraints_after_tree $sdc
 # free, as after the tree. The routes of the changed nets follow at the end.
 set setup_margin 25
 set hold_margin 5
+price_of_speed $area_per_period
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_case_analysis [get_ports $scan_enable]

@@ -57,3 +57,9 @@ set scan_enable scan_en
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
 set forward_buffer BUFx4f_ASAP7_75t_R
+
+# Repair
+# The repairs spend up to this many percent of area on a percent of the
+# period. The default price stopped setup repair of the 900 MHz grade at
+# the top with the core two fifths empty (run 027); the tile takes the same.
+set area_per_period 20

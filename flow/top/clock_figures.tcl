@@ -14,8 +14,10 @@ read_db $build_dir/$stage.odb
 set_tile_wires
 if {$::env(PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-} else {
+} elseif {$::env(PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+} else {
+  read_spef $::env(PARASITICS)
 }
 read_constraints_after_tree $::env(SDC)
 

@@ -4,6 +4,7 @@ source flow/common/read_design.tcl
 source flow/common/corners.tcl
 source flow/common/figures.tcl
 source flow/top/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set build_dir $::env(BUILD_DIR)
 set sdc $::env(SDC)
 
@@ -54,6 +55,36 @@ foreach tile [get_cells -filter "ref_name == $::env(DESIGN_TILE)"] {
   $net setNonDefaultRule NULL
 }
 
+# Useful skew of the faster grade
+# At 1.111 ns the flush port paths end at the global select's slow
+# candidate registers, and the fast loop ends at the issue words. Both have
+# slack to spare after them (run 027): the issue words drive only the issue
+# outputs, with over 300 ps to spare, and the slow candidates pass 88 to
+# 153 ps on. Their clock pins get one buffer for each leaf net ahead of
+# them, before repair, about 20 ps. The wakeup copies beside the issue words
+# keep their clock, because the wakeup loop starts there.
+estimate_parasitics -placement
+if {$::env(AKITA_PERIOD_NS) < $useful_skew_below_ns} {
+  set skew_count 0
+  foreach entry $useful_skew_registers {
+    lassign $entry pattern depth
+    for {set stage 0} {$stage < $depth} {incr stage} {
+      set groups {}
+      foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock"] {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+      dict for {net loads} $groups {
+        set buffer [insert_buffer -buffer_cell $useful_skew_cell -load_pins $loads \
+          -buffer_name useful_skew -net_name useful_skew]
+        set_dont_touch $buffer
+        incr skew_count
+      }
+    }
+    puts "clock tree: $depth useful skew buffers ahead of $pattern"
+  }
+  puts "clock tree: $skew_count useful skew buffers in all"
+}
+
 # Time against the tree
 # The tree's wires are estimated first, because the port budgets count from
 # the clock arrivals that the constraints measure as they are read.
@@ -64,6 +95,8 @@ report_clock_latency -clocks clk -scenes fast -include_internal_latency
 
 # Repair setup at the slow corner with the tile drivers kept
 set setup_margin 25
+price_of_speed $area_per_period
+repair_effort $repair_effort
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # Repair hold at both corners with the scan enable free, as in the tile

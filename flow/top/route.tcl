@@ -255,6 +255,8 @@ detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # Repair setup and hold on the routed and extracted wires
 set setup_margin 10
+price_of_speed $area_per_period
+repair_effort $repair_effort
 repair_on_routed_wires $setup_margin $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/route_drc.rpt
 report_worst_slack -max
 report_tns

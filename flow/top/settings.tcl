@@ -50,3 +50,21 @@ set scan_enable scan_en
 
 # Placement
 set place_density 0.60
+
+# Repair
+# The repairs spend up to this many percent of area on a percent of the
+# period, at high effort. The default price and effort stopped setup repair
+# of the 900 MHz grade with the core two fifths empty and the flush paths
+# 24 to 27 ps short (runs 027 and 029).
+set area_per_period 20
+set repair_effort high
+
+# Useful skew
+# Grades with a period under this, in ns, clock these registers the given
+# number of buffers later than the tree does (flow/top/cts.tcl)
+set useful_skew_below_ns 1.2
+set useful_skew_cell BUFx4_ASAP7_75t_L
+set useful_skew_registers {
+  {u_global_select.gen_port*.word* 1}
+  {u_global_select.slow_alu* 1} {u_global_select.slow_branch* 1} {u_global_select.slow_muldiv* 1} {u_global_select.slow_memory* 1}
+}
