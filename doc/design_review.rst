@@ -139,11 +139,11 @@ Plan review
        over its pad footprint, and the split moved to 0.4% in the tile and
        2.1% in the top at the virus power.
      - IR drop of the top at each of the eight placements, and of the tile
-     - open: with the simulated activity of the burst on the final
-       netlists of both levels T0 to T6 pass, T7 misses at 3.76% and the
-       top's cells at 6.73% at 1.2 times the power (``make check-ir`` at
-       commit 913af76), and the top's sign-off reads 4.44% against 2.1%
-       (run 017, doc/power.rst)
+     - met: the top's sign-off reads 1.36% on VDD and 1.44% on VSS
+       against 2.1% at 70.28 mW, the tile's 0.27% against 0.4%, and every
+       placement passes the project's check at 1.2 times the virus power,
+       worst 16.10 mV (2.30%) at T0's VSS (run 025, release 1.0); the
+       900 MHz grade's figures are in doc/power.rst
    * - R10
      - The virus leaves tag buses idle
      - Sustained issue is four a cycle, so two of the six issue buses repeat
@@ -157,7 +157,9 @@ Plan review
        cycle, and the power window is the burst.
      - The workload run's figures (occupancy and Hamming distance per bus)
        and the power of its window
-     - open: six issues and a Hamming distance of 7.53 on every bus, but occupancy 76% against 80%
+     - met: six issues, a Hamming distance of 7.53 on every bus and 80%
+       occupancy in the burst, after C5 (goal bench_occupancy_pct passes in
+       run 025)
    * - R11
      - Oldest first across offers
      - A rejected candidate is out of sight for three cycles, and a younger
@@ -194,7 +196,8 @@ Plan review
        ``test_mode`` changes only with both clocks stopped, and a reset
        follows.
      - Shift-mode timing and the structure check of the multiplexer
-     - tile passed shift timing and structure (run 012); top not yet signed off
+     - met: both levels pass shift timing and structure in sign-off
+       (run 025, release 1.0)
    * - R15
      - Unbuffered nets between slots
      - Channels hold no cells, so a net from the top to T3 is one wire of up
@@ -203,8 +206,8 @@ Plan review
      - Strong drivers in the top, routing on M6 and M7 (M4 where short), and
        M6 straps in pairs about every 20 µm.
      - M6 and M7 use and slew at the top's first global route
-     - open: the nets fit after the changes of C4, but 1,072 pins of the far
-       tiles' nets still miss their slew or load limit (run 016)
+     - met: the top's electrical check passes with a worst slew of
+       0.2746 ns against 0.319 ns (run 025, release 1.0)
    * - R16
      - Tile pin window at FF
      - Wire delay to the far tiles does not scale with corner, so a 30 ps
@@ -214,9 +217,10 @@ Plan review
      - The window is 30 ps at SS and 50 ps at FF, and the hold buffers are
        counted in the top's area.
      - Flat skew and insertion script at SS and FF
-     - open: on the routed top the window is 61.7 ps at SS and 10.8 ps at
-       FF, because the far tiles' pins see 200 ps of slew and their own
-       trees take longer (run 016); skew over all registers is 67.9 ps
+     - open against the row's 30 ps: the pin window is 35.3 ps at SS and
+       6.7 ps at FF (run 024, release 1.0). The plan now bounds the tiles'
+       register means instead (13.9 ps at SS against 60 ps), and the skew
+       over all registers is 43.3 ps at SS and 31.0 ps at FF (run 025)
 
 Later cases
 -----------
@@ -254,9 +258,13 @@ Later cases
      - The tile's own IR check feeds M5 only at the M6 via positions of the
        worst placement. The per-placement script solves each placement from
        the bumps to the cells, M5 included, instead of adding two maxima.
-     - The per-placement IR script, listed in doc/verification.rst and not
-       built yet
-     - open: the tile fed at its M6 landings drops 22 mV on an estimated power (doc/power.rst)
+     - The per-placement IR script (``make check-ir``), listed in
+       doc/verification.rst
+     - open for the split: the per-placement check solves each placement
+       from the bumps to the cells with M5 included, and every placement
+       passes at 1.2 times the virus power (worst 16.10 mV, 2.30%, run
+       025); the tile fed at its M6 landings drops 4.7 to 4.9 mV against
+       its 3.36 mV share (doc/power.rst, run 024)
    * - C3
      - A return tag from before a reset wakes a new consumer
      - A load or divide issued before a reset returns its tag after the
@@ -355,8 +363,8 @@ taken.
        nets are held to their span plus 20 µm. Holding them to M6 and M7 as
        well left 49 shorts that the router did not clear.
      - The top's routed and extracted slew at every pin of T2, T3, T5 and T6
-     - open: the nets that still miss are routed 280 to 470 µm, detoured
-       round the other nets of their row (run 019)
+     - met: the top's electrical check passes at every pin of the far
+       tiles, worst slew 0.2746 ns against 0.319 ns (run 025, release 1.0)
    * - F3
      - A lumped 70 fF lets a weak driver stand at a tile output
      - A BUFx4f gives 293 ps into 70 fF, under the limit, but drives only
@@ -367,7 +375,9 @@ taken.
        110 ps, which only a BUFx12f-class driver gives.
      - The tile's output drivers, and the top's routed slew at T3's and
        T6's receivers
-     - open: the tile's outputs meet 110 ps into 70 fF, but 72 receivers of T3 and T6 still miss on detoured wires (run 019)
+     - met: the tile's outputs meet 110 ps into 70 fF, and every receiver
+       of T3 and T6 passes the top's electrical check (run 025, release
+       1.0)
    * - F4
      - The forwarded copies add current at the tile's edges
      - 64 tag copies toggling every cycle of the virus, about 24 fF each,
@@ -659,3 +669,131 @@ listed below with the fixes taken.
        copies' F1 states.
      - None
      - passed
+
+Review of the flush compare
+---------------------------
+
+The change of release 1.1 that chooses each fast-queue entry's age of the
+next cycle before the compare with the flush pins (plan, Flush, and Speed
+grades) was reviewed by a reader who had no part in it and was given only
+the requirements and the changed plan, not the RTL. The reader found no
+case in which the change gives a wrong result from the plan alone, and
+checked these cases correct: the choice of the age before the compare for
+a select that is one-hot or zero; four slots writing at once; a slot that
+writes no entry; a full queue; a flush in the cycle an entry is written; an
+entry issued and rewritten at the same edge; groups in *D1* or *D2* during
+the window; a second flush, younger or older, in the window; ages at the
+wrap; the held age's filter in *D2*; the dependence matrix; the function in
+cycles; the one-cycle fast loop; the budget arithmetic; the pins' load in
+the fast queue. Its findings, all minor as the plan stood, with the fixes
+taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - Q1
+     - The plan does not say whether a write or a free of the same entry
+       wins, while ``removed`` can be set for an entry that is empty in *F*
+     - Entry 2 issues in *F*, its stale age is flushed, and a survivor is
+       written into it at the end of *F* + 1, when ``removed`` frees it. If
+       the free wins, the survivor is lost.
+     - minor (serious if the free wins)
+     - The plan now states that the write wins: valid of the next cycle is
+       valid without the freed entries, or written. The RTL has done so
+       since the first freeze, and the change leaves it as it was.
+     - ``make check-rewrite`` proves every register and output of the fast
+       queue equal to release 1.0's; the locked bench's flush run
+     - passed: proven equal; the locked bench passes all twelve runs on the
+       new RTL
+   * - Q2
+     - ``flushed_by_age`` has no stated load, clear or reader
+     - A stale mark on an entry rewritten in the window could drop a
+       survivor; a second flush could reload it from the younger age.
+     - minor
+     - The plan now states that it loads every cycle from the same
+       decision, and that it stands for the held compare only for entries
+       not written, the written slot's compare otherwise. Unchanged by the
+       change.
+     - ``make check-rewrite``
+     - passed: proven equal to release 1.0
+   * - Q3
+     - "Gated by the filter" does not name the signal
+     - If the gate were the registered window, a first flush in *F* would
+       not remove a younger micro-op written at the end of *F*.
+     - minor (serious with that gate)
+     - The plan names the flush controller's filter of the next cycle,
+       high when the pins flush or the window stays active.
+     - ``make check-rewrite``; the locked bench's flush run
+     - passed: proven equal to release 1.0
+   * - Q4
+     - The equivalence rests on a select that the plan does not define
+     - A select decoded from a rank that the steering counts for every
+       slot could point two slots at one entry, and an OR of their ages is
+       neither age.
+     - minor
+     - The plan defines the select as the pair's write enable, one-hot or
+       zero by construction.
+     - ``make check-rewrite`` proves equality with no constraint on the
+       select, and catches a copy in which a written entry compares its
+       old age
+     - passed
+   * - Q5
+     - The compare moves behind the allocation path, which was not timed
+     - The path from the tiles' room through steering, the ranks, the
+       select and the age choice now ends in a full compare.
+     - minor
+     - Timed in the grade's layouts: no end of that path is among the
+       failing or the worst.
+     - Flow timing of attempt 4 (run 029) and the clean sign-off runs
+     - passed: in the flow at 1.111 ns, SS, the paths into ``removed``
+       meet at +30.9 ps from registers (the worst from a wakeup copy) and
+       +28.2 ps from the flush pins, and the block's worst end is a flush
+       port path into the slow candidates, +16.7 ps (run 029)
+   * - Q6
+     - The plan says "same RTL" and "release 1.0" for the 800 MHz grade
+       while the RTL changes
+     - ``make GRADE=800`` builds the changed RTL, which release 1.0's
+       sign-off does not cover.
+     - minor
+     - Speed grades now states that both grades build release 1.1's RTL,
+       and the 800 MHz grade is signed off again on it.
+     - Clean sign-off of both grades
+     - see the clean runs (runs/030)
+   * - Q7
+     - The figures of the speed grades do not split the flush class
+     - The −121.6 ps and "within 27 ps" mix the fast queue's and the slow
+       candidates' ends.
+     - minor
+     - The class table now has a row for each, with the worst end of each.
+     - runs 026, 027 and 029
+     - passed
+   * - Q8
+     - Hold and skew of the flush compare's registers are not shown
+     - A shorter pin path and a delayed capture clock both cut hold from
+       the flush port at FF.
+     - minor
+     - ``removed`` keeps the tree's clock in the grade's layout; the flush
+       ports' hold delay is 0 ps in the constraints. Hold at FF and the
+       skew are reported for both grades.
+     - Flow timing and ``make check-clock``
+     - passed in the flow: hold at FF into ``removed`` +12.0 ps and into
+       ``flushed_by_age`` +9.4 ps, the block's hold +8.1 ps, insertion
+       558.1 ps (run 029); sign-off and the flat check in the clean runs
+   * - Q9
+     - Reset of ``removed`` and ``flushed_by_age`` is not stated
+     - Unreset ages compared in the first cycle after reset could leave
+       ``removed`` unknown.
+     - minor
+     - The plan now states that the filter is low in reset, so ``removed``
+       loads 0; ``flushed_by_age`` stands only behind the filter.
+     - ``make check-rewrite``; the four-state check ``make check-xprop``
+     - passed: proven equal to release 1.0; the four-state check in the
+       clean runs

@@ -243,6 +243,32 @@ Cycle    Work
 *F* + 4  ``disp_ready`` can be high again.
 =======  ======================================================================
 
+The fast queue decides in *F* what it removes at the end of *F* + 1. Each
+entry's age of the next cycle is the age of the slot that writes it at the
+end of *F*, or its own age where it is not written. The select of a slot
+for an entry is that pair's write enable (slot writes the fast queue, entry
+free, slot's rank among the writing slots equal to the entry's rank among
+the free ones), so it is one-hot or zero for every entry. Where the flush
+controller takes the pins' age (a flush on the pins that does not keep an
+older held age), that age is compared once with the pins' age (at or
+younger than it is flushed); otherwise the held compare with the window's
+age stands, ``flushed_by_age`` for an entry not written and the compare of
+the written slot's age otherwise. The result loads ``flushed_by_age`` in
+every cycle, and, gated by the flush controller's filter of the next cycle
+(high when the pins flush or the window stays active, low in reset),
+``removed``, which therefore loads 0 in reset. It drops the entry's request
+in *F* + 1 and frees the entry at the end of *F* + 1, where a write of the
+same entry at the same edge wins: valid of the next cycle is valid without
+the freed entries, or written. An entry that is empty in *F* may get its
+bit from its stale age, which then frees nothing that the write keeps.
+
+Until release 1.0 the RTL compared every slot's age and every entry's age
+with the pins and then chose; release 1.1 chooses the age first, so that
+one compare stands between the flush pins and the removal bit, for the
+900 MHz grade (section Speed grades). Since the select is one-hot or zero,
+the decision is the same, and ``make check-rewrite`` proves every register
+and output of the fast queue equal to release 1.0's.
+
 ``flush_control`` drives ``flush_hold_next`` in the cycle the pin is taken and
 in every active window cycle but the last, so that ``disp_ready`` is low in the
 cycle after each. A second flush during the window keeps the older age and
@@ -700,6 +726,123 @@ tile registers, so 40% is ample inside the tile. The top keeps 60% for the wire
 back and, for ``cd_``, the candidate stage's flush filter and age counts ahead
 of its registers. Flat timing across the hierarchy checks both sides of each
 budget together.
+
+Speed grades
+------------
+
+Akita-IQ is built in two grades of the same RTL, outline, pins and supply.
+``make GRADE=800`` (the default) and ``make GRADE=900`` build each into
+``build/GRADE``, and sign-off reads one configuration per level for both.
+Both grades build the RTL of release 1.1, whose one change from release
+1.0 is the fast queue's flush compare (section Flush), made for the 900 MHz
+grade and proven equal to release 1.0's in every register and output
+(``make check-rewrite``). The 800 MHz grade is therefore built and signed
+off again on it, with the flow of release 1.1.
+
+=====  ========  =====================================================
+Grade  ``clk``   What differs
+=====  ========  =====================================================
+800    1.25 ns   the flow of release 1.1 at the grade's period
+900    1.111 ns  synthesis and layout at the grade's period; the top's
+                 useful skew (below)
+=====  ========  =====================================================
+
+Both grades keep the function in cycles, the scan clock at 10 ns, the
+uncertainties, the 5% derates, hold at FF, and the limits on insertion
+(600 ps), skew (100 ps), SLVT (32% of cells) and IR drop. The top's port
+budgets that the neighbours set stay in picoseconds: dispatch 500 ps, load
+tags 685 ps, flush 625 ps in, issue 440 ps out. Every other top port keeps
+40% of the period, 444 ps at 900 MHz. The tile's budgets are shares of the
+period: inputs 40% (444 ps), candidates and free counts out with an output
+delay of 60% (667 ps), and a feedthrough or forwarded copy within 110 ps of
+its input (output delay of the period less 40% and 145 ps, 522 ps).
+
+The flush, load-tag and dispatch budgets do not shrink with the period, so
+the logic behind them loses the whole 139 ps: the flush compare keeps
+451 ps after the setup uncertainty against 590 ps at 800 MHz.
+
+Failing ends at 1.111 ns by class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts of release 1.0 timed at 1.111 ns (run 026) fail in these
+classes. Each row gives the slack that the class needs and the change that
+closes it, cheapest first as the runs tried them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst at release (ps)
+     - Needs (ps)
+     - Change
+   * - Flush port paths into the fast queue's flush compare (``removed``,
+       ``flushed_by_age``, 12 ends)
+     - −121.6 (``removed``)
+     - 122, against the fixed 625 ps budget
+     - synthesis at 1.111 ns (all SLVT on the cone after it) and the
+       repairs' price and effort left −26.5 ps (runs 027, 029); the RTL
+       change of the flush compare, which puts one compare between the pins
+       and the removal bit (section Flush)
+   * - Flush port paths into the global select's slow candidates
+       (``slow_alu``, ``slow_branch``, ``slow_muldiv``, ``slow_memory``,
+       64 ends) and the flush filter's age
+     - −121.6 (``slow_muldiv``)
+     - 122
+     - synthesis at 1.111 ns and the repairs; one clock buffer ahead of the
+       slow candidate registers, whose paths onward have 88 to 153 ps to
+       spare
+   * - Load-tag port paths into the return tags
+     - −117.4
+     - 117
+     - synthesis at 1.111 ns
+   * - Top register paths: the fast loop into the issue words, the return
+       tags into the dispatch write payload, the wakeup copies into the
+       dependence matrix
+     - −117.2
+     - 117
+     - synthesis at 1.111 ns and the repairs' price of speed; one clock
+       buffer ahead of the issue words, which drive only the issue
+       outputs (440 ps budget with over 100 ps to spare)
+   * - Top registers to tile inputs (the arm copies of the flush age and
+       wakeup tags)
+     - −94.3
+     - 94
+     - synthesis at 1.111 ns of both levels
+   * - Tile outputs into the top's candidate stage
+     - −50.8
+     - 51
+     - synthesis at 1.111 ns
+   * - Dispatch port paths, issue outputs
+     - none failing
+     - none
+     - none
+   * - Tile inputs (``fl_age`` to the free count and candidate valid bits,
+       ``wk_tag`` to the ready bits)
+     - −69.8
+     - 70
+     - synthesis at 1.111 ns
+   * - Tile register paths (ready and valid bits to the candidate payload)
+     - −28.9
+     - 29
+     - synthesis at 1.111 ns
+   * - Feedthrough budgets
+     - −2.9
+     - none at sign-off (+28.2 ps in release 1.0)
+     - the flow's common-path credit of the port budgets, which makes the
+       flow's timing read as sign-off's (run 028)
+   * - Tile's candidate and free-count outputs
+     - none failing
+     - none
+     - none
+
+After synthesis at the grade's period (run 027) the only failing ends
+were flush port paths: 12 into the fast queue's flush compare, worst
+−26.5 ps, and 34 into the slow candidates and the flush filter, worst
+−14.4 ps; the tile passed once the flow read its feedthroughs as sign-off
+does. Price, effort and useful skew closed the slow candidates, and the
+fast queue's compare only with useful skew on ``removed`` (+5.6 ps at
+sign-off, run 029); the RTL change of its flush compare closes it with
+the removal bits on the tree's clock. The runs record the figures.
 
 Derived sizes and margins
 -------------------------

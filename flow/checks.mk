@@ -18,9 +18,20 @@ TOP_TILES := 8
 
 # Inputs are never rebuilt from here, so that a check runs on what the flow
 # left and fails on what is missing.
+.PHONY: check-rewrite
 .PHONY: checks check-scan-tile check-scan-top check-scan-block check-xprop check-xprop-traffic check-xprop-idle check-vt check-utilization check-channels check-clock check-faults
 
-checks: check-scan-tile check-scan-top check-scan-block check-xprop check-vt check-utilization check-channels check-clock
+checks: check-scan-tile check-scan-top check-scan-block check-xprop check-vt check-utilization check-channels check-clock check-rewrite
+
+# The fast queue's flush removal as rewritten for the 900 MHz grade, proven
+# equal to release 1.0's in every register and output. The two signals
+# whose meaning the rewrite changed are left out by name.
+REWRITE_GOLD := 5af612a
+rewrite_check = $(PYTHON) flow/checks/rewrite_equivalence.py --module fast_queue --file rtl/fast_queue.sv \
+  --gold-commit $(REWRITE_GOLD) --packages rtl/akita_pkg.sv rtl/clock_gate.sv \
+  --renamed entry_flushed_next slot_flushed_next
+check-rewrite:
+	$(rewrite_check) --out $(CHECKS_BUILD)/rewrite
 
 # Scan shift through the tile's four chains on clk
 check-scan-tile:
@@ -120,6 +131,8 @@ check-faults:
 	  $(PYTHON) flow/checks/scan_shift.py --design $(TILE) --netlist $(FAULTS_BUILD)/$(TILE)_broken_chain.v --chains $(TILE_CHAINS) \
 	  --clock clk --set scan_en=1 rst_n=1 --out $(FAULTS_BUILD)/scan_tile); \
 	$(call expect_miss,xprop_no_reset,$(PYTHON) flow/checks/xprop.py --out $(FAULTS_BUILD)/xprop --seed 1 $$(cat tests/cases/xprop_no_reset.args)); \
+	$(call expect_miss,rewrite_written_age,$(call apply_patch,rtl/fast_queue.sv,tests/cases/fast_queue_written_age.patch,$(FAULTS_BUILD)/fast_queue_written_age.sv) && \
+	  $(rewrite_check) --gate $(FAULTS_BUILD)/fast_queue_written_age.sv --out $(FAULTS_BUILD)/rewrite); \
 	$(call expect_miss,vt_share_slvt_tile,$(PYTHON) flow/checks/vt_share.py --tile tests/cases/vt_share_slvt_tile.v --top $(CLOCK_CASE)/$(TOP).v); \
 	$(call expect_miss,tile_utilization_low,$(PYTHON) flow/checks/floorplan_targets.py utilization \
 	  --floorplan tests/cases/tile_utilization_low.def --placed tests/cases/tile_utilization_low.def --lef $(CELL_LEFS) \

@@ -91,6 +91,7 @@ module fast_queue
   logic [ENTRIES-1:0] src2_wake;
   logic [SLOTS-1:0] slot_flushed_next;
   logic [ENTRIES-1:0] entry_flushed_next;
+  logic [AGE_W-1:0] next_age [ENTRIES];
   logic [ENTRIES-1:0] flushed_next;
   logic [ENTRIES-1:0] flushed_by_age;
   logic [ENTRIES-1:0] removed;
@@ -204,15 +205,23 @@ module fast_queue
   // Removal is decided a cycle ahead against the next window and kept in a register, so that the request
   // vector, which starts the issue decision, carries no age compare. flushed_by_age holds the compare of each
   // entry with the window age, which a held age leaves as it is, so only the flush pins are compared here.
+  // Each entry's age of the next cycle, the written slot's or its own, is chosen ahead of the compare with the
+  // flush pins, so that the pins meet one compare and the removal bit. A written entry takes exactly one slot,
+  // since the writing slots' ranks differ, so this equals comparing each slot's age and choosing the result.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      logic [AGE_W-1:0] age;
-      age = fq_wr_age[AGE_W*s +: AGE_W];
-      slot_flushed_next[s] = flush_next_from_pin ? age_flushed(age, flush_pin_age) : age_flushed(age, flush_filter_age);
+      slot_flushed_next[s] = age_flushed(fq_wr_age[AGE_W*s +: AGE_W], flush_filter_age);
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_flushed_next[e] = flush_next_from_pin ? age_flushed(entry_age[e], flush_pin_age) : flushed_by_age[e];
-      flushed_next[e] = entry_write[e] ? |(entry_slot[e] & slot_flushed_next) : entry_flushed_next[e];
+      next_age[e] = entry_age[e];
+      if (entry_write[e]) begin
+        next_age[e] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          next_age[e] = next_age[e] | ({AGE_W{entry_slot[e][s]}} & fq_wr_age[AGE_W*s +: AGE_W]);
+        end
+      end
+      entry_flushed_next[e] = entry_write[e] ? |(entry_slot[e] & slot_flushed_next) : flushed_by_age[e];
+      flushed_next[e] = flush_next_from_pin ? age_flushed(next_age[e], flush_pin_age) : entry_flushed_next[e];
     end
   end
 
