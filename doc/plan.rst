@@ -1356,10 +1356,17 @@ goal, review C5 and K1 to K4). The RTL was frozen again from commit 1cc64fc.
 A third reviewed change followed for the slew misses of runs 019 and 022:
 every tile carries the per-tile nets of the next tile of its row (commits
 8f08621 to 8b7b274, review N1 to N15). The RTL is frozen again from commit
-8b7b274, the last change of ``rtl/``. From then on an RTL change needs a
+8b7b274 for release 1.0. From then on an RTL change needs a
 reason from a report, a review or a failing test, and coverage is among the
 checks of every landing. The frozen values below are those of run 023, and
 the outline that of run 024, which changed the layout and not the RTL.
+
+Release 1.1 made one reviewed change for the 900 MHz grade: the fast queue
+chooses each entry's age of the next cycle before the compare with the
+flush pins (commit a0cb0fe, for the flush port misses of runs 027 and 029,
+review Q1 to Q9), proven equal to release 1.0's fast queue in every
+register and output. The RTL of both grades is frozen again from commit
+a0cb0fe. The frozen values below stand for both grades.
 
 ===========================  ==============================================
 Item                         Frozen value
