@@ -34,12 +34,18 @@ estimate_parasitics -global_routing
 read_constraints_after_tree $sdc
 
 # Repair on the global routes
-# Setup at the slow corner, then hold at both corners with the scan enable
-# free, as after the tree. The routes of the changed nets follow at the end.
+# Slew first, with a margin and the scan enable free: sign-off's timer read
+# 111.8 ps at an output where the flow's read 105.9 ps against the 110 ps
+# limit, on the same SPEF (run 030). Then setup at the slow corner, then hold
+# at both corners with the scan enable free, as after the tree. The routes
+# of the changed nets follow at the end.
 set setup_margin 25
 set hold_margin 5
 price_of_speed $area_per_period
 global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
