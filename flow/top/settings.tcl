@@ -35,8 +35,10 @@ set long_net_allowance 20.0
 set tile_pin_slew_limit 320.0
 
 # Tiles whose registers' mean clock arrival at SS comes more than this
-# before the latest tile's get delay ahead of their leaf clock buffer, in ps
-set tile_clock_window 30.0
+# before the latest tile's get delay ahead of their leaf clock buffer, in ps.
+# At 30 ps T6's registers stood 29.4 ps before T5's on the 900 MHz layout
+# and the skew over both levels read 104.1 ps (run 030).
+set tile_clock_window 20.0
 set tile_clock_delay_cell BUFx4_ASAP7_75t_L
 set tile_clock_delay_rounds 3
 
