@@ -73,6 +73,25 @@ set row_height [expr {double([$site_object getHeight]) / $unit}]
 set side [expr {sqrt($cell_area / $utilization)}]
 set rows [expr {2 * int(ceil($side / $row_height / 2))}]
 set sites [expr {int(ceil($cell_area / $utilization / ($rows * $row_height) / $site_width))}]
+# The frozen outline stands for every grade. The core it leaves must be a
+# whole number of rows and sites, and hold the netlist within the target
+# utilization's range.
+if {[info exists frozen_die]} {
+  lassign $frozen_die frozen_width frozen_height
+  set derived [format "%.3f x %.3f" [expr {$sites * $site_width + 2 * $core_margin}] [expr {$rows * $row_height + 2 * $core_margin}]]
+  set rows [expr {round(($frozen_height - 2 * $core_margin) / $row_height)}]
+  set sites [expr {round(($frozen_width - 2 * $core_margin) / $site_width)}]
+  if {abs($rows * $row_height + 2 * $core_margin - $frozen_height) > 1e-6
+      || abs($sites * $site_width + 2 * $core_margin - $frozen_width) > 1e-6} {
+    error "floorplan: the frozen die $frozen_width x $frozen_height um is no whole number of rows and sites inside the margin"
+  }
+  set frozen_utilization [expr {$cell_area / ($rows * $row_height * $sites * $site_width)}]
+  lassign $start_utilization_range least most
+  if {$frozen_utilization < $least || $frozen_utilization > $most} {
+    error [format "floorplan: the netlist fills %.3f of the frozen core, outside %.2f to %.2f" $frozen_utilization $least $most]
+  }
+  puts "floorplan: frozen die $frozen_width x $frozen_height um, the target utilization alone gives $derived um"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -7,6 +7,11 @@ set utilization 0.52
 set utilization_range {0.50 0.58}
 # The margin only keeps the rows' end cells clear of the pins
 set core_margin 0.54
+# The outline frozen with the RTL (doc/plan.rst, RTL freeze), in um. Every
+# grade keeps it; the netlist of a grade then starts near, not at, the
+# target utilization.
+set frozen_die {71.658 71.820}
+set start_utilization_range {0.50 0.54}
 set site asap7sc7p5t
 
 # Layers
