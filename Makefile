@@ -272,16 +272,17 @@ ci-early-top: synth-top tile-views-placed
 
 # Pictures for the documents
 # The committed pictures are scaled copies of the flow's own and of the IR
-# check's maps, so that the repository keeps them small.
+# check's maps, so that the repository keeps them small. Each grade has a
+# folder of its own.
 TOP_PICTURE := $(firstword $(wildcard $(TOP_BUILD)/final.png) $(TOP_BUILD)/top_placed.png)
+PICTURES := doc/images/$(GRADE)
 .PHONY: doc-pictures
 doc-pictures: $(TILE_BUILD)/final.png
-	@mkdir -p doc/images
-	convert $(TOP_PICTURE) -resize 800x800 -colors 64 doc/images/akita_iq.png
-	convert $(TILE_BUILD)/final.png -resize 480x480 -colors 64 doc/images/slow_tile.png
-	@mkdir -p doc/images/ir
+	@mkdir -p $(PICTURES)/ir
+	convert $(TOP_PICTURE) -resize 800x800 -colors 64 $(PICTURES)/akita_iq.png
+	convert $(TILE_BUILD)/final.png -resize 480x480 -colors 64 $(PICTURES)/slow_tile.png
 	for map in $(wildcard $(CHECKS_BUILD)/ir/*.png); do \
-	  convert $$map -resize 640x640 -colors 64 doc/images/ir/$$(basename $$map) || exit 1; \
+	  convert $$map -resize 640x640 -colors 64 $(PICTURES)/ir/$$(basename $$map) || exit 1; \
 	done
 
 # Sign-off of every level

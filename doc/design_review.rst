@@ -262,9 +262,10 @@ Later cases
        doc/verification.rst
      - open for the split: the per-placement check solves each placement
        from the bumps to the cells with M5 included, and every placement
-       passes at 1.2 times the virus power (worst 16.10 mV, 2.30%, run
-       025); the tile fed at its M6 landings drops 4.7 to 4.9 mV against
-       its 3.36 mV share (doc/power.rst, run 024)
+       passes at 1.2 times the virus power (worst 15.85 mV, 2.26%, at
+       800 MHz and 17.67 mV, 2.52%, at 900 MHz, run 030); the tile fed at
+       its M6 landings drops 4.6 to 4.8 mV at 800 MHz and 5.6 to 5.9 mV at
+       900 MHz against its 3.36 mV share (doc/power.rst)
    * - C3
      - A return tag from before a reset wakes a new consumer
      - A load or divide issued before a reset returns its tag after the
@@ -766,7 +767,8 @@ taken:
      - Speed grades now states that both grades build release 1.1's RTL,
        and the 800 MHz grade is signed off again on it.
      - Clean sign-off of both grades
-     - see the clean runs (runs/030)
+     - passed: SIGNOFF PASS for both levels at both grades from clean
+       checkouts (run 030)
    * - Q7
      - The figures of the speed grades do not split the flush class
      - The −121.6 ps and "within 27 ps" mix the fast queue's and the slow
@@ -784,9 +786,10 @@ taken:
        ports' hold delay is 0 ps in the constraints. Hold at FF and the
        skew are reported for both grades.
      - Flow timing and ``make check-clock``
-     - passed in the flow: hold at FF into ``removed`` +12.0 ps and into
-       ``flushed_by_age`` +9.4 ps, the block's hold +8.1 ps, insertion
-       558.1 ps (run 029); sign-off and the flat check in the clean runs
+     - passed: in the flow, hold at FF into ``removed`` +12.0 ps and into
+       ``flushed_by_age`` +9.4 ps (run 029); at 900 MHz sign-off's hold
+       +6.9 ps at the top, the flat check's +6.7 ps, skew 83.2 ps and
+       insertion 559.3 ps (run 030)
    * - Q9
      - Reset of ``removed`` and ``flushed_by_age`` is not stated
      - Unreset ages compared in the first cycle after reset could leave
@@ -795,5 +798,5 @@ taken:
      - The plan now states that the filter is low in reset, so ``removed``
        loads 0; ``flushed_by_age`` stands only behind the filter.
      - ``make check-rewrite``; the four-state check ``make check-xprop``
-     - passed: proven equal to release 1.0; the four-state check in the
-       clean runs
+     - passed: proven equal to release 1.0; the four-state check passes
+       at both grades (run 030)

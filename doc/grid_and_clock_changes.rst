@@ -421,6 +421,55 @@ sign-off IR at the virus power      1.69% VDD,          1.36% VDD,
                                     1.65% VSS           1.44% VSS
 ==================================  ==================  ==================
 
+Release 1.1
+-----------
+
+Release 1.1 (runs 027 to 030) changed the clock structure in three ways
+and the grid in none.
+
+* Useful skew of the 900 MHz grade (commit a4aaee2). After the tree, the
+  clock pins of the issue words (``u_global_select.gen_port*.word*``, 600
+  registers) and of the global select's slow candidates (64 registers) get
+  one BUFx4 for each leaf net ahead of them, 75 buffers in all, so that
+  they capture about 20 ps later. Their onward paths have 88 to 300 ps to
+  spare, and the flush port paths into the slow candidates and the fast loop
+  into the issue words gain that much (runs 027 and 029). Grades of 1.2 ns
+  and more get none.
+* The tile clock window (commit 307daca). The route puts a delay buffer
+  ahead of the leaf clock buffer of each tile whose registers' mean arrival
+  at SS comes more than 20 ps before the latest tile's, in place of 30 ps:
+  with the issue words as the latest arrival, T6 stood 29.4 ps early and the
+  skew over both levels read 104.1 ps at 900 MHz. The route put six delay
+  buffers at 800 MHz and four at 900 MHz.
+* The final SPEF is OpenROAD's extraction, as sign-off's (commit a4aaee2),
+  so the figures below rest on a different extraction from those of release
+  1.0, whose clock pins to T3 and T6 the tool's own extraction modelled
+  along their length (run 020).
+
+==================================  ==================  ==================  ==================
+Figure                              Release 1.0         1.1, 800 MHz        1.1, 900 MHz
+                                    (run 024)           (run 030)           (run 030)
+==================================  ==================  ==================  ==================
+setup WNS, func SS, flow (ps)       +17.4               +20.4               +10.3
+hold WNS, func FF, flow (ps)        +7.2                +7.4                +6.9
+clock slew at T3 / T6 pins, SS      136.6 / 152.4       169.3 / 160.1       187.0 / 180.6
+(ps)
+tiles' register means, SS / FF      13.9 / 14.8         31.2 / 38.5         11.8 / 29.5
+(ps)
+skew over all registers, SS / FF    43.3 / 31.0         51.9 / 52.8         83.2 / 47.2
+(ps)
+latest insertion, SS / FF (ps)      510.1 / 317.6       498.9 / 322.6       559.3 / 331.6
+IR at 1.2 times, worst tile (mV)    16.10 (T0, VSS)     15.85 (T0, VSS)     16.83 (T0, VSS)
+IR at 1.2 times, top's cells (mV)   15.18 (VSS)         15.08 (VSS)         17.67 (VSS)
+sign-off IR at the virus power      1.36% VDD,          1.35% VDD,          1.63% VDD,
+                                    1.44% VSS           1.47% VSS           1.76% VSS
+==================================  ==================  ==================  ==================
+
+The flow's figures are its final stage timing and clock figures; the
+register means, skew and insertion are ``make check-clock`` on the final
+netlists and SPEF of both levels. The latest register at 900 MHz is an
+issue word behind its skew buffer; at 800 MHz a register of T3.
+
 Changes of the coming runs
 --------------------------
 

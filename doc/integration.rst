@@ -9,8 +9,11 @@ guide gives what you need to place, feed, clock and test the block, and the
 rules that the core must keep at its ports. The hand-off views come from
 ``make handoff``, described at the end.
 
-The figures below come from the routed top and tile of run 024, the layouts
-that the current views are built from, unless a figure names another run.
+The block comes in two speed grades of the same RTL, outline, pins and
+supply: 800 MHz and 900 MHz. ``make GRADE=800 handoff`` and ``make GRADE=900
+handoff`` build the views of each. The outline and pins below are those of
+both grades; the figures of each grade come from its routed top and tile of
+run 030, unless a figure names another run.
 
 Outline and notch
 -----------------
@@ -42,7 +45,7 @@ notch                    x from 112.080 to 356.880 µm, y from 159.840 to
                          239.760 µm, 19,564 µm²
 =======================  ======================================================
 
-These are the figures of the layout of run 024.
+These are the figures of the layouts of run 030, the same for both grades.
 
 The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
@@ -71,11 +74,19 @@ issue ports 3 to 5  the notch's left edge
 ==================  ==================================================
 
 The tables below are generated from the final DEF of each level
-(``make doc-pins``), and you regenerate them after a floorplan change.
-The tile's pins are internal to the block, but they show where the top's
-nets land in the channels.
+(``make GRADE=G doc-pins``), and you regenerate them after a floorplan
+change. The tile's pins are internal to the block, but they show where the
+top's nets land in the channels. The pin edges and layers are the same in
+both grades; the place of a pin along its edge is not, because the flow
+places the top's pins for each grade's timing, so each grade has its table.
 
-.. include:: integration_pins.rst
+The 800 MHz grade:
+
+.. include:: integration_pins_800.rst
+
+The 900 MHz grade:
+
+.. include:: integration_pins_900.rst
 
 Each tile passes its shared inputs (``rst_n``, ``scan_en``, ``wk_*``,
 ``fl_*``), which enter on its west edge, to copies on its east edge at the
@@ -109,20 +120,22 @@ land on the tiles' M5 stripes, one on each tile's middle row, and the cell
 rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
 
-The supply is 0.7 V. In the virus burst the block draws 70.3 mW at TT
-(the top's sign-off run of run 025, doc/power.rst), and the IR limit is 3%
-of the supply on each rail at 1.2 times that power, which every placement
-and the top's own cells meet (doc/power.rst).
+The supply is 0.7 V. In the virus burst, simulated at each grade's period,
+the block draws 70.8 mW at 800 MHz and 80.6 mW at 900 MHz at TT (the top's
+sign-off runs of run 030, doc/power.rst), and the IR limit is 3% of the
+supply on each rail at 1.2 times that power, which every placement and the
+top's own cells meet at both grades (doc/power.rst).
 
 Clocks
 ------
 
-==============  ==============  =========  ======
-Clock           Pin             Period     Mode
-==============  ==============  =========  ======
-``clk``         ``clk``         1.25 ns    func
-``scan_clk``    ``scan_clk``    10 ns      shift
-==============  ==============  =========  ======
+==============  ==============  ======================  ======
+Clock           Pin             Period                  Mode
+==============  ==============  ======================  ======
+``clk``         ``clk``         1.25 ns (800 MHz),      func
+                                1.111 ns (900 MHz)
+``scan_clk``    ``scan_clk``    10 ns                   shift
+==============  ==============  ======================  ======
 
 The two clocks are asynchronous. A multiplexer at the root selects
 ``scan_clk`` while ``test_mode`` is 1, and it is not glitch-free. All
@@ -131,17 +144,20 @@ registers of the block, the tiles' included, are clocked from that root.
 The insertion from the ``clk`` pin to the tile pins comes from the top's
 final stage timing on its extracted wires, and the arrivals at the registers
 and the skew from ``make check-clock`` on the extracted wires of both
-levels, both of run 024:
+levels, both of run 030. At 900 MHz the top's issue words and slow
+candidates are clocked one buffer, about 20 ps, after the tree (useful
+skew), and they are the latest registers.
 
-=================================  ==============  ==============
-Figure                             SS              FF
-=================================  ==============  ==============
-tile ``clk`` pins                  263.2–298.5 ps  180.0–186.8 ps
-tiles' registers                   466.7–504.0 ps  286.5–317.6 ps
-top's registers                    493.2–510.1 ps  295.4–313.3 ps
-latest register                    510.1 ps        317.6 ps
-skew over all registers            43.3 ps         31.0 ps
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============  ==============
+Figure                             800 MHz, SS     800 MHz, FF     900 MHz, SS     900 MHz, FF
+=================================  ==============  ==============  ==============  ==============
+tile ``clk`` pins                  247.9–293.2 ps  166.0–190.9 ps  282.9–302.5 ps  181.6–196.7 ps
+tiles' registers                   446.9–498.9 ps  269.9–322.6 ps  476.1–513.2 ps  284.3–331.6 ps
+top's registers                    473.7–495.6 ps  288.7–307.8 ps  509.7–559.3 ps  300.0–331.2 ps
+latest register                    498.9 ps        322.6 ps        559.3 ps        331.6 ps
+skew over all registers            51.9 ps         52.8 ps         83.2 ps         47.2 ps
+tiles' register means              31.2 ps apart   38.5 ps apart   11.8 ps apart   29.5 ps apart
+=================================  ==============  ==============  ==============  ==============
 
 The budget of the insertion is 600 ps, to match the execution clusters. The
 ``scan_clk`` insertion was not measured on its own. Shift timing passes with
@@ -163,14 +179,17 @@ Ports              Mode   Budget                   Note
 ``flush_*``        func   625 ps                   ``flush_valid`` also clears
                                                    ``disp_ready``
 ``iss_*`` outputs  func   440 ps                   10 fF load
-every other port   func   40% of 1.25 ns (500 ps)  BUFx4 driver, 5 fF load
+every other port   func   40% of the period        BUFx4 driver, 5 fF load;
+                          (500 ps at 800 MHz,      the four above are the
+                          444 ps at 900 MHz)       same at both grades
 every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
-The block's flow times setup at +17.4 ps at SS on its own extraction, and
-the sign-off run passes with +20.1 ps of setup and +7.7 ps of hold
-slack (run 025). The top's timing views and abstract are written from this
-layout by ``make handoff``.
+The block's flow times setup at +20.4 ps (800 MHz) and +10.3 ps (900 MHz) at
+SS on the extraction that sign-off uses, and the sign-off runs pass with
++26.8 ps of setup and +7.4 ps of hold slack at 800 MHz and +10.9 ps and
++6.9 ps at 900 MHz (run 030). The top's timing views and abstract of each
+grade are written from its layout by ``make GRADE=... handoff``.
 
 Scan and test modes
 -------------------
@@ -222,10 +241,11 @@ The interface specification (doc/interface.rst) states these rules in full.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` builds all views from a checkout. It builds the tile
-through its flow targets to GDS and its views, then the top on the tile's
-views, then the virus activity, and copies the files into
-``build/handoff/``. ``build/handoff/MANIFEST.txt`` lists each file with its
+``make GRADE=800 handoff`` or ``make GRADE=900 handoff`` builds all views
+of a grade from a checkout. It builds the tile through its flow targets to
+GDS and its views, then the top on the tile's views, then the virus activity
+at the grade's period, and copies the files into ``build/GRADE/handoff/``.
+``build/GRADE/handoff/MANIFEST.txt`` lists each file with its
 size, its sha256, the build file it came from, and the commit. The folder is
 not committed. A layout stage that is already built is redone only when its
 inputs change, and a whole build from nothing takes several hours.
@@ -252,8 +272,8 @@ inputs change, and a whole build from nothing takes several hours.
        and the report of the run
 
 The kit's extraction rules hold one corner, and the SPEF of each corner is
-the flow's one extraction. The sign-off run extracts the same layout again
-for itself. The SDC of each mode is written by the timer from
+the flow's one extraction, made by OpenROAD from the final DEF as the
+sign-off run makes its own (they agree but for the date in the header). The SDC of each mode is written by the timer from
 ``constraints/MODE/NAME.sdc`` behind the built tree at SS, so that it needs
 none of the helper files that the project's constraints read, and it refers
 each port budget to the clock pin of one register at the mean arrival. The

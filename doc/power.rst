@@ -254,8 +254,9 @@ Every placement and the top's own cells meet the 21 mV limit. Run 023 read
 16.7 mV and 26.02 mV, in the strip beside T0 by the clock's root buffer, and
 the layouts of runs 015 and 016 26.31 mV at T7 and 47.10 mV at the top's
 cells. The maps of each placement and of the whole block are in
-doc/images/ir/, made by ``make doc-pictures`` from the check's output of
-run 024, on the layouts of commit 1bcde9c. Each map gives the worst drop of
+doc/images/800/ir/ and doc/images/900/ir/, made by ``make GRADE=G
+doc-pictures`` from the check's output of run 030 on each grade's layouts
+(below). Each map gives the worst drop of
 each rail and where it lies, as in the table above.
 
 Two grid changes of run 022 closed the top's cells (doc/grid_and_clock_changes.rst).
@@ -308,6 +309,96 @@ tile's own stripes still carry its current to the landings, which the
 project's check above counts with the current spread over the tile's cells.
 That check, which solves the bumps to every cell of both levels at 1.2 times
 the power, remains the measure of the sum.
+
+The grades of release 1.1
+-------------------------
+
+Release 1.1 signs off two grades, each on its own layouts, virus activity
+and power. The workload's virus burst is simulated again at each grade's
+period (``make GRADE=900 virus-activity`` runs the bench at 1.111 ns), and
+the power of each instance comes from that activity on that grade's final
+netlists and SPEF; nothing is scaled from the other grade. The sections
+above describe release 1.0 (runs 024 and 025); the 800 MHz grade of release
+1.1 is rebuilt on the RTL and flow of release 1.1, and its figures below
+replace them. The maps of each grade are in doc/images/GRADE/ir/.
+
+The virus activity of each grade (``make GRADE=G virus-activity``, on the
+final netlists of run 030):
+
+==============================  ========================  ========================
+Figure                          800 MHz                   900 MHz
+==============================  ========================  ========================
+window                          4,444 to 4,470 ns, 20.8   3,953 to 3,976 ns, 20.7
+                                cycles of 1.25 ns         cycles of 1.111 ns
+occupancy                       80% of the 208 entries    80% of the 208 entries
+Hamming distance, buses         7.53 bits                 7.53 bits
+tile copy taken                 T2, 611,541 toggles       T2, 608,307 toggles
+==============================  ========================  ========================
+
+Power of each level in the burst at TT, from ``flow/checks/ir_power.tcl``
+(``make GRADE=G check-ir``), every pin taking its activity from the SAIF or
+its clock:
+
+==================================  =========  =========  =======  =======
+Level, in the virus burst           Internal   Switching  Leakage  Total
+                                    (mW)       (mW)       (mW)     (mW)
+==================================  =========  =========  =======  =======
+800 MHz, ``slow_tile`` copy T2      2.814      3.277      0.041    6.133
+800 MHz, ``akita_iq`` own cells     9.903      11.625     0.097    21.625
+800 MHz, block, each copy its own   32.301     33.188     0.428    65.917
+900 MHz, ``slow_tile`` copy T2      3.166      3.725      0.049    6.941
+900 MHz, ``akita_iq`` own cells     11.566     13.225     0.124    24.915
+900 MHz, block, each copy its own   36.825     37.806     0.518    75.148
+==================================  =========  =========  =======  =======
+
+The check takes eight times the busiest tile copy and the top's own cells:
+70.69 mW at 800 MHz and 80.44 mW at 900 MHz, 84.83 and 96.53 mW at 1.2
+times, 121.2 and 137.9 mA on each rail. The power rises by 13.8% with the
+clock's 12.5%, a little more than in proportion, because the 900 MHz
+netlists hold more cells and faster ones: the top's SLVT cells rise from
+4,073 to 5,794 and its LVT cells from 17,840 to 19,666, the tile's SLVT
+cells from 1,290 to 1,583 (``make GRADE=G check-vt``).
+
+
+Static IR drop at 1.2 times the virus power, limit 21.0 mV (3% of 0.7 V) on
+each rail, each placement solved from the bumps to the cells of both levels
+(``make GRADE=G check-ir``, run 030's netlists):
+
+=========  ==================  ==================  ==================  ==================
+Placement  800 MHz VDD (mV)    800 MHz VSS (mV)    900 MHz VDD (mV)    900 MHz VSS (mV)
+=========  ==================  ==================  ==================  ==================
+T0         14.28 (2.04%)       15.85 (2.26%)       15.97 (2.28%)       16.83 (2.40%)
+T1         12.40 (1.77%)       13.50 (1.93%)       13.59 (1.94%)       14.60 (2.09%)
+T2         11.49 (1.64%)       12.30 (1.76%)       13.62 (1.95%)       14.45 (2.06%)
+T3         12.82 (1.83%)       12.02 (1.72%)       14.49 (2.07%)       14.68 (2.10%)
+T4         13.48 (1.93%)       14.03 (2.00%)       14.63 (2.09%)       15.32 (2.19%)
+T5         12.26 (1.75%)       12.15 (1.74%)       14.34 (2.05%)       14.60 (2.09%)
+T6         13.49 (1.93%)       12.30 (1.76%)       15.09 (2.16%)       15.03 (2.15%)
+T7         14.16 (2.02%)       13.89 (1.98%)       15.57 (2.22%)       14.96 (2.14%)
+top cells  13.91 (1.99%)       15.08 (2.15%)       16.41 (2.34%)       17.67 (2.52%)
+=========  ==================  ==================  ==================  ==================
+
+Every placement and the top's own cells pass at both grades; the worst is
+the top's cells on VSS at 900 MHz, 17.67 mV (2.52%).
+
+
+The split between the levels still misses at both grades where the sum
+passes. Fed at its M6 landings, the tile alone drops 4.60 to 4.79 mV at
+800 MHz and 5.64 to 5.91 mV at 900 MHz, against its 3.36 mV share (0.48%)
+at 1.2 times the power; fed along its whole stripes, as its sign-off run
+feeds it, it drops 3.05 mV on VDD and 2.60 mV on VSS at 800 MHz and 3.16 mV
+and 2.91 mV at 900 MHz, within the share. The cause is the one described
+above for release 1.0: four fifths of the tile's drop at its landings lies
+in its own M5 stripes between the landings, which the sign-off split does
+not give the tile. It is not closed in release 1.1 and stays listed here
+and in doc/design_review.rst (C2).
+
+The sign-off runs of run 030 read, at the virus power, 1.35% on VDD and
+1.47% on VSS at the top for 70.8 mW (800 MHz) and 1.63% and 1.76% for
+80.6 mW (900 MHz), against the top's share of 2.1%, and 0.26% and 0.28% in
+the tile for 6.15 mW (800 MHz) and 0.27% and 0.29% for 6.97 mW (900 MHz),
+against its 0.4%.
+
 
 What is not covered
 -------------------

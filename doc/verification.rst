@@ -577,3 +577,38 @@ tb/run.py``, fails ``oldest_first`` in the entry-23 cases. With the bench of
 commit b58623c it passes ``oldest_first`` and fails ``full_tiles`` on an
 unknown payload in cycle 1657. The mutant draws of the top and the four-state
 simulator were not run again at commit 07c3c75.
+
+Release 1.1
+-----------
+
+The bench is locked from release 1.1 on and did not change. The RTL change
+of release 1.1 (the fast queue's flush compare, doc/plan.rst Flush) was run
+against it and against release 1.0's fast queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 tb/run.py`` at commit a0cb0fe's RTL
+     - 12 runs passed, 14.7 s of simulation
+   * - ``make check-rewrite``
+     - every register and output of the fast queue proven equal to release
+       1.0's (commit 5af612a), 4,735 signals, with the two internal
+       signals whose meaning the rewrite changed left out by name
+   * - ``make GRADE=800 check-faults`` at commit 1acd950
+     - every case caught, ``rewrite_written_age`` among them: a copy in
+       which a written entry compares its old age with the flush pins is
+       not proven equal (``tests/cases/fast_queue_written_age.patch``). The
+       broken scan chain's patch was written again from the 800 MHz tile's
+       final netlist (``tests/break_scan_chain.py``); it does not apply to
+       the 900 MHz tile's netlist, so the cases run at the 800 MHz grade
+   * - ``make GRADE=800 signoff`` and ``make GRADE=900 signoff`` (run 030)
+     - at both grades bench 16 of 16 items, coverage 100% of lines (798 of
+       798) and 99.1% of branches (113 of 114, the same branch), mutants 29
+       of 30 (the same survivor) and 20 of 20 at the top, and the tile's 30
+       of 30 and 20 of 20
+
+The workload run for power runs at each grade's period (``+period_ns=1.25``
+and ``+period_ns=1.111``); the throughput of 4.00 micro-ops a cycle and the
+occupancy of 80% are the same at both, since the function in cycles is.

@@ -97,4 +97,4 @@ handoff-files:
 doc-pins:
 	@if [ -z "$(PIN_RUNS)" ]; then echo "doc pins: give PIN_RUNS, a sentence that names the runs of both layouts"; exit 1; fi
 	$(PYTHON) flow/handoff/pin_table.py --top-def $(TOP_BUILD)/final.def --tile-def $(TILE_BUILD)/final.def \
-	  --describe "$(PIN_RUNS)" --out doc/integration_pins.rst
+	  --describe "$(PIN_RUNS)" --out doc/integration_pins_$(GRADE).rst

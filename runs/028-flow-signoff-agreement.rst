@@ -87,7 +87,10 @@ Layout                                          flow (ps)  sign-off   Δ (ps)
 900 MHz top, attempt 3, hold FF, new SPEF       +7.7       +7.7       0.0
 ==============================================  =========  =========  ========
 
-Every difference is now within 2 ps. The 1.9 ps left on the top's attempt 2
-lie on the same flush path (``flush_age[2]`` to ``removed[0]``) in both;
-their cause was not split further. The final layouts of both grades are
-compared again in the record of the clean sign-off runs.
+Every difference here is within 2 ps. The 1.9 ps left on the top's
+attempt 2 lie on the same flush path (``flush_age[2]`` to ``removed[0]``)
+in both; their cause was not split further. On the final layouts (run 030)
+the tiles and the 900 MHz top agree within 0.6 ps, and the 800 MHz top's
+flow reads 6.4 ps less setup slack than sign-off on one flush path, from the
+timers' delay calculation (5.8 ps) and their choice of reference register
+(1.8 ps); run 030 gives the split.

@@ -92,3 +92,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 024-outline,slow_tile,sign-off on the tile of run 024,22.3,,7.4,0,0,3006.4,b949c5a
 025-clean-signoff,slow_tile,make signoff from a clean checkout: SIGNOFF PASS,22.3,,7.4,0,0,3006.4,1bcde9c
 025-clean-signoff,akita_iq,make signoff from a clean checkout: SIGNOFF PASS,20.1,,7.7,0,0,8543.6,1bcde9c
+026-release-at-900,slow_tile,final func SS of release 1.0 timed at 1.111 ns,-69.8,-1248.0,2.1,,,,e04df43
+026-release-at-900,akita_iq,final func SS of release 1.0 timed at 1.111 ns,-121.6,-63837.0,7.2,,,,e04df43
+027-synthesis-at-900,slow_tile,final func SS with synthesis at 1.111 ns,-4.4,-41.0,3.4,0,0,3001.1,e04df43
+027-synthesis-at-900,akita_iq,final func SS with synthesis at 1.111 ns,-26.5,-471.1,7.2,0,0,8507.1,e04df43
+029-attempts-900,akita_iq,attempt 2 final func SS on sign-off's extraction,-18.2,-59.1,7.8,0,0,,working copy of a4aaee2
+029-attempts-900,akita_iq,attempt 3 final func SS on sign-off's extraction,6.1,0.0,7.7,0,0,,working copy of a4aaee2
+029-attempts-900,akita_iq,attempt 4 final func SS (RTL change),16.7,0.0,8.1,0,0,8500.6,a0cb0fe
+030-clean-signoff-grades,slow_tile,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,28.5,,7.7,0,0,3044.6,307daca
+030-clean-signoff-grades,akita_iq,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,26.8,,7.4,0,0,8370.4,307daca
+030-clean-signoff-grades,slow_tile,make signoff GRADE=900 from a clean checkout: SIGNOFF PASS,27.4,,6.7,0,0,3044.6,1acd950
+030-clean-signoff-grades,akita_iq,make signoff GRADE=900 from a clean checkout: SIGNOFF PASS,10.9,,6.9,0,0,8461.1,1acd950
