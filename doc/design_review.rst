@@ -800,3 +800,100 @@ taken:
      - ``make check-rewrite``; the four-state check ``make check-xprop``
      - passed: proven equal to release 1.0; the four-state check passes
        at both grades (run 030)
+
+Review of the tile enables
+--------------------------
+
+Release 1.2 gives configuration register 3 the tile enables, with a wait
+that holds ``disp_ready`` low until the groups counted with the old enables
+are steered (plan, Release 1.2: tile enables; interface specification, Tile
+enables). The change was reviewed before its RTL patch by a reader who had
+no part in it and was given only the requirements, the changed plan and the
+interface specification. The reader found no case in which a group loses its
+tiles or a micro-op enters a disabled tile, and worked these cases through
+correct: the bounds on *E* (*A* + 2 to *A* + 4) and on the low cycles of
+``disp_ready``; steering of the groups accepted up to *E* − 2 with the old
+enables; the credit's *k* in *E*, *E* + 1 and *E* + 2; writes in consecutive
+groups; groups accepted in *A* + 1 and *A* + 2; a disable of a tile that is
+being steered to; a re-enable; four tiles enabled with two free entries
+each; a flush in *A*, *A* + 1, *A* + 2, *E* and during the wait; a reset in
+each cycle from *A* to *E*; a write in the first group after reset; a write
+that leaves the value as it is; an illegal and a legal write in one group;
+the other registers written in the same group; grants to a disabled tile;
+the goals of the ECO recomputed. Its findings, with the fixes taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The change had no verification in the plan, and the claim that a
+       block with register 3 never written is release 1.1's was not shown
+     - 163 of the 256 values of a register-3 packet are legal in release
+       1.2 and hold ``disp_ready``; a bench or model of release 1.1 that
+       sends them would no longer match.
+     - major
+     - The plan now lists the bench patch, the model patch and a proof
+       (section Verification of the change), and states that the locked
+       bench's two junk writes to register 3 (0, illegal, and 255, legal)
+       leave every locked run passing.
+     - ``eco/tb.patch``, ``eco/model.patch``, ``make check-eco-hidden``,
+       the locked bench on the patched RTL
+     - open
+   * - E2
+     - The timing claim rested on release 1.0 figures at 800 MHz, and the
+       credit path was described as the free-count wire
+     - At 1.111 ns the release 1.0 figures leave the tile write registers
+       6.3 ps, and 15 ps more would fail them.
+     - major
+     - The plan now names the register-to-register paths that the change
+       lengthens, leaves timing to the specification's limits in both
+       grades, and has the ECO's run record give their routed slack before
+       and after. The enable moves into the room logic's first gate level
+       if the 900 MHz grade misses.
+     - ``flow/eco/eco_paths.tcl`` on release 1.1 and on the ECO, each
+       grade; sign-off timing of the ECO
+     - open
+   * - E3
+     - The rotation pointer does not give disabled-tile configurations
+       strict turns
+     - With tiles 0 to 3 enabled, one slow micro-op a group and the
+       pointer over all eight tiles, tile 0 takes five groups in eight.
+     - minor
+     - Kept, so that the change stays in the room's AND gates; the
+       interface specification states the uneven turns, and the plan
+       states that the room rank evens the tiles once they hold more than
+       20 micro-ops each.
+     - The four-tile workload run of the bench patch
+     - open
+   * - E4
+     - "Cycle for cycle at every port" does not hold for the scan ports
+     - 17 new flip-flops lengthen the top's four chains, and an odd number
+       in a chain turns its polarity over.
+     - minor
+     - The claim is now for the functional ports; the ECO writes the new
+       chain file, and the integration guide gives the chains.
+     - ``make check-scan-top`` and ``check-scan-block`` on the ECO
+     - open
+   * - E5
+     - The cost of the wait was stated too narrowly, and the credit's
+       groups "write" where they are steered
+     - A group in *A* + 2 alone gives *E* = *A* + 4 and three low cycles.
+     - minor
+     - Both sentences were reworded.
+     - none needed
+     - passed
+   * - E6
+     - The units table did not list the new registers
+     - ``config_regs`` holds the enables, their waiting value and flag.
+     - minor
+     - The table now lists them.
+     - none needed
+     - passed

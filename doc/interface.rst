@@ -222,10 +222,10 @@ micro-op, never issues and is not removed by a flush. Only
      - 0 to 8
      - 8
    * - 3
-     - none
-     - ignored
-     -
-     -
+     - tile enables
+     - bits 7:0, one bit a tile (T0 to T7)
+     - at least four bits set
+     - all set
 
 Bits of ``payload[15:8]`` beyond those named are ignored. A write with a
 value outside its legal range is ignored. Among the legal
@@ -234,6 +234,45 @@ threshold applies from the next group. Port enables and the throttle apply to
 every queued micro-op on the issue ports from cycle *A* + 3 on, where *A* is
 the cycle in which the packet's group is accepted. Micro-ops of the packet's
 own group are steered with the old threshold.
+
+Register 3 is new in release 1.2. Releases 1.0 and 1.1 ignore a write to it.
+
+Tile enables
+~~~~~~~~~~~~
+
+A disabled tile takes no new micro-op, and its free entries count as none for
+``disp_ready``. Micro-ops that already wait in it wake, issue and are flushed
+as before, and its candidates keep their place in the global select. Four
+enabled tiles are the least that the legal values allow, because the slow
+micro-ops of one group take four different tiles.
+
+New enables cannot apply in the cycle after the write, because ``disp_ready``
+has already counted the tiles' room for the groups accepted up to then. A
+legal write therefore waits, and dispatch stops while the groups counted with
+the old enables are steered.
+
+* The packet's group is accepted in *A*, and the write is decoded in *A* + 1.
+* ``disp_ready`` is low from *A* + 3 until the new enables apply.
+* The new enables apply at the end of cycle *E*, the first cycle from
+  *A* + 2 on in which ``disp_ready`` is low and no group was accepted in
+  *E* − 1. *E* is *A* + 2 when ``disp_ready`` is low in *A* + 2 and no group
+  is accepted in *A* + 1, and never later than *A* + 4.
+* Every group accepted before *E* − 1 is steered with the old enables, in
+  *E* or earlier. The count that forms ``disp_ready`` and the steering use
+  the new enables from *E* + 1, and ``disp_ready`` can be 1 again in
+  *E* + 2.
+* A legal write holds dispatch whatever its value, also when it leaves the
+  enables as they are.
+* A second legal write decoded before *E* replaces the waiting value. The
+  enables then take the later value, and the earlier one never applies.
+
+The rotation pointer of the steering still moves over all eight tiles, so
+enabled tiles with four or more free entries do not always take strict
+turns. Tiles with less room still rank below tiles with more.
+
+Register 3 never written leaves the block as it was in release 1.1, cycle
+for cycle at every functional port. The scan chains of release 1.2 are
+longer (doc/integration.rst).
 
 Dispatch readiness
 ~~~~~~~~~~~~~~~~~~
@@ -245,8 +284,9 @@ fast queue steers them to the tiles, but every group waits for room in the
 tiles, whatever its mix, because the mix of the next group is not known when
 ``disp_ready`` is formed.
 
-In each cycle *t* the block counts the free entries of each tile, which are
-its entries less the micro-ops steered to it before *t* that still wait there.
+In each cycle *t* the block counts the free entries of each enabled tile,
+which are its entries less the micro-ops steered to it before *t* that still
+wait there. A disabled tile counts none.
 A micro-op stops waiting in the cycle in which it is on an issue port, or in
 *F* + 4 of the first flush in *F* whose age covers it. The block also counts *k*, the groups
 that may still need entries: one for a group accepted in *t* − 2, one for a
@@ -278,7 +318,8 @@ Each micro-op goes to the fast queue or to one tile.
 * Otherwise it goes to the fast queue.
 * The slow micro-ops of a group take one tile each, in slot order, from the
   tiles ranked by their free entries as ``disp_ready`` counts them in
-  *A* + 2. Tiles with four or more free entries rank alike, and ties go in
+  *A* + 2. A disabled tile, with none counted, ranks last and is never
+  taken. Tiles with four or more free entries rank alike, and ties go in
   rotating order from the rotation pointer. The pointer then moves on by the
   number of slow micro-ops, so that tiles with equal room fill in turn.
 
@@ -459,6 +500,21 @@ Where requests meet
      - the reset wins; the flush is ignored
    * - dispatch and a configuration write to the throttle in one cycle
      - the new throttle applies from *A* + 3 to every micro-op
+   * - a tile-enables write and slow micro-ops of groups accepted up to
+       *E* − 2 that are steered to a tile that the write disables
+     - they enter that tile, since they were counted with the old enables,
+       and wait, issue and are flushed there as usual; no micro-op of a group
+       accepted after *E* enters it
+   * - a tile-enables write and a flush (the packet's group accepted in
+       *F*, or the write waiting in *F*)
+     - the packet is not removed and the write applies as without the flush;
+       ``disp_ready`` stays low until both the flush window and the wait are
+       over
+   * - a tile-enables write and a reset (``rst_n`` low in any cycle from *A*
+       to *E*)
+     - the reset wins: the waiting write is dropped and every tile is enabled
+   * - tile-enables writes in two groups before the first applies
+     - the later legal value applies, once, at the end of *E*
 
 Tile ports
 ----------

@@ -81,7 +81,9 @@ Unit               Level  Job
 ``flush_control``  top    registers flush and reset, keeps the flush window and
                           its age, the settle window after reset, and the
                           per-tile flush and reset registers
-``config_regs``    top    issue throttle, port enables and steering threshold
+``config_regs``    top    issue throttle, port enables and steering threshold;
+                          from release 1.2 the tile enables, with their
+                          waiting value and flag
 ``slow_tile``      tile   one bank of ``ENTRIES`` entries in flops, source
                           comparators on all eight wakeup buses, an age matrix,
                           an oldest-first pre-select of two candidates, grant
@@ -1381,6 +1383,184 @@ tile outline                 71.658 × 71.820 µm, the shared inputs and the
 column 0                     112.080 µm, held since the first freeze
 die                          356.880 × 239.760 µm, slots 81.600 × 79.920 µm
 ===========================  ==============================================
+
+Release 1.2: tile enables
+-------------------------
+
+Release 1.2 gives configuration register 3 a job. Its eight bits enable the
+slow tiles, so that the core can shorten the slow window, save power or keep
+a tile out of use (interface specification, section Tile enables). The
+change comes after RTL freeze and is made as an ECO of release 1.1 in each
+grade. ``rtl/``, ``tb/``, ``model/``, the constraints and the layout scripts
+of release 1.1 stay as they are, so that make still rebuilds release 1.1's
+databases, and the change lives in ``eco/``.
+
+Function
+~~~~~~~~
+
+``config_regs`` decodes register 3 in *D1* like the other registers: a
+value is legal with four or more bits set, and the highest legal slot of a
+group wins. A legal value loads a waiting register at the end of *D1*, and
+a waiting flag holds ``disp_ready`` low from the next cycle. The flag and
+the enables load at the end of the first cycle in which *D1* holds no group
+and ``disp_ready`` is low, which is the interface specification's cycle *E*.
+Reset clears the flag and sets every enable.
+
+``dispatch`` gives a disabled tile no room. Each tile's room, the smaller of
+its ``avail`` and four in unary, is ANDed with the tile's enable before the
+credit counts it and before the tiles are ranked, so a disabled tile adds
+nothing to the credit and ranks below every tile with room. Its free count,
+grants and writes in flight are still tracked, so that its room is right
+again as soon as it is enabled. Nothing else changes. Grants, flushes and
+wakeups reach a disabled tile as before.
+
+Why every group finds its tiles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit argument of section Dispatch credit holds for any fixed set of
+tiles: in a cycle *t* with enables *N*, ``disp_ready`` of *t* + 1 admits a
+group only when the enabled tiles have room for the *k* groups that may
+still be steered in *t* to *t* + 3, and each group steered with *N* leaves
+room for the rest. The argument fails only if a group counted with one set of
+enables is steered with another. The wait prevents that.
+
+* Up to *E*, the enables are the old ones. The groups steered in *E* or
+  earlier were accepted in *E* − 2 or earlier and were counted with the old
+  enables only.
+* At the end of *E* no group is in flight behind *D2*. *D1* is empty in *E*,
+  no group is accepted in *E*, and ``disp_ready`` is low in *E* + 1,
+  because the flag was still set in *E*. *D2* of *E* + 1 and *E* + 2 is
+  therefore empty.
+* The first group after the change is accepted in *E* + 2 or later, on a
+  ``disp_ready`` formed in *E* + 1 or later from the new enables alone, with
+  *k* of one in *E* + 1. From there the argument runs with the new enables.
+
+Both directions are the same case. Disabling a tile can leave micro-ops
+steered to it before *E* on their way in: they were counted in its room and
+land in free entries. Enabling a tile adds room that no group has counted.
+A disabled tile's entries are never written after *E* + 1, because its room
+is zero from *E* + 1 and the steering never reaches a tile without room
+(the dispatch assertion that every write finds an open tile checks this
+with the enables applied). With four tiles enabled, every group of four
+slow micro-ops still has its four tiles, since each tile counts up to *k*
+entries towards the 4 *k* that the credit asks.
+
+The wait costs ``disp_ready`` one to three cycles a write, low from
+*A* + 3 to *E* + 1. It is one cycle when *E* is *A* + 2, two when a group
+is accepted in *A* + 1 and none in *A* + 2 (or ``disp_ready`` is high in
+*A* + 2 with no group offered), and three whenever a group is accepted in
+*A* + 2. Writes are rare, so the throughput of 4.00 micro-ops a cycle is
+not touched. A flush in the same cycles does not change the
+write, since configuration packets skip the flush filter. A reset clears
+the flag and sets the enables, so the write is dropped. With register 3
+never written, the flag stays clear and every enable stays set, and the
+block is release 1.1's in every cycle.
+
+The ECO
+~~~~~~~
+
+Release 1.1's routed top database of each grade is the start. The tile does
+not change and keeps its views. The RTL patch (``eco/rtl.patch``) is
+applied to a copy of ``rtl/`` in the build folder and synthesized with the
+top's synthesis script. No tool computes a functional patch, so
+``flow/eco/patch_netlist.py`` finds it: it simulates the routed netlist and
+the resynthesized one with random register and input values, once with the
+new registers at the values that hide the change and once random, and takes
+the earliest nets of the new netlist that the change alters but that equal
+a net of the routed netlist while the change is hidden. Each such net of the
+routed netlist gets the new logic that drives its counterpart, copied from
+the new netlist up to nets that equal routed ones and to the new registers,
+and its loads move to the copy. Gates left without loads are swept. The
+script repeats on the registers and outputs that still differ until every
+one equals the new netlist's. The ECO stage (``flow/eco/eco.tcl``) then
+works on the routed database.
+
+* It removes the fill, creates the new cells and connections, and places
+  the new cells at the centre of the cells that they connect to, legalized
+  with every existing cell locked.
+* It stitches each new flip-flop into the nearest of the top's scan chains,
+  keeping the chains within one flop of each other, and connects its clock
+  to the leaf net of the nearest flip-flop of the same clock.
+* It repairs slew, capacitance and timing only on new and touched nets.
+* It routes incrementally, destroying only the wires of nets whose pins
+  changed, and refills.
+
+Goals of the ECO
+~~~~~~~~~~~~~~~~
+
+The goals of ``signoff/akita_iq_eco.toml`` bound the frozen figures, set
+from the logic of the change before the first ECO run.
+
+=====================  ======  ================================================
+Figure                 Goal    Derivation
+=====================  ======  ================================================
+cells added            ≤ 400   17 flip-flops, about 25 gates for each slot's
+                               decode of four set bits, 24 for the highest
+                               slot's value, 16 for the two load enables,
+                               32 AND gates on the rooms and one in
+                               ``disp_ready``'s next value, about 190 in
+                               all, with twice that for repair buffers and
+                               a frontier that lands behind the rooms
+cells removed          ≤ 20    none expected, since the old room logic keeps
+                               its loads through the AND gates; room for
+                               gates that the patch leaves dead
+cells moved            0       every existing cell is locked
+nets rerouted          ≤ 800   the new nets (about 200), the 32 room nets, the
+                               register outputs of *D1* that the decode reads
+                               (48), the scan chain and clock leaf nets that
+                               gain a flip-flop (about 30), and twice that
+                               for neighbours that the router moves
+=====================  ======  ================================================
+
+The new logic lands on two register-to-register paths that start at the
+free-count, write and grant registers: the credit to ``disp_ready`` and the
+steering to the tile write registers and their clock gates. One AND gate on
+each room bit and one input more in ``disp_ready``'s next value add about
+15 ps at SS to each. Timing has no goal of its own: the specification's
+limits hold for the ECO in both grades, with setup and hold met in both
+modes at both corners. The worst routed slack of these ends before and
+after the ECO is recorded in the ECO's run record for each grade. If the
+900 MHz grade cannot meet them with the AND gates, the enable moves into
+the first gate level of the room logic, where it adds no level.
+
+Rotation with tiles disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotation pointer still moves over all eight tiles by the number of slow
+micro-ops. With some tiles disabled, tiles with four or more free entries
+then do not take strict turns: with tiles 0 to 3 enabled and one slow
+micro-op a group, the pointer's eight positions pick tile 0 five times. The
+room rank evens this out once the tiles hold more than 20 micro-ops each,
+because a tile with less room then ranks below the others. The pointer is
+kept as it is, so that the change stays within the room's AND gates and a
+disabled tile cannot change the order of the enabled ones. The interface
+specification states the uneven turns.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is verified on patched copies, as the RTL is.
+
+* ``eco/tb.patch`` adds bench runs for register 3, written from the
+  interface specification: writes in mid-traffic in both directions with
+  groups in flight, an illegal value, a disabled tile's micro-ops issued and
+  flushed, a flush and a reset with the write, a write in the first group
+  after reset, and a slow-heavy workload with four tiles enabled. The
+  sign-off configuration of the ECO runs them beside the locked bench.
+* The locked bench runs unchanged on the patched RTL. Its configuration
+  test writes register 3 twice as junk, once with 0 (illegal, ignored) and
+  once with 255 (legal, all tiles enabled), and the second write now holds
+  ``disp_ready`` for one to three cycles. Every run of the locked bench
+  still passes.
+* ``eco/model.patch`` brings the reference model to the new register.
+* ``make check-eco-hidden`` proves that the patched RTL with register 3
+  never written is release 1.1's at every functional port. It proves first
+  that the flag stays clear and every enable stays set from reset while no
+  packet writes register 3, and then that with the flag clear and the
+  enables set every register and output equals release 1.1's.
+* The scan ports differ. The new flip-flops lengthen the top's chains and
+  change the polarity of some of them; the ECO writes the new chain file,
+  and the integration guide gives the new lengths.
 
 Integration
 -----------
