@@ -51,11 +51,12 @@ check-scan-block:
 # Control outputs known after a reset of one cycle under traffic, and of four cycles when idle
 check-xprop: check-xprop-traffic check-xprop-idle
 
+XPROP_DESIGN ?= design.json
 check-xprop-traffic:
-	$(PYTHON) flow/checks/xprop.py --out $(CHECKS_BUILD)/xprop_traffic --seed 1 +reset_cycles=1 +cycles=3000 +idle_percent=20
+	$(PYTHON) flow/checks/xprop.py --design $(XPROP_DESIGN) --out $(CHECKS_BUILD)/xprop_traffic --seed 1 +reset_cycles=1 +cycles=3000 +idle_percent=20
 
 check-xprop-idle:
-	$(PYTHON) flow/checks/xprop.py --out $(CHECKS_BUILD)/xprop_idle --seed 2 +reset_cycles=4 +cycles=500 +idle_percent=100
+	$(PYTHON) flow/checks/xprop.py --design $(XPROP_DESIGN) --out $(CHECKS_BUILD)/xprop_idle --seed 2 +reset_cycles=4 +cycles=500 +idle_percent=100
 
 # SLVT share per level and over the block
 check-vt:
@@ -159,6 +160,7 @@ IR_BUILD := $(CHECKS_BUILD)/ir
 IR_TOP_DEF ?= $(firstword $(wildcard $(TOP_BUILD)/final.def $(TOP_BUILD)/route.def $(TOP_BUILD)/cts.def) $(TOP_BUILD)/place.def)
 IR_TILE_DEF ?= $(TILE_BUILD)/final.def
 IR_SOURCES ?= $(TOP_BUILD)/bump_sources.toml
+IR_TOP_SPEF ?= $(TOP_BUILD)/final.spef
 IR_POWER ?= activity
 IR_ACTIVITY ?= 0.5
 IR_MIN_ANNOTATED := 0.95
@@ -184,7 +186,7 @@ ir_power_from_activity = $(call activity,check,$(1)) && \
     POWER_NETLIST=$(ACTIVITY_TILE_NETLIST) POWER_DESIGN=$(TILE) POWER_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TILE_FUNC_SDC) \
     POWER_SAIF=$(1)/$(TILE).saif POWER_SAIF_SCOPE="$$(cat $(1)/$(TILE).scope)" POWER_MIN_ANNOTATED=$(IR_MIN_ANNOTATED)) && \
   $(call ir_power,$(IR_BUILD)/top_activity.tsv,$(TOP) from the activity in $(1), \
-    POWER_NETLIST="$(ACTIVITY_TOP_NETLIST) $(ACTIVITY_TILE_NETLIST)" POWER_DESIGN=$(TOP) POWER_SPEF=$(TOP_BUILD)/final.spef \
+    POWER_NETLIST="$(ACTIVITY_TOP_NETLIST) $(ACTIVITY_TILE_NETLIST)" POWER_DESIGN=$(TOP) POWER_SPEF=$(IR_TOP_SPEF) \
     POWER_TILE_MODULE=$(TILE) POWER_TILE_SPEF=$(TILE_BUILD)/final.spef POWER_SDC=$(TOP_FUNC_SDC) \
     POWER_SAIF=$(1)/$(TOP).saif POWER_SAIF_SCOPE="$$(cat $(1)/$(TOP).scope)" POWER_MIN_ANNOTATED=$(IR_MIN_ANNOTATED))
 

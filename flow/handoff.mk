@@ -31,16 +31,19 @@ VIEW_SCRIPTS := flow/handoff/views.tcl flow/common/corners.tcl flow/common/read_
 # $(call corner_libs,CORNER), in the shell
 corner_libs = $$(case $(1) in ss) echo $(SLOW_LIBS);; tt) echo $(TYPICAL_LIBS);; ff) echo $(FAST_LIBS);; esac)
 
-$(TOP_VIEWS) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) $(VIEW_SCRIPTS) flow/handoff/notch_lef.py $(TOP_FUNC_SDC) $(COMMON_SDC)
-	@for corner in ss tt ff; do \
+# $(call top_views,BUILD_DIR)
+top_views = for corner in ss tt ff; do \
 	  echo "views: $(TOP) $$corner"; \
-	  abstract=; if [ $$corner = ss ]; then abstract=$(TOP_BUILD)/$(TOP).lef; fi; \
-	  DESIGN=$(TOP) CORNER=$$corner VIEW=timing VIEW_DIR=$(TOP_BUILD) ABSTRACT=$$abstract CORNER_LIBS="$(call corner_libs,$$corner)" \
+	  abstract=; if [ $$corner = ss ]; then abstract=$(1)/$(TOP).lef; fi; \
+	  DESIGN=$(TOP) CORNER=$$corner VIEW=timing VIEW_DIR=$(1) ABSTRACT=$$abstract CORNER_LIBS="$(call corner_libs,$$corner)" \
 	    BLOCK_LEF=$(TILE_BUILD)/$(TILE).lef BLOCK_LIB=$(TILE_BUILD)/$(TILE)_$$corner.lib \
-	    DATABASE=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef SDC=$(TOP_FUNC_SDC) \
-	    $(call layout_step,flow/handoff/views.tcl,$(TOP_BUILD)/views_$$corner.log) || exit 1; \
-	done
-	@$(PYTHON) flow/handoff/notch_lef.py $(TOP_BUILD)/$(TOP).lef --def $(TOP_BUILD)/final.def
+	    DATABASE=$(1)/final.odb SPEF=$(1)/final.spef SDC=$(TOP_FUNC_SDC) \
+	    $(call layout_step,flow/handoff/views.tcl,$(1)/views_$$corner.log) || exit 1; \
+	done; \
+	$(PYTHON) flow/handoff/notch_lef.py $(1)/$(TOP).lef --def $(1)/final.def
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TILE_VIEWS) $(VIEW_SCRIPTS) flow/handoff/notch_lef.py $(TOP_FUNC_SDC) $(COMMON_SDC)
+	@$(call top_views,$(TOP_BUILD))
 
 .PHONY: views-top
 views-top: $(TOP_VIEWS)
@@ -85,6 +88,7 @@ HANDOFF_FILES := $(call level_files,$(TILE),$(TILE_BUILD)) $(call level_files,$(
 handoff:
 	$(MAKE) $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_VIEWS) $(TILE_MODE_SDC)
 	$(MAKE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_VIEWS) $(TOP_MODE_SDC) virus-activity
+	$(MAKE) eco-views
 	$(MAKE) handoff-files
 
 handoff-files:

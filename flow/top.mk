@@ -118,22 +118,22 @@ TOP_BACKEND_COMMON := $(TOP_LAYOUT_COMMON) flow/common/corners.tcl flow/common/f
 
 # Timing of a saved top stage in each mode at SS and FF, with the clock
 # arrivals at the tile pins and the top's registers at each corner
-# $(call top_stage_timing,STAGE,WIRES)
+# $(call top_stage_timing,STAGE,WIRES[,BUILD_DIR])
 top_stage_timing = for corner in ss ff; do \
 	  libs="$(SLOW_LIBS) $(TILE_LIB)"; if [ $$corner = ff ]; then libs="$(FAST_LIBS) $(TILE_LIB_FAST)"; fi; \
 	  tile_lib=$(TILE_LIB); if [ $$corner = ff ]; then tile_lib=$(TILE_LIB_FAST); fi; \
 	  for mode in func shift; do \
 	    echo "$(1) timing: $(TOP) $$mode $$corner"; \
-	    BUILD_DIR=$(TOP_BUILD) STAGE=$(1) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" PARASITICS=$(2) \
+	    BUILD_DIR=$(or $(3),$(TOP_BUILD)) STAGE=$(1) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" PARASITICS=$(2) \
 	      SDC=$$(if [ $$mode = func ]; then echo $(TOP_BACKEND_SDC); else echo constraints/$$mode/$(TOP).sdc; fi) \
-	      $(call layout_step,flow/common/stage_timing.tcl,$(TOP_BUILD)/timing_$(1)_$${mode}_$$corner.log) || exit 1; \
-	    grep -E "^(wns|tns|hold) " $(TOP_BUILD)/timing_$(1)_$${mode}_$$corner.txt | paste -sd ' '; \
+	      $(call layout_step,flow/common/stage_timing.tcl,$(or $(3),$(TOP_BUILD))/timing_$(1)_$${mode}_$$corner.log) || exit 1; \
+	    grep -E "^(wns|tns|hold) " $(or $(3),$(TOP_BUILD))/timing_$(1)_$${mode}_$$corner.txt | paste -sd ' '; \
 	  done; \
 	  echo "$(1) clock: $(TOP) $$corner"; \
-	  BUILD_DIR=$(TOP_BUILD) STAGE=$(1) CORNER=$$corner CORNER_LIBS="$$libs" TILE_CORNER_LIB=$$tile_lib PARASITICS=$(2) \
+	  BUILD_DIR=$(or $(3),$(TOP_BUILD)) STAGE=$(1) CORNER=$$corner CORNER_LIBS="$$libs" TILE_CORNER_LIB=$$tile_lib PARASITICS=$(2) \
 	    DESIGN_TILE=$(TILE) SDC=$(TOP_BACKEND_SDC) \
-	    $(call layout_step,flow/top/clock_figures.tcl,$(TOP_BUILD)/timing_$(1)_clock_$$corner.log) || exit 1; \
-	  grep -E "^(tile_pin_window|top_offset|insertion_max) " $(TOP_BUILD)/timing_$(1)_clock_$$corner.txt | paste -sd ' '; \
+	    $(call layout_step,flow/top/clock_figures.tcl,$(or $(3),$(TOP_BUILD))/timing_$(1)_clock_$$corner.log) || exit 1; \
+	  grep -E "^(tile_pin_window|top_offset|insertion_max) " $(or $(3),$(TOP_BUILD))/timing_$(1)_clock_$$corner.txt | paste -sd ' '; \
 	done
 
 TOP_STAGE_TIMING := flow/common/stage_timing.tcl flow/top/clock_figures.tcl flow/top/clock_tables.tcl flow/common/corners.tcl flow/common/read_design.tcl \

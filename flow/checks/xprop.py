@@ -21,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description="Simulate the RTL in four states after a reset and find unknown control outputs.")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("plusargs", nargs="*", help="bench settings, such as +reset_cycles=4 +cycles=3000 +idle_percent=20")
     args = parser.parse_args()
 
@@ -28,7 +29,10 @@ def main():
     if not command_template:
         print("xprop: FAIL, SIMULATE_FOUR_STATE is not set (run through make)")
         return 1
-    sources = json.load(open("design.json"))["files"]
+    if not os.path.exists(args.design):
+        print(f"xprop: FAIL, missing input {args.design}")
+        return 1
+    sources = json.load(open(args.design))["files"]
     missing = [path for path in sources + [BENCH] if not os.path.exists(path)]
     if missing:
         print(f"xprop: FAIL, missing input {' '.join(missing)}")

@@ -1,0 +1,48 @@
+# Frozen-check exceptions of the tile-enables ECO at 900 MHz
+# Written by flow/eco/frozen_exceptions.py from the netlist patch's report
+# (make eco-frozen GRADE=900); the ECO stage fails when they differ.
+# The removed cells are gates that the patch left without loads, swept as
+# dead logic. The added clock sinks are the new registers of config_regs,
+# clocked from the leaf net of the nearest register on the clock root.
+[frozen]
+except = [
+  "_051903_",
+  "_052063_",
+  "_052064_",
+  "_052151_",
+  "_052164_",
+  "_052285_",
+  "_052286_",
+  "_052287_",
+  "_052288_",
+  "_052301_",
+  "_052307_",
+  "_052308_",
+  "_052309_",
+  "_052354_",
+  "_052355_",
+  "_052356_",
+  "_054437_",
+  "_054439_",
+  "_057900_",
+  "remap13776",
+  "remap19145",
+  "remap19146",
+  "u_config_regs.enables_pending$_SDFFE_PP0P_",
+  "u_config_regs.enables_pending_value[0]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[1]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[2]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[3]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[4]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[5]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[6]$_DFFE_PP_",
+  "u_config_regs.enables_pending_value[7]$_DFFE_PP_",
+  "u_config_regs.tile_enable[0]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[1]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[2]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[3]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[4]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[5]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[6]$_SDFFE_PP1P_",
+  "u_config_regs.tile_enable[7]$_SDFFE_PP1P_",
+]
