@@ -437,11 +437,15 @@ puts "eco: [count_violations $build_dir/eco_route_drc.rpt] violations after the 
 # A twin has the same footprint and pins as its LVT or RVT cell, so the
 # wires stay and no cell moves. Each round takes the cells of the paths below
 # the margin and is taken back if the worst setup slack does not rise or if
-# hold at either corner falls below its margin. Flip-flops keep their cells,
-# since the kit's sequential cells are read in LVT alone.
+# hold at either corner falls below its margin. Flip-flops and clock gates
+# keep their cells, since the kit's sequential cells are read in LVT alone,
+# and a twin needs timing in the libraries read.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc slvt_twin {master} {
-  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+  if {[string match ICG* $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+    return NULL
+  }
+  if {![llength [get_lib_cells -quiet */$twin]]} {
     return NULL
   }
   [ord::get_db] findMaster $twin
