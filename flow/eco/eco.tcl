@@ -125,20 +125,25 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Legalize the new cells with every start cell locked
-proc legalize_new_cells {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
+proc lock_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
+}
+proc release_start_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::start_status $name]} {
       $inst setPlacementStatus [dict get $::start_status $name]
     }
   }
+}
+proc legalize_new_cells {} {
+  lock_start_cells
+  detailed_placement
+  release_start_cells
   check_placement
 }
 legalize_new_cells
@@ -403,9 +408,9 @@ set violations [count_violations $build_dir/eco_route_drc.rpt]
 puts "eco: $violations violations after detailed routing"
 
 # Repair setup and hold on the routed and extracted wires
-# Setup waits for the routed wires, since the placement's estimate of the
-# start layout's long nets finds hundreds of false misses. As before the
-# route, every start cell and every net whose pins did not change is held.
+# As before the route, every start cell and every net whose pins did not
+# change is held, and the start cells are locked, since the repair places its
+# buffers itself.
 set touched [lmap net [changed_nets] {$net getName}]
 set held_nets {}
 foreach net [$block getNets] {
@@ -428,7 +433,9 @@ set setup_margin 10
 set hold_margin 5
 price_of_speed $area_per_period
 repair_effort $repair_effort
+lock_start_cells
 repair_on_routed_wires $setup_margin $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/eco_route_drc.rpt
+release_start_cells
 unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held_cells]
 puts "eco: [count_violations $build_dir/eco_route_drc.rpt] violations after the repair on routed wires"
