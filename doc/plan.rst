@@ -1481,9 +1481,17 @@ works on the routed database.
 * It stitches each new flip-flop into the nearest of the top's scan chains,
   keeping the chains within one flop of each other, and connects its clock
   to the leaf net of the nearest flip-flop of the same clock.
-* It repairs slew, capacitance and timing only on new and touched nets.
+* It repairs slew, capacitance and timing only on new and touched nets,
+  before the route on the placement's estimate and after it on extracted
+  wires, with the start cells locked and held.
 * It routes incrementally, destroying only the wires of nets whose pins
   changed, and refills.
+* Where a path through the new logic is still short of a 10 ps margin,
+  the cells of such paths take their SLVT twins, which have the footprint
+  and pins of their LVT or RVT cells, so no cell moves and no wire changes.
+  A round that does not raise the worst setup slack, or that takes hold at
+  either corner below 5 ps, is taken back. Flip-flops and clock gates keep
+  their cells.
 
 Goals of the ECO
 ~~~~~~~~~~~~~~~~

@@ -147,7 +147,7 @@ ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECK_TOP_NETLIST=$(ECO_BU
 .PHONY: checks-eco check-eco-hidden check-eco-faults
 checks-eco:
 	@failed=0; \
-	$(MAKE) -k check-scan-top check-scan-block check-xprop check-vt check-clock check-flat-timing check-ir $(ECO_CHECK_SETTINGS) || failed=1; \
+	$(MAKE) -k check-scan-top check-scan-block check-xprop check-vt check-clock check-flat-timing virus-activity check-ir $(ECO_CHECK_SETTINGS) || failed=1; \
 	$(MAKE) -k check-eco-hidden check-eco-faults || failed=1; \
 	exit $$failed
 
