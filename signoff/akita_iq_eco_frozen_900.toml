@@ -6,28 +6,6 @@
 # clocked from the leaf net of the nearest register on the clock root.
 [frozen]
 except = [
-  "_051903_",
-  "_052063_",
-  "_052064_",
-  "_052151_",
-  "_052164_",
-  "_052285_",
-  "_052286_",
-  "_052287_",
-  "_052288_",
-  "_052301_",
-  "_052307_",
-  "_052308_",
-  "_052309_",
-  "_052354_",
-  "_052355_",
-  "_052356_",
-  "_054437_",
-  "_054439_",
-  "_057900_",
-  "remap13776",
-  "remap19145",
-  "remap19146",
   "u_config_regs.enables_pending$_SDFFE_PP0P_",
   "u_config_regs.enables_pending_value[0]$_DFFE_PP_",
   "u_config_regs.enables_pending_value[1]$_DFFE_PP_",
