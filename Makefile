@@ -263,6 +263,7 @@ ci-function-tile:
 # The ECO's configuration on the patched copies of the RTL and the bench
 ci-function-eco: eco-sources
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_GRADE) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_eco_function
+	$(MAKE) eco-bench
 
 # Both equivalence targets work in one folder, so they run in turn
 equiv-tile-fault: | equiv-tile

@@ -209,6 +209,20 @@ Chains              Where                   Flops       At ``scan_out``
 A full shift takes 1,423 cycles of ``scan_clk``. The project's scan check
 shifts a pattern through all 36 chains of the final netlists (run 024).
 
+Release 1.2 adds 17 registers to the top, which the ECO stitches into the
+top's four chains, so the top's chains change in both grades (run 031).
+
+==================  ======================  ==========  =====================
+Chains, release     Where                   Flops       At ``scan_out``
+1.2
+==================  ======================  ==========  =====================
+0, 1, 2             the top                 1,427       inverted
+3                   the top                 1,426       true
+4 to 35             the tiles               as above    as above
+==================  ======================  ==========  =====================
+
+A full shift of release 1.2 takes 1,427 cycles of ``scan_clk``.
+
 =====  =============  ===========  =======================
 Mode   ``test_mode``  ``scan_en``  Clock on every register
 =====  =============  ===========  =======================
@@ -237,6 +251,11 @@ The interface specification (doc/interface.rst) states these rules in full.
   before the reset arrives once ``disp_ready`` rises (Reset section).
 * ``test_mode`` changes only with both clocks stopped, followed by a reset,
   and each scan chain's inversion is as the Test modes section states.
+* From release 1.2, a packet to configuration register 3 sets the tile
+  enables. A legal write, one with four or more tiles enabled, holds
+  ``disp_ready`` low for one to three cycles (Tile enables section), so
+  write the register only when a pause of dispatch costs nothing, such as
+  after a flush. Releases 1.0 and 1.1 ignore the register.
 
 Views and how to rebuild them
 -----------------------------
@@ -270,6 +289,12 @@ inputs change, and a whole build from nothing takes several hours.
    * - ``activity/``
      - SAIF of the virus burst for each level, the instance path of each,
        and the report of the run
+   * - ``akita_iq_eco/``
+     - the same views of release 1.2's top after the ECO (``akita_iq.gds``,
+       ``.lef``, ``.v``, Liberty, SPEF and SDC); the tile's views serve both
+       releases
+   * - ``activity_eco/``
+     - the virus activity simulated on release 1.2's netlists
 
 The kit's extraction rules hold one corner, and the SPEF of each corner is
 the flow's one extraction, made by OpenROAD from the final DEF as the

@@ -612,3 +612,104 @@ against it and against release 1.0's fast queue:
 The workload run for power runs at each grade's period (``+period_ns=1.25``
 and ``+period_ns=1.111``); the throughput of 4.00 micro-ops a cycle and the
 occupancy of 80% are the same at both, since the function in cycles is.
+
+Release 1.2: tile enables
+-------------------------
+
+Release 1.2 gives configuration register 3 the tile enables (interface
+specification, Tile enables). The bench stays locked, and its new runs are a
+patch, ``eco/tb.patch``, that make applies to a copy in ``build/eco/tb``
+with the RTL patch and the model patch. The runs were written from the
+interface specification. The patch adds ``tb/iq_tile_tests.svh`` and makes
+the scoreboard follow the enables in every run: a value is legal with four
+or more bits set, the wait and cycle *E* are modelled from ``disp_ready``, a
+second write replaces the waiting value and a reset drops it. The
+micro-ops steered with each set of enabled tiles never exceed 25 an enabled
+tile, which catches an overfill and a micro-op put into a disabled tile, and
+the credit floors count the enabled tiles only. A new check asks
+``disp_ready`` to be 1 whenever the enabled tiles must have room for *k*
+groups and nothing else holds dispatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=tile_write +seed=21``
+     - writes that disable and enable tiles with groups accepted in *A* + 1
+       and *A* + 2, in *A* + 1 only, in *A* + 2 only and in neither, the
+       exact *E* and the next group at *E* + 2; a disable with groups
+       counted over eight tiles in flight; an enable with four full tiles;
+       two writes before *E*
+   * - ``+test=tile_illegal +seed=22``
+     - values with 0 to 3 bits set, alone, beside micro-ops and beside a
+       legal throttle write, never hold dispatch; the highest legal slot
+       wins, told apart by which four tiles have room
+   * - ``+test=tile_disabled +seed=23``
+     - micro-ops in disabled tiles wake and issue at their expected cycles
+       and are flushed; 98 issue from 196 held, then exactly 100 and 200 fit
+   * - ``+test=tile_flush_reset +seed=24``
+     - a flush in *A* to *A* + 4 and a second flush in the window leave the
+       write to apply at its *E*; a reset in *A*, *A* + 1, *A* + 2 and *E*,
+       and a flush with a reset in *A*, drop it and enable all tiles
+   * - ``+test=tile_after_reset +seed=25``
+     - three resets in mixed traffic, each followed by a write in the first
+       group accepted after it
+   * - ``+test=tile_workload +seed=26``
+     - a slow-heavy stream (a load and three tile consumers a group, loads
+       back after 40 cycles) with eight and with four tiles enabled
+   * - ``+test=tile_random +seed=27``
+     - mixed traffic with frequent legal and illegal register-3 writes,
+       flushes and a reset
+
+``make eco-bench`` runs the patched bench's 19 runs, the locked bench's 12
+and these 7, on the patched RTL with ``tb/run.py`` of the copy. At commit
+dedee3d all 19 passed in 17.5 s of simulation. The workload figures were
+``FIGURE uops_per_cycle_8_tiles 4.00`` and
+``FIGURE uops_per_cycle_4_tiles 2.44``, dispatched and issued alike; with
+four tiles the stream is bound by the 100 entries that hold the consumers
+for 40 cycles. ``signoff/akita_iq_eco.toml`` runs the locked bench as its
+bench and the seven runs as an extra bench, which its coverage and mutant
+checks count.
+
+The locked bench's twelve runs pass on the patched RTL. Its configuration
+run writes register 3 as junk twice, with 0, which is illegal, and with 255,
+which now enables every tile and holds ``disp_ready`` for one to three
+cycles; no run fails, so none is listed as an intended change.
+
+The bench patch was shown to catch faults. Two switches of its own, off by
+default, corrupt its observation: ``+inject=9`` tells the scoreboard one
+tile fewer than written (``tile_write`` fails with 568 errors, the first
+"76 micro-ops sent to tiles 00001111 are held, those tiles have 75
+entries"), and ``+inject=10`` expects the hold to end one cycle early (12
+errors). Thirteen mutants of the patched RTL, each one edit in a copy (the
+enables applied a cycle early or late, *E* taken without an empty pipeline,
+the four-bit rule ignored or off by one, disabled tiles' room counted,
+steering allowed into disabled tiles, no hold or a short hold, a reset that
+applies the waiting write, the first of two writes or the lowest legal slot
+winning), were all caught by the new runs in the simulator.
+
+What the ports cannot show is listed as a weakness. Which four tiles are
+enabled is seen only through their room, and only where a case fills one
+set on purpose; for five to seven tiles the uneven turns of the rotation
+leave only the bound of 25 an enabled tile; the occupancy count is a lower
+bound, since a micro-op that spills from a full fast queue is not counted;
+and an earlier write that applies briefly before a later one would show
+only through ``disp_ready``.
+
+With register 3 never written the patched RTL is release 1.1's at every
+functional port. ``make check-eco-hidden`` proves it in two steps with Yosys:
+by induction on the configuration registers, the waiting flag stays clear
+and every enable stays set from reset while no packet writes register 3;
+then the patched top with those two registers at those values is proven
+equal to the frozen top in every register and output (48,968 signals), the
+tiles cut out as free inputs and compared outputs. ``make check-eco-faults``
+runs it on two bad patches in tests/cases: a reset value with tile 7
+disabled fails the first step, and a hold of ``disp_ready`` on every group
+in *D1* fails the second.
+
+The reference model follows in ``eco/model.patch``: 12 tests were added to
+``model/test_model.py`` of the copy (decode, the cycles of *E*, a disable
+with groups in flight, an enable, flush and reset in the wait, two writes,
+illegal writes, random traffic with writes), and all 77 pass with
+``python3 model/test_model.py`` in ``build/eco``.

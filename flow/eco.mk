@@ -28,8 +28,14 @@ $(ECO_SOURCES)/patched.sha256: $(ECO_SOURCES)/patched.inputs
 	done
 	@cd $(ECO_SOURCES) && find rtl tb model -type f | sort | xargs sha256sum > $(CURDIR)/$@
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-bench
 eco-sources: $(ECO_SOURCES)/patched.sha256
+
+# The patched bench's runs, the locked ones and those of the tile enables,
+# on the patched RTL
+eco-bench: $(ECO_SOURCES)/patched.sha256
+	$(PYTHON) flow/eco/bench_design.py --design eco/design.json --config signoff/$(TOP)_eco.toml --copies $(ECO_SOURCES)
+	cd $(ECO_SOURCES) && $(PYTHON) tb/run.py
 
 # Synthesis of the patched top at the grade's period
 $(ECO_BUILD)/synth.inputs: $(ECO_SOURCES)/patched.sha256 $(TOP_FUNC_SDC) $(COMMON_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/common/kit.mk FORCE

@@ -35,8 +35,10 @@ proc net_pins {net} {
   lsort $pins
 }
 set start_status [dict create]
+set start_location [dict create]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_location [$inst getName] [$inst getLocation]
 }
 set start_pins [dict create]
 foreach net [$block getNets] {
@@ -124,7 +126,8 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Legalize the new cells with every start cell locked
+# Lock every start cell from here to the end
+# Repairs and legalization then move and size only new cells.
 proc lock_start_cells {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -141,11 +144,10 @@ proc release_start_cells {} {
   }
 }
 proc legalize_new_cells {} {
-  lock_start_cells
   detailed_placement
-  release_start_cells
   check_placement
 }
+lock_start_cells
 legalize_new_cells
 
 # Clock each new flip-flop from the leaf of the nearest start flip-flop
@@ -409,8 +411,7 @@ puts "eco: $violations violations after detailed routing"
 
 # Repair setup and hold on the routed and extracted wires
 # As before the route, every start cell and every net whose pins did not
-# change is held, and the start cells are locked, since the repair places its
-# buffers itself.
+# change is held.
 set touched [lmap net [changed_nets] {$net getName}]
 set held_nets {}
 foreach net [$block getNets] {
@@ -433,9 +434,7 @@ set setup_margin 10
 set hold_margin 5
 price_of_speed $area_per_period
 repair_effort $repair_effort
-lock_start_cells
 repair_on_routed_wires $setup_margin $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/eco_route_drc.rpt
-release_start_cells
 unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held_cells]
 puts "eco: [count_violations $build_dir/eco_route_drc.rpt] violations after the repair on routed wires"
@@ -522,6 +521,23 @@ puts "eco: [count_violations $build_dir/final_drc.rpt] violations with the fill 
 # Figures
 report_cell_figures
 report_design_area
+
+# Check that no start cell moved, fill aside, and give the start cells their status back
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[dict exists $start_location $name] && [dict get $start_location $name] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  error "eco: [llength $moved] start cells moved, such as [lrange $moved 0 4]"
+}
+release_start_cells
+puts "eco: no start cell moved"
 
 # Save the database, DEF and netlist
 write_db $build_dir/final.odb
