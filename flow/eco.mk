@@ -63,7 +63,7 @@ $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco_patch.tcl $(TOP_BUILD)/final.odb $(T
   tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt &: $(ECO_BUILD)/final.inputs
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/placed.odb &: $(ECO_BUILD)/final.inputs
 	@echo "eco: $(TOP) on the routed database"
 	@$(ECO_LAYOUT_ENV) $(call layout_step,flow/eco/eco.tcl,$(ECO_BUILD)/eco.log)
 	@grep -E "^eco:.*(added|routed again|violations)|^cells:" $(ECO_BUILD)/eco.log
@@ -90,11 +90,18 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/top/picture.tcl
 	  || { tail -n 20 $(ECO_BUILD)/final_picture.log; false; }
 
 # Worst paths through the new logic, before and after the ECO
+# The placed stage has no routes, so it is compared with release 1.1's
+# layout on the same estimate of the wires (placement); the routed layout
+# with release 1.1's, each on its extracted parasitics.
 $(ECO_BUILD)/eco_paths.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(TOP_BUILD)/final.spef flow/eco/eco_paths.tcl $(TOP_STAGE_TIMING)
 	@echo "eco: paths through the new logic"
 	@rm -f $@
 	@LABEL=before DATABASE=$(TOP_BUILD)/final.odb PARASITICS=$(TOP_BUILD)/final.spef OUT=$@ PATHS=$(ECO_BUILD)/eco_paths_before.txt \
 	  CORNER_LIBS="$(SLOW_LIBS) $(TILE_LIB)" SDC=$(TOP_BACKEND_SDC) $(call layout_step,flow/eco/eco_paths.tcl,$(ECO_BUILD)/eco_paths_before.log)
+	@LABEL=before_estimated DATABASE=$(TOP_BUILD)/final.odb PARASITICS=placement OUT=$@ PATHS=$(ECO_BUILD)/eco_paths_before_estimated.txt \
+	  CORNER_LIBS="$(SLOW_LIBS) $(TILE_LIB)" SDC=$(TOP_BACKEND_SDC) $(call layout_step,flow/eco/eco_paths.tcl,$(ECO_BUILD)/eco_paths_before_estimated.log)
+	@LABEL=placed DATABASE=$(ECO_BUILD)/placed.odb PARASITICS=placement OUT=$@ PATHS=$(ECO_BUILD)/eco_paths_placed.txt \
+	  CORNER_LIBS="$(SLOW_LIBS) $(TILE_LIB)" SDC=$(TOP_BACKEND_SDC) $(call layout_step,flow/eco/eco_paths.tcl,$(ECO_BUILD)/eco_paths_placed.log)
 	@LABEL=after DATABASE=$(ECO_BUILD)/final.odb PARASITICS=$(ECO_BUILD)/final.spef OUT=$@ PATHS=$(ECO_BUILD)/eco_paths_after.txt \
 	  CORNER_LIBS="$(SLOW_LIBS) $(TILE_LIB)" SDC=$(TOP_BACKEND_SDC) $(call layout_step,flow/eco/eco_paths.tcl,$(ECO_BUILD)/eco_paths_after.log)
 	@cat $@

@@ -389,6 +389,9 @@ legalize_new_cells
 unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held_cells]
 
+# Save the placed stage for the path report
+write_db $build_dir/placed.odb
+
 # Take the wires off every net whose pins changed
 set changed [changed_nets]
 foreach net $changed {

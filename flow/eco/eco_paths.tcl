@@ -29,7 +29,7 @@ close [open $::env(PATHS) w]
 dict for {group patterns} $groups {
   set pins [get_pins -quiet $patterns]
   if {![llength $pins]} {
-    if {$group eq "tile_enable" && $label eq "before"} {
+    if {$group eq "tile_enable" && [string match before* $label]} {
       continue
     }
     error "eco paths: no pin matches $patterns"
