@@ -846,7 +846,10 @@ the goals of the ECO recomputed. Its findings, with the fixes taken:
        leave every locked run passing.
      - ``eco/tb.patch``, ``eco/model.patch``, ``make check-eco-hidden``,
        the locked bench on the patched RTL
-     - open
+     - passed: the 19 runs of the patched bench pass on the patched RTL
+       and 13 hand-made mutants of the new logic are caught; the model's
+       77 tests pass; the proof holds for 48,968 signals and fails on both
+       bad patches (doc/verification.rst)
    * - E2
      - The timing claim rested on release 1.0 figures at 800 MHz, and the
        credit path was described as the free-count wire
@@ -860,7 +863,10 @@ the goals of the ECO recomputed. Its findings, with the fixes taken:
        if the 900 MHz grade misses.
      - ``flow/eco/eco_paths.tcl`` on release 1.1 and on the ECO, each
        grade; sign-off timing of the ECO
-     - open
+     - passed in the flow: routed, ``disp_ready`` +106.8 to +34.3 ps and
+       the tile writes +61.9 to +34.5 ps at 800 MHz, +42.0 to +62.4 ps and
+       +49.5 to +23.8 ps at 900 MHz, with 53 SLVT swaps at 900 MHz and
+       the AND gates kept (run 031); sign-off in run 032
    * - E3
      - The rotation pointer does not give disabled-tile configurations
        strict turns
@@ -872,7 +878,9 @@ the goals of the ECO recomputed. Its findings, with the fixes taken:
        states that the room rank evens the tiles once they hold more than
        20 micro-ops each.
      - The four-tile workload run of the bench patch
-     - open
+     - passed: with four tiles the slow-heavy stream runs at 2.44
+       micro-ops a cycle, bound by the 100 entries, with no overfill
+       (``tile_workload``)
    * - E4
      - "Cycle for cycle at every port" does not hold for the scan ports
      - 17 new flip-flops lengthen the top's four chains, and an odd number
@@ -881,7 +889,9 @@ the goals of the ECO recomputed. Its findings, with the fixes taken:
      - The claim is now for the functional ports; the ECO writes the new
        chain file, and the integration guide gives the chains.
      - ``make check-scan-top`` and ``check-scan-block`` on the ECO
-     - open
+     - passed on the first 800 MHz layout of run 031: the top's chains
+       of 1,427, 1,427, 1,427 and 1,426 flops and all 36 chains shift
+       (``make checks-eco``); the final layouts of both grades in run 032
    * - E5
      - The cost of the wait was stated too narrowly, and the credit's
        groups "write" where they are steered

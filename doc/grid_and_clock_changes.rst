@@ -470,6 +470,44 @@ register means, skew and insertion are ``make check-clock`` on the final
 netlists and SPEF of both levels. The latest register at 900 MHz is an
 issue word behind its skew buffer; at 800 MHz a register of T3.
 
+Release 1.2
+-----------
+
+The ECO of release 1.2 (run 031) leaves the power grid as release 1.1 has
+it and adds 17 registers of ``config_regs`` (the tile enables, their
+waiting value and flag) to the clock tree, with no new clock cell. Each new
+register takes the leaf net of the nearest start register whose leaf traces
+back through buffers to the clock root's multiplexer and not to a clock
+gate, so that it is clocked in every cycle, and the scan enable of the same
+register. No clock buffer was moved, added or resized (the frozen clock
+tree check lists only the 17 new sinks).
+
+=====  =========================================================
+Grade  Leaf nets that took the new registers
+=====  =========================================================
+800    ``clknet_leaf_60`` 9, ``_59`` 3, ``_57`` 2, ``_58`` 2,
+       ``_36`` 1 (each ``clknet_leaf_N__010539_``)
+900    ``clknet_leaf_50`` 6, ``_45`` 4, ``_47`` 4, ``_24`` 1,
+       ``_72`` 1, ``_76`` 1
+=====  =========================================================
+
+==================================  ==================  ==================  ==================  ==================
+Figure                              1.1, 800 MHz        1.2, 800 MHz        1.1, 900 MHz        1.2, 900 MHz
+                                    (run 030)           (run 031)           (run 030)           (run 031)
+==================================  ==================  ==================  ==================  ==================
+setup WNS, func SS, flow (ps)       +20.4               +22.5               +10.3               +12.4
+hold WNS, func FF, flow (ps)        +7.4                +7.0                +6.9                +6.9
+skew over all registers, SS / FF    51.9 / 52.8         51.9 / 52.7         83.2 / 47.2         83.3 / 47.1
+(ps)
+latest insertion, SS / FF (ps)      498.9 / 322.6       498.9 / 322.7       559.3 / 331.6       559.4 / 331.6
+top's registers at SS (ps)          473.7 to 495.6      473.8 to 495.6      509.7 to 559.3      511.6 to 559.4
+==================================  ==================  ==================  ==================  ==================
+
+The skew and insertion are ``make check-clock`` on the ECO's final netlist
+and SPEF with release 1.1's tile (``CLOCK_TOP_NETLIST`` and
+``CLOCK_TOP_SPEF`` set to build/GRADE/akita_iq_eco), the timing the flow's
+final stage timing of the same layouts.
+
 Changes of the coming runs
 --------------------------
 

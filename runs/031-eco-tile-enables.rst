@@ -82,20 +82,25 @@ Timing of the new logic
 -----------------------
 
 Worst register-to-register paths at SS into each group of ends, from
-``flow/eco/eco_paths.tcl``: on release 1.1's layout and on the ECO's, each
-on its final SPEF. The groups are ``disp_ready``, the tile write registers,
-the enables of their clock gates, and the new registers.
+``flow/eco/eco_paths.tcl``. The groups are ``disp_ready``, the tile write
+registers, the enables of their clock gates, and the new registers. Placed:
+the ECO's placed stage, before the route, against release 1.1's layout,
+both on the placement's estimate of every wire. Routed: the ECO's final
+layout against release 1.1's, each on its final SPEF.
 
-==================  ========  ========  ========  ========
-Ends                800 MHz             900 MHz
-------------------  ------------------  ------------------
-(ps)                1.1       1.2       1.1       1.2
-==================  ========  ========  ========  ========
-``disp_ready``      +106.8    +34.3     +42.0     +62.4
-tile writes         +61.9     +34.5     +49.5     +23.8
-write gates         +75.7     +52.1     +76.7     +49.9
-new registers       n/a       +157.7    n/a       +172.8
-==================  ========  ========  ========  ========
+==================  ==============  ==============  ==============  ==============
+Ends (ps)           800 MHz,        800 MHz,        900 MHz,        900 MHz,
+                    placed          routed          placed          routed
+==================  ==============  ==============  ==============  ==============
+``disp_ready``      +100.5 to       +106.8 to       +48.0 to        +42.0 to
+                    +34.7           +34.3           −26.9           +62.4
+tile writes         +61.5 to +34.5  +61.9 to +34.5  +58.6 to −4.8   +49.5 to +23.8
+write gates         +64.3 to +38.5  +75.7 to +52.1  +80.4 to +38.4  +76.7 to +49.9
+new registers       +225.1          +157.7          +181.3          +172.8
+==================  ==============  ==============  ==============  ==============
+
+At 900 MHz the placed stage misses on ``disp_ready`` and the tile writes;
+the repair on extracted wires and the 53 SLVT swaps close them.
 
 The flow's final timing of the whole top on the same SPEF: 800 MHz func SS
 +22.5 ps (release 1.1 +20.4) and hold at FF +7.0 ps (+7.4); 900 MHz +12.4
