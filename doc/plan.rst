@@ -1370,6 +1370,10 @@ review Q1 to Q9), proven equal to release 1.0's fast queue in every
 register and output. The RTL of both grades is frozen again from commit
 a0cb0fe. The frozen values below stand for both grades.
 
+Release 1.2 leaves the frozen RTL as it is. Its change, the tile enables,
+is a patch in ``eco/`` and an ECO of each grade's routed top (section
+Release 1.2: tile enables), reviewed before the patch (review E1 to E6).
+
 ===========================  ==============================================
 Item                         Frozen value
 ===========================  ==============================================
