@@ -141,12 +141,15 @@ Sign-off items run on these layouts
 -----------------------------------
 
 ``signoff run signoff/akita_iq_eco.toml -D grade=900 --only equiv,frozen,goals``
-on the proven patch: equiv PASS (6 of 6); frozen PASS (7 of 7, the
-exceptions of signoff/akita_iq_eco_frozen_900.toml); goals cells added 151
-(400), removed 0 (20), moved 0 (0), nets rerouted 990 against 800, a miss.
-The same at 800 MHz: frozen PASS (7 of 7); cells added 198, moved 0, and
-two misses, 37 cells removed against 20 (the swept gates) and 986 nets
-rerouted against 800. The router changes the wires of about 550 to 650
+on the proven patch: equiv PASS (6 of 6, on the layout before the start
+cells were locked throughout); frozen PASS (7 of 7, the exceptions of
+signoff/akita_iq_eco_frozen_900.toml) on the final layout; goals cells
+added 189 (400; the patch's 151 and the repair buffers), removed 0 (20),
+moved 0 (0), resized 53 (the SLVT swaps, no goal), nets rerouted 990
+against 800, a miss. The same at 800 MHz (``--only frozen,goals``): frozen
+PASS (7 of 7); cells added 216, moved 0, resized 0, and two misses, 37
+cells removed against 20 (the swept gates) and 986 nets rerouted against
+800. The router changes the wires of about 550 to 650
 nets beside the 341 and 434 that it routes again, in the cells that those
 nets cross. Both misses stand in signoff/pending. The whole sign-off runs of
 both grades are the clean checkouts of run 032.
