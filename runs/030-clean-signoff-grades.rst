@@ -38,7 +38,7 @@ hold at FF (ps)             +7.7                +7.4                +6.7        
 flow's setup SS / hold FF   +28.4 / +7.7        +20.4 / +7.4        +27.6 / +7.1        +10.3 / +6.9
 (ps)
 worst slew at SS (ns)       0.0912 (0.11)       0.2877 (0.319)      0.0913 (0.11)       0.3071 (0.319)
-port registers from the     9.6                 10.8                (n/a)               33.2 (55.6)
+port registers from the     9.6                 10.8                13.2 (55.6)         33.2 (55.6)
 mean at SS (ps)
 power in the burst (mW)     6.15                70.76               6.97                80.62
 static IR, VDD / VSS        0.26% / 0.28%       1.35% / 1.47%       0.27% / 0.29%       1.63% / 1.76%
@@ -59,7 +59,11 @@ the data take 478.1 ps in the flow against 472.3 ps in sign-off on the
 same SPEF, 1.2% more in the flow's delay calculation. That difference was
 not mended and stands as a listed weakness: the flow is the pessimistic
 side. The tile's port registers at 900 MHz were not taken from its report
-here; its clocks check passes.
+here; its clocks check passed. The figure in the table comes from
+``signoff run signoff/slow_tile.toml -D grade=900`` in the working folder
+at commit 7ffc7cc (run 032, SIGNOFF PASS), on a tile built from the files
+of commit 1acd950: the latest port register at SS arrives 13.2 ps after
+the mean, against 55.6 ps.
 
 The project's own checks that followed pass at both grades:
 
