@@ -185,3 +185,9 @@ eco-views: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_TOP_VIEWS) $(ECO_MO
 HANDOFF_FILES += $(foreach item,$(call level_files,$(TOP),$(ECO_BUILD)),$(TOP)_eco/$(notdir $(firstword $(subst =, ,$(item))))=$(lastword $(subst =, ,$(item)))) \
   activity_eco/virus_activity.txt=$(ECO_ACTIVITY_BUILD)/virus_activity.txt \
   $(foreach level,$(TILE) $(TOP),activity_eco/$(level).saif=$(ECO_ACTIVITY_BUILD)/$(level).saif activity_eco/$(level).scope=$(ECO_ACTIVITY_BUILD)/$(level).scope)
+
+# Picture of the ECO's routed top for the documents, scaled as the others
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/final.png
+	@mkdir -p $(PICTURES)
+	convert $< -resize 800x800 -colors 64 $(PICTURES)/akita_iq_eco.png
