@@ -151,5 +151,10 @@ PASS (7 of 7); cells added 216, moved 0, resized 0, and two misses, 37
 cells removed against 20 (the swept gates) and 986 nets rerouted against
 800. The router changes the wires of about 550 to 650
 nets beside the 341 and 434 that it routes again, in the cells that those
-nets cross. Both misses stand in signoff/pending. The whole sign-off runs of
-both grades are the clean checkouts of run 032.
+nets cross. A comparison of each net's routing statements in release 1.1's
+and the ECO's DEF at 900 MHz (a short script run once, not kept) found 789
+changed nets, 647 of which kept their pins: 548 nets of the top's logic and
+88 nets between the top and the tiles (57 into the tile receivers, 31 from
+the tile drivers), the rest on the scan and clock leaves. Both misses stand
+in signoff/pending; no attempt to hold the other nets' wires has been made
+yet. The whole sign-off runs of both grades are run 032.
