@@ -1476,8 +1476,13 @@ routed netlist gets the new logic that drives its counterpart, copied from
 the new netlist up to nets that equal routed ones and to the new registers,
 and its loads move to the copy. Gates left without loads are swept. The
 script repeats on the registers and outputs that still differ until every
-one equals the new netlist's. The ECO stage (``flow/eco/eco.tcl``) then
-works on the routed database.
+one equals the new netlist's. A swept gate that has the function of a new
+gate (the same cell but for its threshold) and stands within 10 um of the
+new gate's place, the centre of the start cells that it connects to, takes
+that gate's pins in its stead, keeping its own place and cell: it is then
+neither removed nor added, and no cell moves. Nearest pairs go first. The
+ECO stage (``flow/eco/eco.tcl`` and the steps after it) then works on the
+routed database.
 
 * It removes the fill, creates the new cells and connections, and places
   the new cells at the centre of the cells that they connect to, legalized
@@ -1488,8 +1493,17 @@ works on the routed database.
 * It repairs slew, capacitance and timing only on new and touched nets,
   before the route on the placement's estimate and after it on extracted
   wires, with the start cells locked and held.
-* It routes incrementally, destroying only the wires of nets whose pins
-  changed, and refills.
+* It takes the wires off the nets whose pins changed and routes only those,
+  among the held wires of every other net: a scratch session reads the
+  patched DEF, makes every other wired net a special net whose shapes are
+  special wires, which the router takes as fixed metal, and routes the nets
+  without wires (``flow/eco/held_route.tcl``); their wiring is then spliced
+  into the patched DEF (``flow/eco/splice_routes.py``), and every other net
+  keeps its wiring statement for statement. A held net is released and
+  routed again only where the router needs its room: the nets with shapes
+  on M1, V1 or M2 over a cell whose pin has no way in, and the held nets
+  named by a violation that the route leaves. The repair on extracted
+  wires is routed the same way, and the rows are refilled.
 * Where a path through the new logic is still short of a 10 ps margin,
   the cells of such paths take their SLVT twins, which have the footprint
   and pins of their LVT or RVT cells, so no cell moves and no wire changes.

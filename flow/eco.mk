@@ -47,26 +47,66 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
 	@$(PYTHON) flow/common/cell_counts.py $@ $(TOP) | tee $(ECO_BUILD)/synth_counts.txt
 
 # The functional patch of the routed netlist
-$(ECO_BUILD)/patch.inputs: $(ECO_BUILD)/synth.v $(TOP_BUILD)/final.v flow/eco/patch_netlist.py FORCE
+$(ECO_BUILD)/patch.inputs: $(ECO_BUILD)/synth.v $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def flow/eco/patch_netlist.py FORCE
 	$(content_stamp)
 
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/patch.inputs
 	@echo "eco: netlist patch of $(TOP)"
 	@$(PYTHON) flow/eco/patch_netlist.py --old $(TOP_BUILD)/final.v --new $(ECO_BUILD)/synth.v \
-	  --liberty $(SLOW_LIBS) --out-dir $(ECO_BUILD) > $(ECO_BUILD)/patch.log 2>&1 \
+	  --def $(TOP_BUILD)/final.def --liberty $(SLOW_LIBS) --out-dir $(ECO_BUILD) > $(ECO_BUILD)/patch.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/patch.log; false; }
 	@tail -n 1 $(ECO_BUILD)/patch.log
 
-# The ECO on the routed database
+# The ECO on the routed database, in five steps
+# 1. flow/eco/eco.tcl applies the patch to release 1.1's routed database
+#    (the netlist as applied is checked against the new one by simulation),
+#    places, clocks and stitches the new cells, repairs them on the
+#    placement's estimate and takes the wires off the nets whose pins
+#    changed (eco_patched.def).
+# 2. flow/eco/held_route.tcl routes those nets in a scratch session among
+#    the held wires of every other net, and flow/eco/splice_routes.py puts
+#    their wiring into the patched DEF (eco_routed.def).
+# 3. flow/eco/eco_repair.tcl repairs setup and hold on the extracted wires,
+#    touching only new cells and the ECO's nets (eco_repaired.def).
+# 4. The nets that the repair changed are routed the same way
+#    (eco_rerouted.def).
+# 5. flow/eco/eco_finish.tcl swaps cells of short paths to SLVT, refills,
+#    checks that no start cell moved and writes the final layout.
 ECO_LAYOUT_ENV = $(TOP_BACKEND_ENV) BUILD_DIR=$(ECO_BUILD) START_DIR=$(TOP_BUILD) ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl
-$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco_patch.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.txt flow/eco/eco.tcl flow/common/scan.tcl \
-  tools/layout_hooks.tcl $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
+ECO_STAGE_SCRIPTS := flow/top/settings.tcl flow/eco/eco.tcl flow/eco/held_route.tcl flow/eco/splice_routes.py flow/eco/eco_repair.tcl flow/eco/eco_finish.tcl \
+  flow/common/scan.tcl flow/common/figures.tcl tools/layout_hooks.tcl tools/eco_hooks.tcl
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco_patch.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/scan_chains.txt $(ECO_STAGE_SCRIPTS) \
+  $(TOP_BACKEND_COMMON) $(TOP_BACKEND_SDC) $(TOP_FUNC_SDC) $(COMMON_SDC) tools/tools.mk FORCE
 	$(content_stamp)
+
+# $(call eco_held_route,IN_DEF,OUT_DEF,NAME)
+eco_held_route = $(TOP_BACKEND_ENV) ECO_HOOKS=$(CURDIR)/tools/eco_hooks.tcl EXTRA_LEFS=$(TILE_LEF) IN_DEF=$(1) OUT_DEF=$(ECO_BUILD)/$(3)_scratch.def \
+  RELEASED=$(ECO_BUILD)/$(3)_released.txt ROUTED_NETS=$(ECO_BUILD)/$(3)_nets.txt DRC_REPORT=$(ECO_BUILD)/$(3)_drc.rpt \
+  $(call layout_step,flow/eco/held_route.tcl,$(ECO_BUILD)/$(3).log) \
+  && grep "^held route:" $(ECO_BUILD)/$(3).log \
+  && $(PYTHON) flow/eco/splice_routes.py --patched $(1) --routed $(ECO_BUILD)/$(3)_scratch.def \
+    --nets $(ECO_BUILD)/$(3)_nets.txt --out $(2) \
+  && rm -f $(ECO_BUILD)/$(3)_scratch.def
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/placed.odb &: $(ECO_BUILD)/final.inputs
 	@echo "eco: $(TOP) on the routed database"
 	@$(ECO_LAYOUT_ENV) $(call layout_step,flow/eco/eco.tcl,$(ECO_BUILD)/eco.log)
-	@grep -E "^eco:.*(added|routed again|violations)|^cells:" $(ECO_BUILD)/eco.log
+	@grep -E "^eco:.*(added|route again)" $(ECO_BUILD)/eco.log
+	@$(PYTHON) flow/eco/patch_netlist.py --old $(TOP_BUILD)/final.v --new $(ECO_BUILD)/synth.v --liberty $(SLOW_LIBS) \
+	  --check $(ECO_BUILD)/eco_applied.v > $(ECO_BUILD)/eco_applied_check.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/eco_applied_check.log; false; }
+	@tail -n 1 $(ECO_BUILD)/eco_applied_check.log
+	@echo "eco: route of the changed nets among held wires"
+	@$(call eco_held_route,$(ECO_BUILD)/eco_patched.def,$(ECO_BUILD)/eco_routed.def,eco_route)
+	@echo "eco: repair on the extracted wires"
+	@$(ECO_LAYOUT_ENV) IN_DEF=$(ECO_BUILD)/eco_routed.def OUT_DEF=$(ECO_BUILD)/eco_repaired.def \
+	  $(call layout_step,flow/eco/eco_repair.tcl,$(ECO_BUILD)/eco_repair.log)
+	@grep "^eco repair:" $(ECO_BUILD)/eco_repair.log
+	@echo "eco: route of the repaired nets among held wires"
+	@$(call eco_held_route,$(ECO_BUILD)/eco_repaired.def,$(ECO_BUILD)/eco_rerouted.def,eco_reroute)
+	@echo "eco: threshold swaps, fill and the final layout"
+	@$(ECO_LAYOUT_ENV) IN_DEF=$(ECO_BUILD)/eco_rerouted.def $(call layout_step,flow/eco/eco_finish.tcl,$(ECO_BUILD)/eco_finish.log)
+	@grep -E "^eco:|^cells:" $(ECO_BUILD)/eco_finish.log
 
 $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def $(TILE_LEF) flow/common/extract.tcl
 	@echo "extraction: $(TOP) after the ECO"

@@ -6,43 +6,10 @@
 # clocked from the leaf net of the nearest register on the clock root.
 [frozen]
 except = [
-  "_052647_",
-  "_059556_",
-  "_059557_",
-  "_059835_",
-  "_059836_",
-  "_059879_",
-  "_059880_",
   "_063566_",
-  "_063567_",
-  "_063570_",
-  "_063571_",
   "_063572_",
-  "_063578_",
-  "_063677_",
-  "_063678_",
-  "_063682_",
   "_063683_",
   "_063685_",
-  "_063694_",
-  "_065638_",
-  "_066721_",
-  "_066722_",
-  "_066723_",
-  "_066724_",
-  "_066725_",
-  "_066726_",
-  "_066727_",
-  "_066728_",
-  "_066730_",
-  "_066732_",
-  "_066733_",
-  "_066735_",
-  "_066754_",
-  "_066755_",
-  "_066772_",
-  "_066773_",
-  "_066780_",
   "u_config_regs.enables_pending$_SDFFE_PP0P_",
   "u_config_regs.enables_pending_value[0]$_DFFE_PP_",
   "u_config_regs.enables_pending_value[1]$_DFFE_PP_",

@@ -1,4 +1,10 @@
-# Top ECO on the routed database
+# Top ECO on the routed database, first step
+#
+# Applies the netlist patch to release 1.1's routed top, places, clocks and
+# stitches the new cells, repairs them on the placement's estimate, takes
+# the wires off the nets whose pins changed and writes the patched DEF for
+# the route among held wires (flow/eco/held_route.tcl). flow/eco.mk runs the
+# steps after it.
 
 source flow/common/read_design.tcl
 source flow/common/corners.tcl
@@ -54,6 +60,18 @@ remove_fillers
 # Apply the netlist patch
 global_route -start_incremental
 source $::env(ECO_PATCH)
+
+# The netlist as applied, for the make step to check against the new
+# netlist before anything else is built on it
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build_dir/eco_applied.v
 set new_insts {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} {
@@ -386,6 +404,7 @@ legalize_new_cells
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 legalize_new_cells
+
 unset_dont_touch [get_nets $held_nets]
 unset_dont_touch [get_cells $held_cells]
 
@@ -393,164 +412,28 @@ unset_dont_touch [get_cells $held_cells]
 write_db $build_dir/placed.odb
 
 # Take the wires off every net whose pins changed
+# The routes of these nets are drawn in a scratch session among the held
+# wires of every other net (flow/eco/held_route.tcl).
 set changed [changed_nets]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] nets with changed pins routed again"
+puts "eco: [llength $changed] nets with changed pins to route again"
 set handle [open $build_dir/eco_nets.txt w]
 foreach net $changed {
   puts $handle [$net getName]
 }
 close $handle
-global_route -end_incremental
 
-# Route the changed nets
-detailed_route -output_drc $build_dir/eco_route_drc.rpt -verbose 1
-set violations [count_violations $build_dir/eco_route_drc.rpt]
-puts "eco: $violations violations after detailed routing"
+# Note where each start cell stood, for the check at the end
+set handle [open $build_dir/eco_start_cells.txt w]
+dict for {name location} $start_location {
+  puts $handle "$name [join $location { }]"
+}
+close $handle
 
-# Repair setup and hold on the routed and extracted wires
-# As before the route, every start cell and every net whose pins did not
-# change is held.
-set touched [lmap net [changed_nets] {$net getName}]
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK" || [$net getName] ni $touched} {
-    lappend held_nets [$net getName]
-  }
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    lappend held_cells [$inst getName]
-  }
-}
-set_dont_touch [get_cells $held_cells]
-set_dont_touch [get_nets $held_nets]
-set setup_margin 10
-set hold_margin 5
-price_of_speed $area_per_period
-repair_effort $repair_effort
-repair_on_routed_wires $setup_margin $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/eco_route_drc.rpt
-unset_dont_touch [get_nets $held_nets]
-unset_dont_touch [get_cells $held_cells]
-puts "eco: [count_violations $build_dir/eco_route_drc.rpt] violations after the repair on routed wires"
-
-# Swap the cells of the paths still short to their SLVT twins
-# A twin has the same footprint and pins as its LVT or RVT cell, so the
-# wires stay and no cell moves. Each round takes the cells of the paths below
-# the margin and is taken back if the worst setup slack does not rise or if
-# hold at either corner falls below its margin. Flip-flops and clock gates
-# keep their cells, since the kit's sequential cells are read in LVT alone,
-# and a twin needs timing in the libraries read.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-proc slvt_twin {master} {
-  if {[string match ICG* $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
-    return NULL
-  }
-  if {![llength [get_lib_cells -quiet */$twin]]} {
-    return NULL
-  }
-  [ord::get_db] findMaster $twin
-}
-set swapped 0
-for {set round 1} {$round <= 8} {incr round} {
-  set before [worst_slack -max]
-  if {$before >= $setup_margin} {
-    break
-  }
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq ""} {
-        continue
-      }
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin ne "NULL"} {
-        dict set candidates [$inst getName] [list $inst [$inst getMaster] $twin]
-      }
-    }
-  }
-  if {![dict size $candidates]} {
-    break
-  }
-  dict for {name entry} $candidates {
-    lassign $entry inst master twin
-    $inst swapMaster $twin
-  }
-  set after [worst_slack -max]
-  set hold [worst_slack -min]
-  if {$after <= $before || $hold < $hold_margin} {
-    dict for {name entry} $candidates {
-      lassign $entry inst master twin
-      $inst swapMaster $master
-    }
-    puts [format "eco: SLVT round %d taken back, setup %.1f to %.1f ps, hold %.1f ps" $round $before $after $hold]
-    break
-  }
-  incr swapped [dict size $candidates]
-  puts [format "eco: SLVT round %d, %d cells swapped, setup %.1f to %.1f ps, hold %.1f ps" \
-    $round [dict size $candidates] $before $after $hold]
-}
-puts "eco: $swapped cells swapped to SLVT"
-report_worst_slack -max
-report_worst_slack -min
-
-# Fill the rows again
-set fill_cells {}
-foreach flavour {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-check_supplies
-drt::check_drc -output_file $build_dir/final_drc.rpt
-puts "eco: [count_violations $build_dir/final_drc.rpt] violations with the fill in place"
-
-# Figures
-report_cell_figures
-report_design_area
-
-# Check that no start cell moved, fill aside, and give the start cells their status back
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  if {[dict exists $start_location $name] && [dict get $start_location $name] ne [$inst getLocation]} {
-    lappend moved $name
-  }
-}
-if {[llength $moved]} {
-  error "eco: [llength $moved] start cells moved, such as [lrange $moved 0 4]"
-}
+# Give the start cells their status back and write the layout for the route
 release_start_cells
-puts "eco: no start cell moved"
-
-# Save the database, DEF and netlist
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $build_dir/final.v
+write_def $build_dir/eco_patched.def
