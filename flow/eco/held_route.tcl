@@ -3,7 +3,10 @@
 # A scratch session from the DEF of the patched layout, in which the nets
 # whose pins changed have no wires. Every other net that has wires becomes a
 # special net whose shapes are special wires, so that the router takes them
-# as fixed metal and routes only the nets without wires. A held net is
+# as fixed metal and routes only the nets without wires. Nets under a
+# non-default rule stay with the router as they are, so that the new wires
+# keep the rule's spacing from them; the splice takes their wiring back
+# whether or not the router moved it. A held net is
 # released, its wires taken off and routed again, only where the router
 # needs its room: where a pin of the nets to route has no way in, or where
 # the route leaves a violation against held metal. The routed DEF goes to
@@ -90,6 +93,7 @@ set bucket_um 2.0
 set bucket [expr {round($bucket_um * $dbu)}]
 array set near {}
 set held {}
+set ::ndr_nets {}
 set shapes 0
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -99,6 +103,13 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    continue
+  }
+  # A net under a non-default rule (the clock trunks' double spacing)
+  # stays with the router, wires and rule, so that new wires keep its
+  # spacing; held as special wires it would keep only the layer's own.
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ::ndr_nets [$net getName]
     continue
   }
   set name [$net getName]
@@ -242,6 +253,7 @@ while {1} {
   }
 }
 
-write_lists $released [concat $to_route $released]
+puts "held route: [llength $::ndr_nets] nets under a non-default rule left to the router"
+write_lists $released [concat $to_route $released $::ndr_nets]
 puts "held route: [llength $to_route] nets routed, [llength $released] held nets released and routed again"
 write_def $::env(OUT_DEF)
