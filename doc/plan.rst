@@ -1497,9 +1497,12 @@ routed database.
   among the held wires of every other net: a scratch session reads the
   patched DEF, makes every other wired net a special net whose shapes are
   special wires, which the router takes as fixed metal, and routes the nets
-  without wires (``flow/eco/held_route.tcl``); their wiring is then spliced
-  into the patched DEF (``flow/eco/splice_routes.py``), and every other net
-  keeps its wiring statement for statement. A held net is released and
+  without wires (``flow/eco/held_route.tcl``). The nets under a non-default
+  rule, the clock trunks, stay with the router with their wires and rule,
+  so that new wires keep the rule's spacing from them. The wiring of the
+  routed nets and of those under the rule is then spliced into the patched
+  DEF (``flow/eco/splice_routes.py``), and every other net keeps its wiring
+  statement for statement. A held net is released and
   routed again only where the router needs its room: the nets with shapes
   on M1, V1 or M2 over a cell whose pin has no way in, and the held nets
   named by a violation that the route leaves. The repair on extracted

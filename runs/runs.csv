@@ -105,3 +105,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 030-clean-signoff-grades,akita_iq,make signoff GRADE=900 from a clean checkout: SIGNOFF PASS,10.9,,6.9,0,0,8461.1,1acd950
 031-eco-tile-enables,akita_iq,ECO of release 1.1 at 800 MHz: final stage timing,22.5,0.0,7.0,0,0,8392.9,f3d82b2
 031-eco-tile-enables,akita_iq,ECO of release 1.1 at 900 MHz: final stage timing,12.4,0.0,6.9,0,0,8487.7,f3d82b2
+033-eco-held-routes,akita_iq,ECO with routes among held wires at 800 MHz: final stage timing,21.9,0.0,7.4,0,0,8396.8,c502abd
+033-eco-held-routes,akita_iq,ECO with routes among held wires at 900 MHz: final stage timing,10.5,0.0,6.9,0,0,8487.9,c502abd
