@@ -473,14 +473,18 @@ issue word behind its skew buffer; at 800 MHz a register of T3.
 Release 1.2
 -----------
 
-The ECO of release 1.2 (run 031) leaves the power grid as release 1.1 has
-it and adds 17 registers of ``config_regs`` (the tile enables, their
+The ECO of release 1.2 (runs 031 and 033) leaves the power grid as release
+1.1 has it and adds 17 registers of ``config_regs`` (the tile enables, their
 waiting value and flag) to the clock tree, with no new clock cell. Each new
 register takes the leaf net of the nearest start register whose leaf traces
 back through buffers to the clock root's multiplexer and not to a clock
 gate, so that it is clocked in every cycle, and the scan enable of the same
 register. No clock buffer was moved, added or resized (the frozen clock
-tree check lists only the 17 new sinks).
+tree check lists only the 17 new sinks). The leaf nets that take new
+registers are routed again; since run 033 every other net keeps its wires
+but for the nets under the clock trunks' non-default rule, which stay with
+the router so that new wires keep their double spacing: it moved the wires
+of 4 of the 160 at 800 MHz and 13 of the 245 at 900 MHz.
 
 =====  =========================================================
 Grade  Leaf nets that took the new registers
@@ -493,20 +497,24 @@ Grade  Leaf nets that took the new registers
 
 ==================================  ==================  ==================  ==================  ==================
 Figure                              1.1, 800 MHz        1.2, 800 MHz        1.1, 900 MHz        1.2, 900 MHz
-                                    (run 030)           (run 031)           (run 030)           (run 031)
+                                    (run 030)           (run 033)           (run 030)           (run 033)
 ==================================  ==================  ==================  ==================  ==================
-setup WNS, func SS, flow (ps)       +20.4               +22.5               +10.3               +12.4
-hold WNS, func FF, flow (ps)        +7.4                +7.0                +6.9                +6.9
-skew over all registers, SS / FF    51.9 / 52.8         51.9 / 52.7         83.2 / 47.2         83.3 / 47.1
+setup WNS, func SS, flow (ps)       +20.4               +21.9               +10.3               +10.5
+hold WNS, func FF, flow (ps)        +7.4                +7.4                +6.9                +6.9
+skew over all registers, SS / FF    51.9 / 52.8         51.9 / 52.8         83.2 / 47.2         83.8 / 47.3
 (ps)
-latest insertion, SS / FF (ps)      498.9 / 322.6       498.9 / 322.7       559.3 / 331.6       559.4 / 331.6
-top's registers at SS (ps)          473.7 to 495.6      473.8 to 495.6      509.7 to 559.3      511.6 to 559.4
+latest insertion, SS / FF (ps)      498.9 / 322.6       498.9 / 322.7       559.3 / 331.6       559.9 / 331.6
+top's registers at SS (ps)          473.7 to 495.6      474.0 to 495.7      509.7 to 559.3      511.6 to 559.9
 ==================================  ==================  ==================  ==================  ==================
 
 The skew and insertion are ``make check-clock`` on the ECO's final netlist
-and SPEF with release 1.1's tile (``CLOCK_TOP_NETLIST`` and
-``CLOCK_TOP_SPEF`` set to build/GRADE/akita_iq_eco), the timing the flow's
-final stage timing of the same layouts.
+and SPEF with release 1.1's tile (``make GRADE=... checks-eco`` in the
+working folder at commit c502abd), the timing the flow's final stage timing
+of the same layouts. Run 031's first ECO layouts read 51.9 / 52.7 ps and
+498.9 ps at 800 MHz and 83.3 / 47.1 ps and 559.4 ps at 900 MHz; a layout of
+the held route before the trunks were left to the router read 501.5 ps of
+insertion at 800 MHz, its new wires inside the trunks' double spacing at
+201 places (run 033).
 
 Changes of the coming runs
 --------------------------

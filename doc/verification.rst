@@ -713,3 +713,14 @@ The reference model follows in ``eco/model.patch``: 12 tests were added to
 with groups in flight, an enable, flush and reset in the wait, two writes,
 illegal writes, random traffic with writes), and all 77 pass with
 ``python3 model/test_model.py`` in ``build/eco``.
+
+The netlist patch of the layout is proven equal to the patched RTL's
+synthesis by ``flow/eco/patch_netlist.py`` before it is written. The ECO's
+first step writes the netlist as it applied the patch to the routed
+database (``eco_applied.v``), and make checks it against the same synthesis
+with fresh random patterns (``patch_netlist.py --check``) before anything
+is built on it, so that a patch that the database took otherwise than the
+proven netlist stops there. The check failed on the netlist of a first
+reuse of swept gates whose moves had been applied in the wrong order (2,365
+cells on combinational loops, run 033). Sign-off's equivalence check of the
+final layout against the synthesis stands after both.
