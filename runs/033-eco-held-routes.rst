@@ -116,8 +116,8 @@ What failed on the way
   6,998 released nets at 800 MHz, taken back. The nets under the rule now
   stay with the router (commit c502abd); no such place is left, the router
   moved 4 of the 160 at 800 MHz and 13 of the 245 at 900 MHz (comparison
-of each net's routing statements in the two final DEFs), and insertion is
-498.9 ps again at 800 MHz.
+  of each net's routing statements in the two final DEFs), and insertion is
+  498.9 ps again at 800 MHz.
 * The SLVT swaps at 900 MHz were taken back because hold, already 3.6 ps
   after the repair (an input port path of release 1.1, not touched by the
   ECO), stood under the 5 ps margin; a round is now taken back only if it

@@ -87,18 +87,18 @@ akita_iq_eco-800,bench_occupancy_pct,80
 akita_iq_eco-800,bench_uops_per_cycle,4
 akita_iq_eco-800,bench_virus_end_ns,4470
 akita_iq_eco-800,bench_virus_start_ns,4444
-akita_iq_eco-800,cell_area_um2,8392.87
+akita_iq_eco-800,cell_area_um2,8396.83
 akita_iq_eco-800,core_area_um2,26865.1
 akita_iq_eco-800,die_area_um2,85565.5
 akita_iq_eco-800,excepted_endpoints,0
 akita_iq_eco-800,exceptions,6
-akita_iq_eco-800,hold_slack_ns,0.006979
+akita_iq_eco-800,hold_slack_ns,0.007406
 akita_iq_eco-800,period_ns,1.25
-akita_iq_eco-800,power_mw,70.8069
-akita_iq_eco-800,setup_slack_ns,0.024814
+akita_iq_eco-800,power_mw,70.8282
+akita_iq_eco-800,setup_slack_ns,0.024844
 akita_iq_eco-800,synth_cells,42961
 akita_iq_eco-800,timed_endpoints,27310
-akita_iq_eco-800,wire_length_um,1.04801e+06
+akita_iq_eco-800,wire_length_um,1.04819e+06
 akita_iq_eco-900,bench_cycles,2644
 akita_iq_eco-900,bench_hamming_bus0,7.53
 akita_iq_eco-900,bench_hamming_bus1,7.53
@@ -112,18 +112,18 @@ akita_iq_eco-900,bench_occupancy_pct,80
 akita_iq_eco-900,bench_uops_per_cycle,4
 akita_iq_eco-900,bench_virus_end_ns,4470
 akita_iq_eco-900,bench_virus_start_ns,4444
-akita_iq_eco-900,cell_area_um2,8487.75
+akita_iq_eco-900,cell_area_um2,8487.88
 akita_iq_eco-900,core_area_um2,26865.1
 akita_iq_eco-900,die_area_um2,85565.5
 akita_iq_eco-900,excepted_endpoints,0
 akita_iq_eco-900,exceptions,6
-akita_iq_eco-900,hold_slack_ns,0.00691
+akita_iq_eco-900,hold_slack_ns,0.006912
 akita_iq_eco-900,period_ns,1.111
-akita_iq_eco-900,power_mw,80.6778
-akita_iq_eco-900,setup_slack_ns,0.010908
+akita_iq_eco-900,power_mw,80.7051
+akita_iq_eco-900,setup_slack_ns,0.01155
 akita_iq_eco-900,synth_cells,43568
 akita_iq_eco-900,timed_endpoints,27310
-akita_iq_eco-900,wire_length_um,1.05128e+06
+akita_iq_eco-900,wire_length_um,1.05165e+06
 slow_tile,bench_cycles,3615
 slow_tile,bench_hamming_bus0,7.53
 slow_tile,bench_hamming_bus1,7.53
