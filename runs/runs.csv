@@ -107,3 +107,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 031-eco-tile-enables,akita_iq,ECO of release 1.1 at 900 MHz: final stage timing,12.4,0.0,6.9,0,0,8487.7,f3d82b2
 033-eco-held-routes,akita_iq,ECO with routes among held wires at 800 MHz: final stage timing,21.9,0.0,7.4,0,0,8396.8,c502abd
 033-eco-held-routes,akita_iq,ECO with routes among held wires at 900 MHz: final stage timing,10.5,0.0,6.9,0,0,8487.9,c502abd
+034-eco-clean-signoff,akita_iq_eco,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,24.8,,7.4,0,0,8396.8,c502abd
+034-eco-clean-signoff,akita_iq_eco,make signoff GRADE=900 from a clean checkout (ECO part run again): SIGNOFF PASS,11.6,,6.9,0,0,8487.9,c502abd
