@@ -239,7 +239,7 @@ equiv-tile-fault: $(EQUIVALENCE_FAULT_INPUTS)
 -include flow/top.mk
 -include flow/handoff.mk
 -include flow/checks.mk
--include flow/eco.mk
+-include flow/bench.mk
 
 # Continuous integration
 # The jobs run side by side, and make builds their shared stages once. Each
@@ -248,22 +248,17 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 3
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-jobs ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top ci-function-eco
+.PHONY: ci ci-jobs ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
 ci:
 	$(MAKE) -j 4 --output-sync=target ci-jobs
 
-ci-jobs: ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top ci-function-eco
+ci-jobs: ci-function-top ci-function-tile ci-layout-tile ci-early-tile ci-early-top
 
-ci-function-top:
+ci-function-top: bench-sources
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_function
 
 ci-function-tile:
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_function
-
-# The ECO's configuration on the patched copies of the RTL and the bench
-ci-function-eco: eco-sources
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_GRADE) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_eco_function
-	$(MAKE) eco-bench
 
 # Both equivalence targets work in one folder, so they run in turn
 equiv-tile-fault: | equiv-tile
@@ -273,7 +268,7 @@ ci-early-tile: place-tile
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) --early $(TILE_BUILD)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TILE)_early
 
 # The top's early run reads views written from the placed tile
-ci-early-top: synth-top tile-views-placed
+ci-early-top: synth-top tile-views-placed bench-sources
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) --early $(TOP_BUILD)/synth.v -D tile_views=$(TOP_BUILD)/tile_views -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_$(TOP)_early
 
 # Pictures for the documents
@@ -294,21 +289,16 @@ doc-pictures: $(TILE_BUILD)/final.png
 # Sign-off of every level
 # Each level is rebuilt to GDS and judged by the sign-off command, which
 # adds its figures to runs/signoff.csv. The virus activity on the final
-# netlists and the project's own checks follow. The ECO of release 1.2 is
-# then applied to the routed top and judged with its own configuration and
-# the same checks. Every step runs even after a failure, and the target
-# fails if any did.
+# netlists and the project's own checks follow. Every step runs even after a
+# failure, and the target fails if any did.
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) finish-tile views-tile || failed=1; \
 	$(SIGNOFF) run signoff/$(TILE).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) finish-top check-bump-sources || failed=1; \
+	$(MAKE) finish-top check-bump-sources bench-sources || failed=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) virus-activity || failed=1; \
 	$(MAKE) -k checks check-ir || failed=1; \
-	$(MAKE) eco-top || failed=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) -k checks-eco || failed=1; \
 	exit $$failed

@@ -34,7 +34,7 @@ eco-sources: $(ECO_SOURCES)/patched.sha256
 # The patched bench's runs, the locked ones and those of the tile enables,
 # on the patched RTL
 eco-bench: $(ECO_SOURCES)/patched.sha256
-	$(PYTHON) flow/eco/bench_design.py --design eco/design.json --config signoff/$(TOP)_eco.toml --copies $(ECO_SOURCES)
+	$(PYTHON) flow/bench_design.py --design eco/design.json --config signoff/$(TOP)_eco.toml --copies $(ECO_SOURCES)
 	cd $(ECO_SOURCES) && $(PYTHON) tb/run.py
 
 # Synthesis of the patched top at the grade's period

@@ -88,7 +88,6 @@ HANDOFF_FILES := $(call level_files,$(TILE),$(TILE_BUILD)) $(call level_files,$(
 handoff:
 	$(MAKE) $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_VIEWS) $(TILE_MODE_SDC)
 	$(MAKE) $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_VIEWS) $(TOP_MODE_SDC) virus-activity
-	$(MAKE) eco-views
 	$(MAKE) handoff-files
 
 handoff-files:

@@ -30,9 +30,11 @@ CLASS_PORTS = {
 CONFIG_THROTTLE = 0
 CONFIG_PORT_ENABLE = 1
 CONFIG_THRESHOLD = 2
+CONFIG_TILE_ENABLE = 3
 THROTTLE_RESET = 6
 PORT_ENABLE_RESET = 0b111111
 THRESHOLD_RESET = 8
+TILE_ENABLE_RESET = 0b11111111
 
 # steering targets other than a tile number
 FAST = "fast"
@@ -99,7 +101,7 @@ def config_write(payload):
         return register, byte & 0b111111
     if register == CONFIG_THRESHOLD:
         return register, byte & 0b1111
-    return None, None
+    return register, byte
 
 
 def config_legal(register, value):
@@ -112,6 +114,9 @@ def config_legal(register, value):
         return bool(port2) and branch_port != 0 and memory_port != 0
     if register == CONFIG_THRESHOLD:
         return 0 <= value <= 8
+    if register == CONFIG_TILE_ENABLE:
+        # The slow micro-ops of one group need four different tiles.
+        return bin(value).count("1") >= DISPATCH_WIDTH
     return False
 
 
@@ -246,6 +251,11 @@ def allocate_ports(classes, throttle, port_enable):
 
 
 # dispatch readiness
+def enabled_room(tile_avail, tile_enable):
+    # A disabled tile keeps its count, so that its room is right again once it is enabled.
+    return [avail if tile_enable >> tile & 1 else 0 for tile, avail in enumerate(tile_avail)]
+
+
 def credit_groups(d2_holds_group, d1_holds_group, ready_now):
     return int(d2_holds_group) + int(d1_holds_group) + int(ready_now) + 1
 

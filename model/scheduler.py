@@ -4,11 +4,11 @@ from dataclasses import dataclass
 
 from rules import (
     FAST, FAST_ENTRIES, ISSUE_WIDTH, REGISTERS, TILES, TILE_ENTRIES,
-    CONFIG_PORT_ENABLE, CONFIG_THRESHOLD, CONFIG_THROTTLE,
-    PORT_ENABLE_RESET, THRESHOLD_RESET, THROTTLE_RESET,
+    CONFIG_PORT_ENABLE, CONFIG_THRESHOLD, CONFIG_THROTTLE, CONFIG_TILE_ENABLE,
+    PORT_ENABLE_RESET, THRESHOLD_RESET, THROTTLE_RESET, TILE_ENABLE_RESET,
     ConfigPacket, MicroOp,
     age_flushed, allocate_ports, announces_on_issue, credit_groups, decode_config,
-    dispatch_credit, group_source_readiness, older_age, oldest_first, steer_group,
+    dispatch_credit, enabled_room, group_source_readiness, older_age, oldest_first, steer_group,
 )
 
 SETTLE_CYCLES = 4
@@ -151,6 +151,9 @@ class Scheduler:
         self.throttle = THROTTLE_RESET
         self.port_enable = PORT_ENABLE_RESET
         self.threshold = THRESHOLD_RESET
+        self.tile_enable = TILE_ENABLE_RESET
+        self.waiting_tile_enable = TILE_ENABLE_RESET
+        self.tile_wait = False
         self.fast = []
         self.candidates = []
         self.issue = [None] * ISSUE_WIDTH
@@ -183,9 +186,11 @@ class Scheduler:
                 for tile in range(TILES)]
 
     def step(self, pins):
-        outputs = PinOutputs(self.disp_ready, tuple(self.issue))
+        # The rst_n pin closes the port in the first cycle of a reset
+        ready = self.disp_ready and pins.rst_n
+        outputs = PinOutputs(ready, tuple(self.issue))
         group_present = any(slot is not None for slot in pins.group)
-        accepted = self.disp_ready and group_present
+        accepted = ready and group_present
         wake = self.wakeup_buses()
         live = pins.rst_n and self.settle == 0
         filtering = self.window > 0
@@ -193,6 +198,10 @@ class Scheduler:
 
         def removed(age):
             return filtering and age_flushed(age, filter_age)
+
+        # Apply waiting tile enables only once D1 is empty and disp_ready is low, because every group
+        # accepted before was counted with the old enables and must also be steered with them.
+        apply_tile_enable = self.tile_wait and self.group_d1 is None and not self.disp_ready
 
         # sample tile outputs
         tile_candidates = [tile.candidates for tile in self.tiles]
@@ -241,7 +250,7 @@ class Scheduler:
             next_group_d2 = (records, config_writes.get(CONFIG_THRESHOLD))
 
         # dispatch D2
-        avail = self.tile_avail()
+        avail = enabled_room(self.tile_avail(), self.tile_enable)
         fast_writes = []
         tile_writes = [None] * TILES
         written = [0] * TILES
@@ -290,7 +299,7 @@ class Scheduler:
         flush_hold = flush_taken or self.window > 1
         next_settle = SETTLE_CYCLES if not pins.rst_n else max(self.settle - 1, 0)
         next_disp_ready = (pins.rst_n and not self.rst and next_settle == 0
-                           and not flush_hold and credit)
+                           and not flush_hold and not self.tile_wait and credit)
 
         # clock the tiles with the top's registers
         for index, tile in enumerate(self.tiles):
@@ -319,6 +328,12 @@ class Scheduler:
         if CONFIG_PORT_ENABLE in config_writes:
             self.port_enable = config_writes[CONFIG_PORT_ENABLE]
         self.threshold = next_threshold
+        if apply_tile_enable:
+            self.tile_enable = self.waiting_tile_enable
+            self.tile_wait = False
+        if CONFIG_TILE_ENABLE in config_writes:
+            self.waiting_tile_enable = config_writes[CONFIG_TILE_ENABLE]
+            self.tile_wait = True
 
         # candidate stage
         self.candidates = []

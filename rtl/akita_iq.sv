@@ -64,6 +64,9 @@ module akita_iq
   logic [2:0]                           throttle;
   logic [ISSUE_W-1:0]                   port_enable;
   logic [3:0]                           steer_threshold;
+  logic [TILES-1:0]                     tile_enable;
+  logic                                 enables_pending;
+  logic                                 enables_idle;
 
   // ready table and wakeup
   logic [DISPATCH_W-1:0]                clear_valid;
@@ -161,9 +164,12 @@ module akita_iq
     .rst             (rst),
     .cfg_write       (cfg_write),
     .cfg_data        (cfg_data),
+    .enables_idle    (enables_idle),
     .throttle        (throttle),
     .port_enable     (port_enable),
-    .steer_threshold (steer_threshold)
+    .steer_threshold (steer_threshold),
+    .tile_enable     (tile_enable),
+    .enables_pending (enables_pending)
   );
 
   // Ready table
@@ -201,6 +207,8 @@ module akita_iq
     .wake_tag         (wake_tag),
     .read_ready       (read_ready),
     .steer_threshold  (steer_threshold),
+    .tile_enable      (tile_enable),
+    .enables_pending  (enables_pending),
     .fq_count         (fq_count),
     .flush_filter     (flush_filter),
     .flush_filter_age (flush_filter_age),
@@ -210,6 +218,7 @@ module akita_iq
     .gr_valid         (gr_valid),
     .gr_accept        (gr_accept),
     .disp_ready       (disp_ready),
+    .enables_idle     (enables_idle),
     .read_tag         (read_tag),
     .clear_valid      (clear_valid),
     .clear_tag        (clear_tag),

@@ -93,9 +93,11 @@ package akita_pkg;
   localparam logic [1:0] CFG_THROTTLE = 2'd0;
   localparam logic [1:0] CFG_PORT_ENABLE = 2'd1;
   localparam logic [1:0] CFG_THRESHOLD = 2'd2;
+  localparam logic [1:0] CFG_TILE_ENABLE = 2'd3;
   localparam logic [2:0] THROTTLE_RESET = 3'd6;
   localparam logic [5:0] PORT_ENABLE_RESET = 6'b111111;
   localparam logic [3:0] THRESHOLD_RESET = 4'd8;
+  localparam logic [TILES-1:0] TILE_ENABLE_RESET = '1;
 
   // Ages compare modulo the wrap bit, which is exact while the window holds
   // fewer than 256 micro-ops.

@@ -6,13 +6,16 @@ module config_regs
   input  logic                     clk,
   input  logic                     rst,
   input  logic [DISPATCH_W-1:0]    cfg_write,
-  // Bits 7:2 and 15:14 of each packet carry nothing
+  input  logic                     enables_idle,
+  // Bits 7:2 of each packet carry nothing
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [DISPATCH_W*16-1:0] cfg_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]               throttle,
   output logic [ISSUE_W-1:0]       port_enable,
-  output logic [3:0]               steer_threshold
+  output logic [3:0]               steer_threshold,
+  output logic [TILES-1:0]         tile_enable,
+  output logic                     enables_pending
 );
 
   logic       throttle_write;
@@ -23,6 +26,9 @@ module config_regs
   logic [3:0] threshold_value;
   logic       threshold_pending;
   logic [3:0] threshold_pending_value;
+  logic             tile_enable_write;
+  logic [TILES-1:0] tile_enable_value;
+  logic [TILES-1:0] enables_pending_value;
 
   // Decode packets
   // Later slots overwrite earlier ones, so the highest legal slot wins.
@@ -33,11 +39,20 @@ module config_regs
     enable_value = port_enable;
     threshold_write = 1'b0;
     threshold_value = steer_threshold;
+    tile_enable_write = 1'b0;
+    tile_enable_value = tile_enable;
     for (int slot = 0; slot < DISPATCH_W; slot++) begin
       logic [1:0] register_select;
       logic [5:0] value;
+      logic [TILES-1:0] enables;
+      logic [3:0] enabled_tiles;
       register_select = cfg_data[16*slot +: 2];
       value = cfg_data[16*slot+8 +: 6];
+      enables = cfg_data[16*slot+8 +: TILES];
+      enabled_tiles = 4'd0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        enabled_tiles = enabled_tiles + {3'd0, enables[tile]};
+      end
       if (cfg_write[slot] && register_select == CFG_THROTTLE && value[2:0] != 3'd0 && value[2:0] != 3'd7) begin
         throttle_write = 1'b1;
         throttle_value = value[2:0];
@@ -49,6 +64,10 @@ module config_regs
       if (cfg_write[slot] && register_select == CFG_THRESHOLD && value[3:0] <= 4'd8) begin
         threshold_write = 1'b1;
         threshold_value = value[3:0];
+      end
+      if (cfg_write[slot] && register_select == CFG_TILE_ENABLE && enabled_tiles >= 4'd4) begin
+        tile_enable_write = 1'b1;
+        tile_enable_value = enables;
       end
     end
   end
@@ -86,6 +105,31 @@ module config_regs
   always_ff @(posedge clk) begin
     if (threshold_write) begin
       threshold_pending_value <= threshold_value;
+    end
+  end
+
+  // Hold tile enables until dispatch is idle
+  // A legal write waits at the end of D1 and holds disp_ready low. The new
+  // enables load at the end of the first cycle with no group in D1 and none
+  // accepted, so that every group counted with the old enables is steered
+  // with them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enables_pending <= 1'b0;
+      tile_enable <= TILE_ENABLE_RESET;
+    end else begin
+      if (tile_enable_write) begin
+        enables_pending <= 1'b1;
+      end else if (enables_pending && enables_idle) begin
+        enables_pending <= 1'b0;
+        tile_enable <= enables_pending_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_enable_write) begin
+      enables_pending_value <= tile_enable_value;
     end
   end
 

@@ -24,6 +24,8 @@ module dispatch
   input  logic [WAKE_W*TAG_W-1:0]           wake_tag,
   input  logic [2*DISPATCH_W-1:0]           read_ready,
   input  logic [3:0]                        steer_threshold,
+  input  logic [TILES-1:0]                  tile_enable,
+  input  logic                              enables_pending,
   input  logic [3:0]                        fq_count,
   input  logic                              flush_filter,
   input  logic [AGE_W-1:0]                  flush_filter_age,
@@ -33,6 +35,7 @@ module dispatch
   input  logic [TILES-1:0]                  gr_valid,
   input  logic [2*TILES-1:0]                gr_accept,
   output logic                              disp_ready,
+  output logic                              enables_idle,
   output logic [2*DISPATCH_W*TAG_W-1:0]     read_tag,
   output logic [DISPATCH_W-1:0]             clear_valid,
   output logic [DISPATCH_W*TAG_W-1:0]       clear_tag,
@@ -157,6 +160,7 @@ module dispatch
   logic [TILES-1:0][1:0]                             grant_now;
   logic [TILES-1:0][1:0]                             last_change;
   logic [TILES-1:0][DISPATCH_W-1:0]                  room;
+  logic [TILES-1:0][DISPATCH_W-1:0]                  room_enabled;
   logic [TILES-1:0]                                  tile_open;
   logic [TILES-1:0][DISPATCH_W:0]                    tile_rank;
   logic [TILES-1:0][DISPATCH_W-1:0]                  tile_slot;
@@ -173,6 +177,7 @@ module dispatch
   logic [DISPATCH_W-1:0]                             credit_room;
   logic                                              credit_ok;
   logic [1:0]                                        rst_delay;
+  logic                                              ready_register;
 
   // D0 input registers
 
@@ -409,16 +414,23 @@ module dispatch
       level = grant_now[tile][0] ? {level[DISPATCH_W+7:0], 1'b1} : level;
       level = grant_now[tile][1] ? {level[DISPATCH_W+7:0], 1'b1} : level;
       room[tile] = level[DISPATCH_W+8:9];
-      tile_open[tile] = room[tile][0];
+    end
+  end
+
+  // Give disabled tiles no room
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      room_enabled[tile] = room[tile] & {DISPATCH_W{tile_enable[tile]}};
+      tile_open[tile] = room_enabled[tile][0];
     end
   end
 
   // Rank tiles by room
   // Ties go in rotation order from the pointer, so that tiles with four or
-  // more free entries take turns and level tiles fill evenly. Full tiles
-  // rank last and are never reached, because the credit rule leaves four
-  // tiles with a free entry for every group in D2. Only ranks 0 to 3 are
-  // used.
+  // more free entries take turns and level tiles fill evenly. Full and
+  // disabled tiles rank last and are never reached, because the credit rule
+  // leaves four tiles with a free entry for every group in D2. Only ranks 0
+  // to 3 are used.
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
       logic [TILES-1:0] ahead;
@@ -427,8 +439,8 @@ module dispatch
         logic more;
         logic same;
         logic sooner;
-        more = |(room[other] & ~room[tile]);
-        same = room[other] == room[tile];
+        more = |(room_enabled[other] & ~room_enabled[tile]);
+        same = room_enabled[other] == room_enabled[tile];
         sooner = 3'(other) - rotation < 3'(tile) - rotation;
         ahead[other] = more | (same & sooner);
       end
@@ -573,13 +585,13 @@ module dispatch
   // Dispatch ready
 
   // Count groups that may still write before the next one
-  assign credit_need = 3'd1 + {2'd0, d2_group} + {2'd0, d1_group} + {2'd0, disp_ready};
+  assign credit_need = 3'd1 + {2'd0, d2_group} + {2'd0, d1_group} + {2'd0, ready_register};
 
   // Find tiles with more than 0, 1, 2 and 3 entries free
   always_comb begin
     for (int step = 0; step < DISPATCH_W; step++) begin
       for (int tile = 0; tile < TILES; tile++) begin
-        credit_more[step][tile] = room[tile][step];
+        credit_more[step][tile] = room_enabled[tile][step];
       end
     end
   end
@@ -621,8 +633,16 @@ module dispatch
   // it low until the tiles have cleared and their free counts are registered.
   always_ff @(posedge clk) begin
     rst_delay <= {rst_delay[0], rst};
-    disp_ready <= rst_n & ~rst & ~(|rst_delay) & ~flush_hold_next & credit_ok;
+    ready_register <= rst_n & ~rst & ~(|rst_delay) & ~flush_hold_next & ~enables_pending & credit_ok;
   end
+
+  // Close the port in the first cycle of a reset
+  // The register was loaded before the rst_n pin fell, so the pin itself
+  // closes the port in that cycle.
+  assign disp_ready = ready_register & rst_n;
+
+  // New tile enables wait for an empty D1 and no acceptance
+  assign enables_idle = ~d1_group & ~ready_register;
 
   // Checks
   // An unknown state before the first reset is not judged.

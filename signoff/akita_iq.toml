@@ -45,6 +45,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# The bench runs of the tile enables and of the dispatch port in reset, on a
+# patched copy of the locked bench (make bench-sources)
+[[extra_bench]]
+top = "akita_iq_tb"
+files = ["build/bench/tb/akita_tb_pkg.sv", "build/bench/tb/akita_iq_tb.sv"]
+inc = ["build/bench/tb"]
+plusargs = [
+  "+test=tile_write +seed=21",
+  "+test=tile_illegal +seed=22",
+  "+test=tile_disabled +seed=23",
+  "+test=tile_flush_reset +seed=24",
+  "+test=tile_after_reset +seed=25",
+  "+test=tile_workload +seed=26",
+  "+test=tile_random +seed=27",
+  "+test=reset_offer +seed=28",
+]
+
 # The power virus keeps at least 80% of the entries valid during its burst
 [[goal]]
 figure = "bench_occupancy_pct"

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Write the design description of the patched copies for the bench runner.
 
-The sign-off configuration of the ECO runs the locked bench on the patched
-RTL and the patched bench's own runs as an extra bench. This writes one
-description in the copies' folder that lists the patched RTL, the patched
-bench and both run lists, so that tb/run.py of the copy runs all of them.
+A sign-off configuration runs the locked bench on the RTL and the patched
+bench's own runs as an extra bench. This writes one description in the
+copies' folder that lists the RTL, the patched bench and both run lists, so
+that tb/run.py of the copy runs all of them.
 """
 import argparse
 import json
@@ -15,8 +15,8 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--design", required=True, help="the ECO's design description")
-    parser.add_argument("--config", required=True, help="the ECO's sign-off configuration")
+    parser.add_argument("--design", required=True, help="the design description")
+    parser.add_argument("--config", required=True, help="the sign-off configuration with the extra bench")
     parser.add_argument("--copies", required=True, help="folder of the patched copies")
     args = parser.parse_args()
 
