@@ -907,3 +907,60 @@ the goals of the ECO recomputed. Its findings, with the fixes taken:
      - The table now lists them.
      - none needed
      - passed
+
+Findings of release 1.3
+-----------------------
+
+Two faults against the requirements were found in release 1.2 by working
+cases through the interface specification. The first is fixed in release
+1.3. The second is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 24 7 24 20 6
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - A group offered in the first cycle of a reset is taken and then
+       removed, while the requirements let no port accept a transfer while
+       the logic behind it is in reset
+     - The tiles have room in *R* − 1, so ``disp_ready`` is formed 1 for
+       *R*. Rename offers a group in *R*, the first cycle with ``rst_n``
+       low, and the register still holds 1, so the group transfers at the
+       end of *R*. The reset removes it in *R* + 1, and none of it issues.
+     - serious
+     - ``disp_ready`` is its register ANDed with the ``rst_n`` pin, so the
+       port is closed in every cycle with ``rst_n`` low. The new path from
+       the ``rst_n`` pin to the ``disp_ready`` pin has the port budgets of
+       both pins (integration guide, Port budgets).
+     - Bench run ``reset_offer`` of ``bench/tb.patch``, which reads
+       ``disp_ready`` at every clock edge after ``rst_n`` has fallen and
+       offers groups in *R* after a cycle with ``disp_ready`` high; the
+       model's reset tests; sign-off timing of both grades
+     - passed: the run fails on release 1.2's RTL and passes on release
+       1.3's (run 035)
+   * - P2
+     - A tile consumer of a return tag issues six cycles after the tag,
+       where the requirements allow a slow-bank consumer five cycles after
+       its producer
+     - A load's return tag is on ``ld_tag`` in *R*, and its consumer waits
+       in a tile with every other source ready. The tag is registered at
+       the pins and is on the wakeup buses in *R* + 1, so the consumer
+       issues in *R* + 6. An ALU or BRANCH producer meets the bound (*I* +
+       5).
+     - major
+     - None in release 1.3. Taking the tag onto the tiles' wakeup copies
+       from the pins would change when the tiles see a return against
+       dispatch and the fast queue, and so the invariant that every
+       micro-op sees each wakeup value once. The miss stands in the
+       README's table of targets, and the plan counts the return tag's
+       extra cycle.
+     - The interface specification's Wakeup table, which the bench's
+       uncontended issue checks hold to *R* + 6
+     - open

@@ -136,12 +136,15 @@ Slot *s* (0 to 3) of a vector field occupies bits ``[W*s +: W]``, and port *p*
      - payload
 
 Every functional input is registered at the top before use. ``rst_n`` also
-clears the ``disp_ready`` register directly and stops the return-tag and flush
-inputs from being taken, and ``flush_valid``, where it is taken, also
-clears ``disp_ready``.
-Every output leaves a register. The fields of an issue port, its
+clears the ``disp_ready`` register directly, closes the dispatch port in its
+own cycle and stops the return-tag and flush inputs from being taken, and
+``flush_valid``, where it is taken, also clears ``disp_ready``.
+Every output leaves a register, except that ``disp_ready`` is its register
+ANDed with ``rst_n``. The fields of an issue port, its
 ``iss_dst_valid`` bit included, are undefined while its ``iss_valid`` bit is
-low, and can be unknown after a reset until the port first issues.
+low, and can be unknown after a reset until the port first issues. While it
+is high, every field is as dispatched, the tags of unused sources and of a
+missing destination included.
 
 Port classes
 ------------
@@ -186,17 +189,18 @@ Dispatch link
 -------------
 
 A group transfers at the end of a cycle in which ``disp_ready`` is 1 and at
-least one ``disp_valid`` bit is 1. ``disp_ready`` is a register and never
-depends on ``disp_valid`` in the same cycle. While a valid group waits,
+least one ``disp_valid`` bit is 1. ``disp_ready`` depends on a register and
+``rst_n`` alone, and never on ``disp_valid`` in the same cycle. While a valid group waits,
 rename holds it unchanged, except as the flush and reset rules below allow.
 
 The valid slots of a group need not be contiguous. Their ages increase with
-the slot number, and each group is younger than every earlier group. Rename
+the slot number, and each group is younger than every earlier group that no
+flush has removed. Rename
 never gives two live micro-ops the same destination tag.
 
 A slot with ``disp_cfg`` set is a configuration packet. It is not a
 micro-op, never issues and is not removed by a flush. Only
-``disp_payload[15:0]`` of that slot is read.
+``disp_payload[1:0]`` and ``disp_payload[15:8]`` of that slot are read.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +275,8 @@ enabled tiles with four or more free entries do not always take strict
 turns. Tiles with less room still rank below tiles with more.
 
 Register 3 never written leaves the block as it was in release 1.1, cycle
-for cycle at every functional port. The scan chains of release 1.2 are
-longer (doc/integration.rst).
+for cycle at every functional port, but for ``disp_ready`` in *R* (Reset).
+The top's scan chains are longer than in release 1.1 (doc/integration.rst).
 
 Dispatch readiness
 ~~~~~~~~~~~~~~~~~~
@@ -406,6 +410,9 @@ A flush on the pins in cycle *F* removes every micro-op at or younger than
 * The fast queue and the tiles have removed the flushed micro-ops by the end
   of *F* + 2, and the top filters tile candidates and writes in flight
   against the flush age in *F* + 1 to *F* + 3.
+* A micro-op that the flush removes and whose group is steered in *F* + 1 to
+  *F* + 3 takes no queue entry, is not counted and does not move the
+  rotation pointer.
 * A second flush before the first has finished keeps the older of the two
   ages, and its own window starts again.
 * In the cycle after the flush is on the pins, rename withdraws any group
@@ -425,14 +432,16 @@ Reset
 -----
 
 ``rst_n`` low in cycles *R* to *R* + *k* (*k* of 0 or more) clears every valid
-bit in the block, sets every ready bit and returns the configuration to its
-reset values. A reset of one cycle is enough.
+bit in the block, sets every ready bit, sets the rotation pointer to T0 and
+returns the configuration to its reset values. A reset of one cycle is
+enough.
 
-* ``disp_ready`` is low from *R* + 1 and rises in *R* + *k* + 5.
+* ``disp_ready`` is low from *R* and rises in *R* + *k* + 5, so a group
+  offered in *R* is not taken, whatever ``disp_ready`` was in *R* − 1.
 * ``ld_valid`` and ``flush_valid`` are ignored from *R* to *R* + *k* + 4.
-* No micro-op accepted in *R* or earlier issues after *R* + 1.
+* No micro-op accepted before *R* issues after *R* + 1.
 * Every issue from *R* + 2 on uses the reset values of the configuration. A
-  configuration packet accepted before the reset is undone by it.
+  configuration packet accepted before *R* is undone by the reset.
 * Once ``disp_ready`` rises, neither return port carries the tag of a
   micro-op issued before the reset. The core must cancel or drain its
   outstanding loads and divides across a reset of the scheduler, because the
@@ -510,9 +519,11 @@ Where requests meet
      - the packet is not removed and the write applies as without the flush;
        ``disp_ready`` stays low until both the flush window and the wait are
        over
-   * - a tile-enables write and a reset (``rst_n`` low in any cycle from *A*
-       to *E*)
+   * - a tile-enables write and a reset (``rst_n`` low in any cycle from
+       *A* + 1 to *E*)
      - the reset wins: the waiting write is dropped and every tile is enabled
+   * - a group offered in the first cycle of a reset
+     - not taken, since ``disp_ready`` is low from *R*
    * - tile-enables writes in two groups before the first applies
      - the later legal value applies, once, at the end of *E*
 

@@ -183,8 +183,10 @@ cycle.
 Slow path
 ~~~~~~~~~
 
-*I* is the cycle in which the producer is on its issue port. The path has
-exactly the five cycles that the requirements allow.
+*I* is the cycle in which the producer is on its issue port. From an issue
+port, the path has exactly the five cycles that the requirements allow. A
+return tag takes one cycle more, as the last paragraph of this section
+states.
 
 =======  =====  ===============================================================
 Cycle    Place  Work
@@ -206,8 +208,11 @@ Cycle    Place  Work
                 answers the offer of *I* + 2
 =======  =====  ===============================================================
 
-A return tag is registered in the cycle it is on the pins and then takes the
-same path. An offered entry stays valid and marked. An accepted entry is freed,
+A return tag is registered in the cycle *R* in which it is on the pins and
+then takes the same path from *I* = *R* + 1, so a tile consumer of a load or
+divide issues in *R* + 6 without contention. That is one cycle more than the
+five that the requirements allow a slow-bank consumer, and it is listed as a
+miss in the README. An offered entry stays valid and marked. An accepted entry is freed,
 and a rejected one becomes eligible again.
 
 Configuration
@@ -285,8 +290,9 @@ The ``rst_n`` pin is low in cycles *R* to *R* + *k*, with *k* of 0 or more.
 ========================  =====================================================
 Cycle                     Work
 ========================  =====================================================
-*R*                       The pin clears the ``disp_ready`` register directly,
-                          and ``ld_`` and ``flush_`` are not taken.
+*R*                       The pin closes the port, since ``disp_ready`` is its
+                          register ANDed with the pin, and clears the register
+                          directly. ``ld_`` and ``flush_`` are not taken.
 *R* + 1 to *R* + *k* + 1  ``rst`` is high and clears the top's units at the end
                           of each cycle. The per-tile ``rst_n`` registers,
                           loaded from the pin beside ``rst``, are low on the
@@ -309,8 +315,9 @@ and delay ``disp_ready`` by a cycle whenever the tiles were nearly full.
 Dispatch credit
 ~~~~~~~~~~~~~~~
 
-``disp_ready`` is a register and never depends on ``disp_valid``. Its next
-value is 1 when the ``rst_n`` pin is high, ``rst`` is low, ``settle`` is low or
+``disp_ready`` is its register ANDed with the ``rst_n`` pin, so that a group
+offered in the first cycle of a reset is not taken. It never depends on
+``disp_valid``. The register's next value is 1 when the ``rst_n`` pin is high, ``rst`` is low, ``settle`` is low or
 in its last cycle, ``flush_hold_next`` is low, and the tiles have room for *k*
 groups. The terms are these.
 
@@ -318,7 +325,7 @@ groups. The terms are these.
   ``gr_`` pins in this cycle and the last, less the writes to it decided in
   the two previous cycles.
 * *k* is 1, plus 1 if *D2* holds a valid group, plus 1 if *D1* holds one, plus
-  1 if ``disp_ready`` is 1 now.
+  1 if the ``disp_ready`` register is 1 now.
 * The tiles have room for *k* groups when the sum over the tiles of the
   smaller of ``avail`` and *k* is at least 4 *k*.
 
@@ -735,11 +742,11 @@ Speed grades
 Akita-IQ is built in two grades of the same RTL, outline, pins and supply.
 ``make GRADE=800`` (the default) and ``make GRADE=900`` build each into
 ``build/GRADE``, and sign-off reads one configuration per level for both.
-Both grades build the RTL of release 1.1, whose one change from release
-1.0 is the fast queue's flush compare (section Flush), made for the 900 MHz
-grade and proven equal to release 1.0's in every register and output
-(``make check-rewrite``). The 800 MHz grade is therefore built and signed
-off again on it, with the flow of release 1.1.
+Both grades build the RTL of release 1.3 with the flow of release 1.1.
+Release 1.1's one change from release 1.0 is the fast queue's flush compare
+(section Flush), made for the 900 MHz grade and proven equal to release
+1.0's in every register and output (``make check-rewrite``), and release 1.3
+adds the tile enables and the dispatch port's close in reset.
 
 =====  ========  =====================================================
 Grade  ``clk``   What differs
@@ -1370,9 +1377,15 @@ review Q1 to Q9), proven equal to release 1.0's fast queue in every
 register and output. The RTL of both grades is frozen again from commit
 a0cb0fe. The frozen values below stand for both grades.
 
-Release 1.2 leaves the frozen RTL as it is. Its change, the tile enables,
-is a patch in ``eco/`` and an ECO of each grade's routed top (section
-Release 1.2: tile enables), reviewed before the patch (review E1 to E6).
+Release 1.2 left the frozen RTL as it was and made the tile enables as an
+ECO of each grade's routed top (section Release 1.2: tile enables, review
+E1 to E6). Release 1.3 closes the dispatch port in the first cycle of a
+reset (review P1). It is a new run, not an ECO: ``rtl/`` holds the tile
+enables and that change, and the flow of release 1.1 builds every level of
+both grades from it. The patches in ``eco/``, the scripts in
+``flow/eco/`` and ``signoff/akita_iq_eco.toml`` stay in the tree for
+release 1.2, whose commit 723bb49 runs them, and make no longer builds
+them.
 
 ===========================  ==============================================
 Item                         Frozen value
@@ -1393,11 +1406,10 @@ Release 1.2: tile enables
 
 Release 1.2 gives configuration register 3 a job. Its eight bits enable the
 slow tiles, so that the core can shorten the slow window, save power or keep
-a tile out of use (interface specification, section Tile enables). The
-change comes after RTL freeze and is made as an ECO of release 1.1 in each
-grade. ``rtl/``, ``tb/``, ``model/``, the constraints and the layout scripts
-of release 1.1 stay as they are, so that make still rebuilds release 1.1's
-databases, and the change lives in ``eco/``.
+a tile out of use (interface specification, section Tile enables). Release
+1.2 made the change after RTL freeze as an ECO of release 1.1 in each grade
+(section Release 1.2's ECO). From release 1.3 it is part of ``rtl/`` and
+``model/``, and the layout is built from it.
 
 Function
 ~~~~~~~~
@@ -1458,12 +1470,14 @@ not touched. A flush in the same cycles does not change the
 write, since configuration packets skip the flush filter. A reset clears
 the flag and sets the enables, so the write is dropped. With register 3
 never written, the flag stays clear and every enable stays set, and the
-block is release 1.1's in every cycle.
+block is release 1.1's in every cycle but for ``disp_ready`` in the first
+cycle of a reset.
 
-The ECO
-~~~~~~~
+Release 1.2's ECO
+~~~~~~~~~~~~~~~~~
 
-Release 1.1's routed top database of each grade is the start. The tile does
+Release 1.2 was built this way, and its commit 723bb49 runs the scripts
+named here. Release 1.1's routed top database of each grade is the start. The tile does
 not change and keeps its views. The RTL patch (``eco/rtl.patch``) is
 applied to a copy of ``rtl/`` in the build folder and synthesized with the
 top's synthesis script. No tool computes a functional patch, so
@@ -1568,28 +1582,30 @@ specification states the uneven turns.
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change is verified on patched copies, as the RTL is.
-
-* ``eco/tb.patch`` adds bench runs for register 3, written from the
-  interface specification: writes in mid-traffic in both directions with
-  groups in flight, an illegal value, a disabled tile's micro-ops issued and
-  flushed, a flush and a reset with the write, a write in the first group
-  after reset, and a slow-heavy workload with four tiles enabled. The
-  sign-off configuration of the ECO runs them beside the locked bench.
-* The locked bench runs unchanged on the patched RTL. Its configuration
+* ``bench/tb.patch`` adds bench runs for register 3 to a copy of the locked
+  bench, written from the interface specification: writes in mid-traffic
+  in both directions with groups in flight, an illegal value, a disabled
+  tile's micro-ops issued and flushed, a flush and a reset with the write,
+  a write in the first group after reset, and a slow-heavy workload with
+  four tiles enabled. It also adds the run of the dispatch port in reset
+  (doc/verification.rst). The top's sign-off configuration runs them
+  beside the locked bench.
+* The locked bench runs unchanged on the RTL. Its configuration
   test writes register 3 twice as junk, once with 0 (illegal, ignored) and
   once with 255 (legal, all tiles enabled), and the second write now holds
   ``disp_ready`` for one to three cycles. Every run of the locked bench
   still passes.
-* ``eco/model.patch`` brings the reference model to the new register.
-* ``make check-eco-hidden`` proves that the patched RTL with register 3
-  never written is release 1.1's at every functional port. It proves first
-  that the flag stays clear and every enable stays set from reset while no
-  packet writes register 3, and then that with the flag clear and the
-  enables set every register and output equals release 1.1's.
+* The reference model in ``model/`` has the new register.
+* Release 1.2's ``make check-eco-hidden`` proved that its RTL with register
+  3 never written is release 1.1's at every functional port: first that the
+  flag stays clear and every enable stays set from reset while no packet
+  writes register 3, and then that with the flag clear and the enables set
+  every register and output equals release 1.1's. Release 1.3 also differs
+  from release 1.1 in ``disp_ready`` in the first cycle of a reset, so the
+  proof stands for release 1.2 alone.
 * The scan ports differ. The new flip-flops lengthen the top's chains and
-  change the polarity of some of them; the ECO writes the new chain file,
-  and the integration guide gives the new lengths.
+  change the polarity of some of them, and the integration guide gives the
+  new lengths.
 
 Integration
 -----------

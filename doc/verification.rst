@@ -613,14 +613,16 @@ The workload run for power runs at each grade's period (``+period_ns=1.25``
 and ``+period_ns=1.111``); the throughput of 4.00 micro-ops a cycle and the
 occupancy of 80% are the same at both, since the function in cycles is.
 
-Release 1.2: tile enables
--------------------------
+Tile enables and the dispatch port in reset
+-------------------------------------------
 
 Release 1.2 gives configuration register 3 the tile enables (interface
-specification, Tile enables). The bench stays locked, and its new runs are a
-patch, ``eco/tb.patch``, that make applies to a copy in ``build/eco/tb``
-with the RTL patch and the model patch. The runs were written from the
-interface specification. The patch adds ``tb/iq_tile_tests.svh`` and makes
+specification, Tile enables), and release 1.3 closes the dispatch port in
+the first cycle of a reset (interface specification, Reset). The bench
+stays locked, and the new runs are a patch, ``bench/tb.patch``, that
+``make bench-sources`` applies to a copy in ``build/bench/tb``, beside
+copies of the RTL and the model. The runs were written from the interface
+specification. The patch adds ``tb/iq_tile_tests.svh`` and makes
 the scoreboard follow the enables in every run: a value is legal with four
 or more bits set, the wait and cycle *E* are modelled from ``disp_ready``, a
 second write replaces the waiting value and a reset drops it. The
@@ -650,8 +652,9 @@ groups and nothing else holds dispatch.
        and are flushed; 98 issue from 196 held, then exactly 100 and 200 fit
    * - ``+test=tile_flush_reset +seed=24``
      - a flush in *A* to *A* + 4 and a second flush in the window leave the
-       write to apply at its *E*; a reset in *A*, *A* + 1, *A* + 2 and *E*,
-       and a flush with a reset in *A*, drop it and enable all tiles
+       write to apply at its *E*; a reset in *A* (the write is not taken),
+       *A* + 1, *A* + 2 and *E*, and a flush with a reset in *A*, drop it
+       and enable all tiles
    * - ``+test=tile_after_reset +seed=25``
      - three resets in mixed traffic, each followed by a write in the first
        group accepted after it
@@ -661,18 +664,36 @@ groups and nothing else holds dispatch.
    * - ``+test=tile_random +seed=27``
      - mixed traffic with frequent legal and illegal register-3 writes,
        flushes and a reset
+   * - ``+test=reset_offer +seed=28``
+     - ``disp_ready`` read at every clock edge, after ``rst_n`` has fallen,
+       must be 0 while ``rst_n`` is low; groups of four micro-ops and
+       groups with a throttle packet offered in *R* after a cycle with
+       ``disp_ready`` high, with resets of 1, 3 and 6 cycles, are not
+       taken, none of their micro-ops issues and the throttle is 6 after
+       the reset; six resets in mixed traffic
 
-``make eco-bench`` runs the patched bench's 19 runs, the locked bench's 12
-and these 7, on the patched RTL with ``tb/run.py`` of the copy. At commit
-dedee3d all 19 passed in 17.5 s of simulation. The workload figures were
+``make bench`` runs the patched bench's 20 runs, the locked bench's 12 and
+these 8, on the RTL with ``tb/run.py`` of the copy. At commit 9a9e5cd all
+20 passed in 14.5 s of simulation. The workload figures were
 ``FIGURE uops_per_cycle_8_tiles 4.00`` and
 ``FIGURE uops_per_cycle_4_tiles 2.44``, dispatched and issued alike; with
 four tiles the stream is bound by the 100 entries that hold the consumers
-for 40 cycles. ``signoff/akita_iq_eco.toml`` runs the locked bench as its
-bench and the seven runs as an extra bench, which its coverage and mutant
+for 40 cycles. ``signoff/akita_iq.toml`` runs the locked bench as its
+bench and the eight runs as an extra bench, which its coverage and mutant
 checks count.
 
-The locked bench's twelve runs pass on the patched RTL. Its configuration
+The bench reads ``disp_ready`` in the middle of each cycle, before it
+drives ``rst_n`` for that cycle, and takes a group as accepted on that
+value. In the first cycle of a reset it therefore takes a group as accepted
+that the block does not take, and drops it with the reset, which is the
+outcome that the interface specification gives. The edge check of
+``reset_offer`` is what tells the two apart. On release 1.2's RTL, where
+``disp_ready`` is its register alone, the run fails with 14 errors, the
+first two "disp_ready is 1 in cycle 18 with rst_n low, so the group on the
+pins is taken" and "the group offered in R = 18 is taken: disp_ready is 1
+once rst_n is low" (run 035); on release 1.3's RTL it passes.
+
+The locked bench's twelve runs pass on the RTL. Its configuration
 run writes register 3 as junk twice, with 0, which is illegal, and with 255,
 which now enables every tile and holds ``disp_ready`` for one to three
 cycles; no run fails, so none is listed as an intended change.
@@ -682,7 +703,7 @@ default, corrupt its observation: ``+inject=9`` tells the scoreboard one
 tile fewer than written (``tile_write`` fails with 568 errors, the first
 "76 micro-ops sent to tiles 00001111 are held, those tiles have 75
 entries"), and ``+inject=10`` expects the hold to end one cycle early (12
-errors). Thirteen mutants of the patched RTL, each one edit in a copy (the
+errors). Thirteen mutants of release 1.2's patched RTL, each one edit in a copy (the
 enables applied a cycle early or late, *E* taken without an empty pipeline,
 the four-bit rule ignored or off by one, disabled tiles' room counted,
 steering allowed into disabled tiles, no hold or a short hold, a reset that
@@ -697,8 +718,9 @@ bound, since a micro-op that spills from a full fast queue is not counted;
 and an earlier write that applies briefly before a later one would show
 only through ``disp_ready``.
 
-With register 3 never written the patched RTL is release 1.1's at every
-functional port. ``make check-eco-hidden`` proves it in two steps with Yosys:
+With register 3 never written, release 1.2's RTL is release 1.1's at every
+functional port. Release 1.2's ``make check-eco-hidden`` proved it in two
+steps with Yosys:
 by induction on the configuration registers, the waiting flag stays clear
 and every enable stays set from reset while no packet writes register 3;
 then the patched top with those two registers at those values is proven
@@ -706,15 +728,18 @@ equal to the frozen top in every register and output (48,968 signals), the
 tiles cut out as free inputs and compared outputs. ``make check-eco-faults``
 runs it on two bad patches in tests/cases: a reset value with tile 7
 disabled fails the first step, and a hold of ``disp_ready`` on every group
-in *D1* fails the second.
+in *D1* fails the second. Release 1.3 also differs from release 1.1 in
+``disp_ready`` in the first cycle of a reset, so both targets stand at
+release 1.2's commit 723bb49 and are not run from release 1.3 on.
 
-The reference model follows in ``eco/model.patch``: 12 tests were added to
-``model/test_model.py`` of the copy (decode, the cycles of *E*, a disable
-with groups in flight, an enable, flush and reset in the wait, two writes,
-illegal writes, random traffic with writes), and all 77 pass with
-``python3 model/test_model.py`` in ``build/eco``.
+The reference model has the tile enables (12 tests: decode, the cycles of
+*E*, a disable with groups in flight, an enable, flush and reset in the
+wait, two writes, illegal writes, random traffic with writes) and the
+port's close in reset (a group offered in *R* is not taken, and
+``disp_ready`` is low from *R*). All 78 tests pass with ``python3
+test_model.py`` run in ``model/``.
 
-The netlist patch of the layout is proven equal to the patched RTL's
+Release 1.2's netlist patch of the layout was proven equal to the patched RTL's
 synthesis by ``flow/eco/patch_netlist.py`` before it is written. The ECO's
 first step writes the netlist as it applied the patch to the routed
 database (``eco_applied.v``), and make checks it against the same synthesis
