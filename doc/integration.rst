@@ -13,7 +13,7 @@ The block comes in two speed grades of the same RTL, outline, pins and
 supply: 800 MHz and 900 MHz. ``make GRADE=800 handoff`` and ``make GRADE=900
 handoff`` build the views of each. The outline and pins below are those of
 both grades; the figures of each grade come from its routed top and tile of
-run 030, unless a figure names another run.
+run 035 (release 1.3), unless a figure names another run.
 
 Outline and notch
 -----------------
@@ -45,7 +45,7 @@ notch                    x from 112.080 to 356.880 µm, y from 159.840 to
                          239.760 µm, 19,564 µm²
 =======================  ======================================================
 
-These are the figures of the layouts of run 030, the same for both grades.
+These are the figures of the layouts of run 035, the same for both grades.
 
 The notch is a placement blockage and an obstruction on all layers from M1
 to M9 in the block's layout, and the block draws nothing in it. The block's
@@ -121,8 +121,8 @@ rails. In the block's LEF the supply
 wiring is listed as the shapes of its VDD and VSS pins.
 
 The supply is 0.7 V. In the virus burst, simulated at each grade's period,
-the block draws 70.8 mW at 800 MHz and 80.6 mW at 900 MHz at TT (the top's
-sign-off runs of run 030, doc/power.rst), and the IR limit is 3% of the
+the block draws 70.7 mW at 800 MHz and 81.1 mW at 900 MHz at TT (the top's
+sign-off runs of run 035, doc/power.rst), and the IR limit is 3% of the
 supply on each rail at 1.2 times that power, which every placement and the
 top's own cells meet at both grades (doc/power.rst).
 
@@ -144,19 +144,19 @@ registers of the block, the tiles' included, are clocked from that root.
 The insertion from the ``clk`` pin to the tile pins comes from the top's
 final stage timing on its extracted wires, and the arrivals at the registers
 and the skew from ``make check-clock`` on the extracted wires of both
-levels, both of run 030. At 900 MHz the top's issue words and slow
+levels, both of run 035. At 900 MHz the top's issue words and slow
 candidates are clocked one buffer, about 20 ps, after the tree (useful
 skew), and they are the latest registers.
 
 =================================  ==============  ==============  ==============  ==============
 Figure                             800 MHz, SS     800 MHz, FF     900 MHz, SS     900 MHz, FF
 =================================  ==============  ==============  ==============  ==============
-tile ``clk`` pins                  247.9–293.2 ps  166.0–190.9 ps  282.9–302.5 ps  181.6–196.7 ps
-tiles' registers                   446.9–498.9 ps  269.9–322.6 ps  476.1–513.2 ps  284.3–331.6 ps
-top's registers                    473.7–495.6 ps  288.7–307.8 ps  509.7–559.3 ps  300.0–331.2 ps
-latest register                    498.9 ps        322.6 ps        559.3 ps        331.6 ps
-skew over all registers            51.9 ps         52.8 ps         83.2 ps         47.2 ps
-tiles' register means              31.2 ps apart   38.5 ps apart   11.8 ps apart   29.5 ps apart
+tile ``clk`` pins                  241.2–270.7 ps  159.7–187.9 ps  267.7–277.2 ps  167.8–190.6 ps
+tiles' registers                   440.5–494.1 ps  263.4–319.8 ps  454.3–500.3 ps  270.7–325.4 ps
+top's registers                    466.5–487.4 ps  280.6–300.5 ps  468.6–529.6 ps  282.4–318.7 ps
+latest register                    494.1 ps        319.8 ps        529.6 ps        325.4 ps
+skew over all registers            53.6 ps         56.4 ps         75.3 ps         54.7 ps
+tiles' register means              32.8 ps apart   42.2 ps apart   20.7 ps apart   37.0 ps apart
 =================================  ==============  ==============  ==============  ==============
 
 The budget of the insertion is 600 ps, to match the execution clusters. The
@@ -185,10 +185,17 @@ every other port   func   40% of the period        BUFx4 driver, 5 fF load;
 every port         shift  40% of 10 ns (4 ns)
 =================  =====  =======================  ============================
 
-The block's flow times setup at +20.4 ps (800 MHz) and +10.3 ps (900 MHz) at
+``disp_ready`` is its register ANDed with ``rst_n``, so one path runs from
+pin to pin. It takes both pins' budgets and has what they leave of the
+period, 250 ps at 800 MHz and 222 ps at 900 MHz, of which the clock
+uncertainty takes 35 ps. Sign-off times it at +68.7 ps of setup slack at SS
+(800 MHz) and +19.8 ps (900 MHz), and at +59.3 ps and +66.0 ps of hold at
+FF (run 035).
+
+The block's flow times setup at +16.9 ps (800 MHz) and +9.7 ps (900 MHz) at
 SS on the extraction that sign-off uses, and the sign-off runs pass with
-+26.8 ps of setup and +7.4 ps of hold slack at 800 MHz and +10.9 ps and
-+6.9 ps at 900 MHz (run 030). The top's timing views and abstract of each
++19.7 ps of setup and +7.3 ps of hold slack at 800 MHz and +10.0 ps and
++7.4 ps at 900 MHz (run 035). The top's timing views and abstract of each
 grade are written from its layout by ``make GRADE=... handoff``.
 
 Scan and test modes
@@ -200,28 +207,17 @@ chain runs from its own ``scan_in`` bit to its own ``scan_out`` bit.
 ==================  ======================  ==========  =====================
 Chains              Where                   Flops       At ``scan_out``
 ==================  ======================  ==========  =====================
-0, 2                the top                 1,422       true
-1, 3                the top                 1,423       inverted
+0                   the top                 1,426       true
+1, 2, 3             the top                 1,427       inverted
 4 *t* + 4, + 6      tile *t* (0 to 7)       889         inverted
 4 *t* + 5, + 7      tile *t* (0 to 7)       890         true
 ==================  ======================  ==========  =====================
 
-A full shift takes 1,423 cycles of ``scan_clk``. The project's scan check
-shifts a pattern through all 36 chains of the final netlists (run 024).
-
-Release 1.2 adds 17 registers to the top, which the ECO stitches into the
-top's four chains, so the top's chains change in both grades (run 031).
-
-==================  ======================  ==========  =====================
-Chains, release     Where                   Flops       At ``scan_out``
-1.2
-==================  ======================  ==========  =====================
-0, 1, 2             the top                 1,427       inverted
-3                   the top                 1,426       true
-4 to 35             the tiles               as above    as above
-==================  ======================  ==========  =====================
-
-A full shift of release 1.2 takes 1,427 cycles of ``scan_clk``.
+The chains are the same in both grades. A full shift takes 1,427 cycles of
+``scan_clk``. The project's scan check shifts a pattern through all 36
+chains of the final netlists (run 035). Release 1.1's top had chains of
+1,422 and 1,423 flops, and the 17 registers of the tile enables lengthen
+them.
 
 =====  =============  ===========  =======================
 Mode   ``test_mode``  ``scan_en``  Clock on every register
@@ -289,12 +285,6 @@ inputs change, and a whole build from nothing takes several hours.
    * - ``activity/``
      - SAIF of the virus burst for each level, the instance path of each,
        and the report of the run
-   * - ``akita_iq_eco/``
-     - the same views of release 1.2's top after the ECO (``akita_iq.gds``,
-       ``.lef``, ``.v``, Liberty, SPEF and SDC); the tile's views serve both
-       releases
-   * - ``activity_eco/``
-     - the virus activity simulated on release 1.2's netlists
 
 The kit's extraction rules hold one corner, and the SPEF of each corner is
 the flow's one extraction, made by OpenROAD from the final DEF as the

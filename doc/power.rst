@@ -255,7 +255,7 @@ Every placement and the top's own cells meet the 21 mV limit. Run 023 read
 the layouts of runs 015 and 016 26.31 mV at T7 and 47.10 mV at the top's
 cells. The maps of each placement and of the whole block are in
 doc/images/800/ir/ and doc/images/900/ir/, made by ``make GRADE=G
-doc-pictures`` from the check's output of run 030 on each grade's layouts
+doc-pictures`` from the check's output of run 035 on each grade's layouts
 (below). Each map gives the worst drop of
 each rail and where it lies, as in the table above.
 
@@ -398,6 +398,40 @@ The sign-off runs of run 030 read, at the virus power, 1.35% on VDD and
 80.6 mW (900 MHz), against the top's share of 2.1%, and 0.26% and 0.28% in
 the tile for 6.15 mW (800 MHz) and 0.27% and 0.29% for 6.97 mW (900 MHz),
 against its 0.4%.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is built from its RTL at both grades (run 035), with the same
+grid, bumps and tile as release 1.1, and the checks above ran again on its
+final netlists and SPEF. The virus windows are those of release 1.1 (4,444
+to 4,470 ns at 800 MHz, 3,953 to 3,976 ns at 900 MHz), with 80% occupancy
+and T2 the busiest tile copy.
+
+==================================  ==============  ==============
+Figure, at TT in the burst          800 MHz         900 MHz
+==================================  ==============  ==============
+``slow_tile`` copy T2               6.133 mW        6.941 mW
+``akita_iq`` own cells              21.586 mW       25.412 mW
+eight busiest copies and the top    70.65 mW        80.94 mW
+at 1.2 times, per rail              84.78 mW,       97.12 mW,
+                                    121.1 mA        138.8 mA
+worst placement, VDD / VSS          14.25 mV (T7) / 15.93 mV (T0) /
+                                    15.40 mV (T0)   16.66 mV (T0)
+top's own cells, VDD / VSS          13.71 / 13.11   15.39 / 14.97
+                                    mV              mV
+tile alone at its M6 landings       4.79 / 4.60 mV  5.91 / 5.69 mV
+sign-off, top, VDD / VSS            1.37% / 1.30%   1.51% / 1.45%
+                                    at 70.74 mW     at 81.11 mW
+sign-off, tile, worst rail          0.28%, 1.95 mV  0.29%, 2.01 mV
+                                    at 6.15 mW      at 6.97 mW
+==================================  ==============  ==============
+
+Every placement and the top's own cells pass at both grades, the worst
+being T0 on VSS at 900 MHz, 16.66 mV (2.38%). The tile alone still drops
+more than its 3.36 mV share when fed at its M6 landings, as in release 1.1
+(C2). The maps in doc/images/GRADE/ir/ are those of run 035.
 
 
 What is not covered

@@ -109,3 +109,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 033-eco-held-routes,akita_iq,ECO with routes among held wires at 900 MHz: final stage timing,10.5,0.0,6.9,0,0,8487.9,c502abd
 034-eco-clean-signoff,akita_iq_eco,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,24.8,,7.4,0,0,8396.8,c502abd
 034-eco-clean-signoff,akita_iq_eco,make signoff GRADE=900 from a clean checkout (ECO part run again): SIGNOFF PASS,11.6,,6.9,0,0,8487.9,c502abd
+035-release-13-new-run,slow_tile,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,28.5,,7.7,0,0,3044.6,9a9e5cd
+035-release-13-new-run,akita_iq,make signoff GRADE=800 from a clean checkout: SIGNOFF PASS,19.7,,7.3,0,0,8309.7,9a9e5cd
+035-release-13-new-run,slow_tile,make signoff GRADE=900 from a clean checkout: SIGNOFF PASS,27.4,,6.7,0,0,3044.6,9a9e5cd
+035-release-13-new-run,akita_iq,make signoff GRADE=900 from a clean checkout: SIGNOFF PASS,10.0,,7.4,0,0,8554.7,9a9e5cd

@@ -37,18 +37,18 @@ akita_iq-800,bench_occupancy_pct,80
 akita_iq-800,bench_uops_per_cycle,4
 akita_iq-800,bench_virus_end_ns,4470
 akita_iq-800,bench_virus_start_ns,4444
-akita_iq-800,cell_area_um2,8370.41
+akita_iq-800,cell_area_um2,8309.65
 akita_iq-800,core_area_um2,26865.1
 akita_iq-800,die_area_um2,85565.5
 akita_iq-800,excepted_endpoints,0
 akita_iq-800,exceptions,6
-akita_iq-800,hold_slack_ns,0.007405
+akita_iq-800,hold_slack_ns,0.007306
 akita_iq-800,period_ns,1.25
-akita_iq-800,power_mw,70.7643
-akita_iq-800,setup_slack_ns,0.026801
-akita_iq-800,synth_cells,44583
-akita_iq-800,timed_endpoints,27242
-akita_iq-800,wire_length_um,1.04286e+06
+akita_iq-800,power_mw,70.7361
+akita_iq-800,setup_slack_ns,0.019729
+akita_iq-800,synth_cells,42492
+akita_iq-800,timed_endpoints,27310
+akita_iq-800,wire_length_um,1.01451e+06
 akita_iq-900,bench_cycles,2644
 akita_iq-900,bench_hamming_bus0,7.53
 akita_iq-900,bench_hamming_bus1,7.53
@@ -62,18 +62,18 @@ akita_iq-900,bench_occupancy_pct,80
 akita_iq-900,bench_uops_per_cycle,4
 akita_iq-900,bench_virus_end_ns,4470
 akita_iq-900,bench_virus_start_ns,4444
-akita_iq-900,cell_area_um2,8461.09
+akita_iq-900,cell_area_um2,8554.65
 akita_iq-900,core_area_um2,26865.1
 akita_iq-900,die_area_um2,85565.5
 akita_iq-900,excepted_endpoints,0
 akita_iq-900,exceptions,6
-akita_iq-900,hold_slack_ns,0.00691
+akita_iq-900,hold_slack_ns,0.00739
 akita_iq-900,period_ns,1.111
-akita_iq-900,power_mw,80.6188
-akita_iq-900,setup_slack_ns,0.010949
-akita_iq-900,synth_cells,43513
-akita_iq-900,timed_endpoints,27242
-akita_iq-900,wire_length_um,1.04593e+06
+akita_iq-900,power_mw,81.1137
+akita_iq-900,setup_slack_ns,0.009953
+akita_iq-900,synth_cells,44145
+akita_iq-900,timed_endpoints,27310
+akita_iq-900,wire_length_um,1.05616e+06
 akita_iq_eco-800,bench_cycles,3615
 akita_iq_eco-800,bench_hamming_bus0,7.53
 akita_iq_eco-800,bench_hamming_bus1,7.53
